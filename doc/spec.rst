@@ -1,0 +1,459 @@
+Muskingum-MCS specification
+===========================
+
+Muskingum-MCS is the multicast crossbar scheduler of a 64-port, 12.8 Tb/s
+switch fabric. Line cards send the head multicast cell of each input as a
+64-bit fanout mask, and once every slot of 8 cycles the scheduler computes one
+matching of the 64 inputs to the 64 outputs. Each output grants at most once
+per slot, and an input takes every grant that it gets, so the outputs are
+scheduled independently of each other. At 800 MHz a slot is 10 ns, one
+250-byte cell at 200 Gb/s per port.
+
+The block is built in ASAP7 and runs on one clock, ``sclk``. It has two levels:
+eight identical hardened tiles (``mcs_tile``, instances ``u_tile0`` to
+``u_tile7``), each serving eight inputs, and the top (``mcs_top``), which holds
+the merge, the control registers, the clamps of the switched tiles and the
+port buffers. Tiles 4 to 7 (inputs 32 to 63) are on the switched supply
+``VDD_SW``, which the board turns off in 32-port systems.
+
+What is seen at the ports and registers is given in the Muskingum-MCS
+interface document. This document gives the structure behind it.
+
+Parameters and names
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - weight width ``WEIGHT_WIDTH`` (W)
+     - 6, a parameter of the package ``mcs_pkg``; 5 to 7 are accepted
+   * - clock
+     - ``sclk``, 1.25 ns in ``func`` and ``func_sw_off``, 10 ns in ``shift``
+   * - block reset
+     - ``rst_n``, active low, asserted asynchronously, synchronized
+   * - switched-domain reset
+     - ``PWR_CTRL.SW_RESET``
+   * - test inputs
+     - ``scan_en``, ``scan_mode``, ``scan_clamp``
+   * - modes
+     - ``func`` (all tiles on), ``func_sw_off`` (tiles 4 to 7 off and
+       clamped), ``shift`` (scan shift at 100 MHz)
+   * - supplies
+     - ``VDD``, ``VDD_SW``, ``VSS``
+   * - power domains
+     - ``PD_AON`` (the top and tiles 0 to 3), ``PD_SW`` (tiles 4 to 7)
+
+Tile t serves inputs 8t to 8t+7. Input i of a tile is global input
+n = 8t + i. The tile reads t from its ``tile_id[2:0]`` pins, which the top
+ties.
+
+Scheduling rule
+---------------
+
+For each input n with a head cell, the scheduler keeps the residue mask (the
+outputs not granted yet), ``count[n]``, the number of residue bits set, and
+``age[n]``, the number of slots the cell has been head cell, saturating at
+255. Each slot the weight is
+
+.. code-block:: text
+
+   weight[n] = min(max(age[n] - count[n] + 2^(W-1), 0), 2^W - 1)
+
+The bias of 2^(W-1) keeps young cells ordered by residue, so a fresh unicast
+cell outweighs a fresh broadcast cell. A cell with little residue wins, so
+residue gathers on few inputs. Age grows by one each slot and eventually
+outweighs any residue, because the age saturates at 255, far above
+2^W - 1 + 64 for every accepted W.
+
+Each output j goes to the requesting input of highest weight. Ties are broken
+by the rotated priority ``(n - offset) mod 64``, lowest first. The offset is 0
+in the first slot after reset and advances by one each slot. In a slot in
+which the clamp is applied the offset advances modulo 32, so the tie-break
+stays fair among the 32 live inputs. The key
+``{weight, wrapped, n}`` with ``wrapped = (n < offset)``, compared as weight
+highest first and then ``{wrapped, n}`` lowest first, gives a total order, so
+the tile trees and the top merge together compute one global maximum per
+output.
+
+A broadcast cell reaches weight 2^W - 1 by age 95 at W = 6, and within the
+next 64 slots the offset gives it the lowest rotated priority of all inputs,
+so it is fully granted within 160 slots of becoming head cell.
+
+The reference model (``mcs_model_pkg``, a SystemVerilog package) computes a
+slot's grants from the residues, ages and offset, and the testbench checks
+every grant return and every select against it.
+
+Slot pipeline
+-------------
+
+The grant loop is 8 cycles, so the weight stage of each slot reads the
+residues that the last clears of the previous slot left. The phase counter is
+in the top. It sends ``slot_start`` (high in phase 0) and ``slot_offset`` to
+each tile from a register near the tile, so the tiles run in step with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - phase
+     - tile
+     - top
+   * - 0
+     - weight stage: each input's key ``{weight, wrapped, i}`` and a valid
+       flag (residue not empty) are registered
+     - phase counter, offset and clamp state of the slot
+   * - 1
+     - tile tree: for each of the 64 outputs, the heaviest requester of eight
+       is registered (valid, weight, wrapped, index)
+     - selects of the previous slot, half 1, on ``xbar_``
+   * - 2 to 5
+     - beat b = phase - 2 drives outputs 16b to 16b+15 on ``up_valid``,
+       ``up_weight`` and ``up_wrap``
+     - the hop to the pair nodes, the pair merge, the hop to the center and
+       the 4-way merge of beat b, registered per output
+   * - 3 to 6
+     - beat b = phase - 3 arrives on ``down_won``; the residue bits are
+       cleared and the counts reduced
+     - ``down_won`` of beat b to each tile, from registers
+   * - 4 to 7
+     - grant return beat b = phase - 4 on ``gnt_`` for every input that had a
+       head cell in phase 0
+     -
+   * - 6, 7
+     - the winners' indices of outputs 0 to 31, then 32 to 63, on the
+       ``up_`` wires
+     - the indices complete the selects
+   * - 7
+     - retire: an empty head cell takes the staged cell with age 0, else the
+       age advances
+     - slot counter, grant counter, and the clamp and ``SW_RESET`` state of
+       the next slot
+   * - 0 (next)
+     -
+     - selects of the slot, half 0, on ``xbar_``
+
+The loop runs from the residue register through the weight, tile tree, top
+grant and back to the residue register, four registered stages in eight
+cycles. The three cycle-bound stages are the tile tree (phase 1), the merge
+(phases 2 to 5) and the clear (phases 3 to 6). No stage can be added without
+removing one, because a ninth cycle would make a slot miss the last slot's
+grants.
+
+Tile
+----
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - meaning
+   * - ``req_valid[7:0]``, ``req_first[7:0]``, ``req_data[127:0]``,
+       ``req_restart[7:0]``
+     - in
+     - link inputs of lanes 8t to 8t+7
+   * - ``req_ready[7:0]``, ``gnt_valid[7:0]``, ``gnt_data[127:0]``,
+       ``gnt_restart[7:0]``
+     - out
+     - link outputs of lanes 8t to 8t+7
+   * - ``up_valid[15:0]``, ``up_weight[16W-1:0]``, ``up_wrap[15:0]``
+     - out
+     - loop beats (phases 2 to 5) and winner indices (phases 6 and 7)
+   * - ``down_won[15:0]``
+     - in
+     - won bits of the beat (phases 3 to 6)
+   * - ``slot_start``, ``slot_offset[5:0]``
+     - in
+     - phase 0 marker and the slot's offset
+   * - ``tile_id[2:0]``
+     - in
+     - tile number, tied by the top
+   * - ``sclk``, ``rst_n``
+     - in
+     - clock and the tile's synchronous reset, active low
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - scan; the chains are stitched in the layout
+
+In phases 2 to 5, ``up_valid[k]``, ``up_weight[Wk+W-1:Wk]`` and ``up_wrap[k]``
+carry the winner of output 16b+k. Weight and wrap bit are meaningful only
+where ``up_valid`` is set, and the merge qualifies them by it. The buses are
+driven straight from a register that is loaded for each phase, with no
+multiplexer after it. In phases 6 and 7 the three buses form one
+bus ``{up_wrap, up_weight, up_valid}`` of 16W+32 bits, and bits 3k+2:3k carry
+the winner's in-tile index of output 32h+k, with h = phase - 6; the other bits
+are 0. In phases 0 and 1 the buses are 0. In phases 3 to 6, ``down_won[k]`` is
+high when this tile's winner of output 16b+k (b = phase - 3) was granted, and
+in other phases it is 0.
+
+The tile keeps its phase in a counter that ``slot_start`` loads. After a reset
+it does nothing phase-bound until the first ``slot_start``.
+
+Link ingress
+~~~~~~~~~~~~
+
+Each lane has a beat counter, a framed flag, a 64-bit staged mask with its
+valid flag and count, and a restart flag. Beats are taken as the interface
+document says. Beat b of a cell is written into bits 16b+15:16b of the staged
+mask. The staged count is summed as the beats arrive, so a load needs no
+64-bit population count. ``req_ready`` is a register.
+
+Weight unit
+~~~~~~~~~~~
+
+In phase 0 each input's weight is formed from its age and count registers by
+one subtraction and a clamp, and registered with its wrapped flag
+(``8t + i < offset``) and index as the key of the tile tree.
+
+Tile tree
+~~~~~~~~~
+
+For each of the 64 outputs, a tree of seven 2-way nodes picks the requester of
+highest key among the eight inputs. The keys do not change within a slot, so
+the weight unit compares every pair of the eight inputs once in phase 0 and
+registers the 28 results, and each node looks up the order of its two
+candidates instead of comparing keys. This keeps the tree to three levels of
+multiplexers. Input i requests output j when its head
+cell is valid and residue bit j is set. The residue register does not change
+in phases 0 and 1, so the tree reads it directly. The result (valid, weight,
+wrapped, index) is registered at the end of phase 1.
+
+Grant decode and retire
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In phase b+3 the won bits of beat b clear residue bit 16b+k of the input that
+won output 16b+k, and reduce that input's count by the number of bits it won
+in the beat. The same bits are registered per input and sent as grant return
+beat b in the next phase. ``gnt_valid`` of an input is set for phases 4 to 7
+if its head cell was valid in phase 0.
+
+At the end of phase 7 an input whose residue is empty loads its staged cell
+(age 0, count from the staged count) and clears its staged flag. Otherwise
+its age advances, saturating at 255. A lane with a restart pending drops its
+head and staged cells instead.
+
+Clock gates
+~~~~~~~~~~~
+
+Each input's head registers (residue, count, age) and its ingress registers
+are behind a ``mcs_clock_gate`` each. The head gate opens while the input has
+a head cell or a staged cell, and the ingress gate while its lane offers a
+beat, holds a staged cell or has a restart pending. The tile's reset is ORed
+into every gate's enable, because the synchronous reset needs a clock edge to
+reach a gated register. The test enable of every gate is ``scan_en``.
+
+Top
+---
+
+Control
+~~~~~~~
+
+The reset synchronizer ``mcs_reset_sync`` (two flip-flops with asynchronous
+clear, not scanned) releases ``rst_n``; in ``scan_mode`` it is bypassed. A
+register per tile and one for the top's own logic then carry the synchronized
+reset, so all of them leave reset in the same cycle. The resets of tiles 4 to
+7 also take the applied ``SW_RESET`` state.
+
+The phase counter, the offset, the slot counter and the grant counter live in
+the center. ``slot_start`` and ``slot_offset`` go to each tile from a
+register of their own. ``CTRL.SCHED_EN``, ``PWR_CTRL.CLAMP`` and
+``PWR_CTRL.SW_RESET`` are taken into their applied registers at the end of
+phase 7, so each slot sees one value of each.
+
+Merge
+~~~~~
+
+Tile winners are compared by the key ``{weight, wrapped, t}``, weight highest
+first and then ``{wrapped, t}`` lowest first. Because the tile number breaks
+every tie between tiles, ``{wrapped, t}`` is a constant rank per tile and
+wrap bit, and no adder lies in the hop. Each of the four pair nodes (tiles 0
+and 1, 2 and 3, 4 and 5, 6 and 7) sits in the spine band, picks the better of
+its two tiles for the 16 outputs of the beat, and passes the winner to the
+center. The center compares the four pair winners at once and selects one-hot.
+At the end of the merge cycle the center registers each output's grant
+(valid and tile), and each pair node registers its choice. With
+``SCHED_EN`` at 0 every grant is invalid.
+
+In the next phase the center sends the beat's won bits to each pair node, and
+the pair node steers them to its two tiles by its registered choice.
+
+Selects
+~~~~~~~
+
+In phases 6 and 7 each pair node passes the index of its chosen tile for each
+output of the half, and the center completes the select ``{valid, t, i}`` of
+each output. The selects go out from an output register in phases 0 and 1 of
+the next slot.
+
+Clamps and the switched domain
+------------------------------
+
+Every signal from a switched tile into the top passes a ``mcs_clamp`` on the
+always-on side, an AND gate that forces the signal to 0: ``up_valid``,
+``up_weight``, ``up_wrap`` and ``scan_out`` in the spine band, and
+``req_ready``, ``gnt_valid``, ``gnt_data`` and ``gnt_restart`` in the north
+strip before their port buffers. ``req_valid`` and ``req_restart`` into a
+clamped tile are gated to 0 as well, so a clamped lane takes no beat that the
+line card does not see taken.
+
+Each switched tile has its own clamp enable register in the band next to its
+clamps, loaded from ``PWR_CTRL.CLAMP`` at the end of phase 7. In
+``scan_mode`` the enables are taken from ``scan_clamp`` instead, because the
+enable registers are in the scan chains. The clamp registers, ``CLAMP`` and
+``SW_RESET`` reset to 1, so a block reset never opens the clamps of tiles
+that may have no supply.
+
+``SW_RESET`` is applied at the same slot boundary as ``CLAMP``, so the reset
+of a switched tile can never come ahead of its clamp, and it reaches the tile
+in phase 1 of the first clamped slot. By then every select of the last open
+slot is in the top, so a reset in mid-slot cannot corrupt a select of an
+always-on output.
+
+Power-down: set ``CLAMP`` and ``SW_RESET``, wait 2 slots, then the board
+removes ``VDD_SW``. Power-up: the board restores ``VDD_SW`` with both still
+set, software waits for the supply, clears ``SW_RESET``, waits 2 slots
+(the minimum length of the switched reset), and clears ``CLAMP``.
+
+Resets
+------
+
+``rst_n`` alone resets the whole block. Its minimum length is 16 cycles: 2 for
+the synchronizer, 1 for the per-tile reset register, 1 for a clock gate to
+pass the first edge, 8 for a full slot so that no return or select is left
+half sent, and 4 of margin. After it every lane is empty, the first slot
+starts with offset 0, tiles 4 to 7 are clamped and in reset, and each tile
+raises ``gnt_restart`` so that the line cards send their unfinished cells
+again.
+
+``SW_RESET`` alone resets tiles 4 to 7 from the slot boundary after it is set
+to the slot boundary after it is cleared. Its minimum length is 2 slots. The
+top and tiles 0 to 3 go on scheduling without a break.
+
+A line card's own reset is told to the tile by ``req_restart``, and the tile
+drops that lane's cells at the next slot boundary.
+
+Clocking
+--------
+
+``sclk`` enters at the center's north edge. The top's tree runs a balanced
+trunk along the spine band to each tile's clock pin and to the center's
+registers, with each tile's insertion delay taken from its timing view. Only
+the reset synchronizer has asynchronous flip-flops, because ASAP7's scan
+flip-flops have no asynchronous clear.
+
+Scan
+----
+
+Full scan with the kit's SDFH flip-flops, which have only an inverted output,
+so the chains invert. Each tile has four chains on ``scan_in[3:0]`` and
+``scan_out[3:0]``, and the top has four of its own on ports 32 to 35. Top port
+``scan_in[4t+k]`` feeds chain k of tile t. No chain crosses a domain. The
+reset synchronizer is not scanned.
+
+Floorplan
+---------
+
+The block is a strip between the link layer (north) and the crossbar array
+(south). Tiles sit in a row, 0 to 3 west of the center and 4 to 7 east of it,
+all in R0, so the link lanes run in order from 0 at the west end to 63 at the
+east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - tile
+     - derived below, about square
+     - one tile
+   * - channel between tiles
+     - 10 um, at most 12
+     - top clock and reset branches, scan feeds
+   * - center
+     - about 60 um wide, full height
+     - merge, control, AHB-Lite, selects, scan ports
+   * - spine band
+     - about 25 um, along the south edge under the tiles
+     - ``up_`` and ``down_`` buses, repeaters, pair nodes, clamps and clamp
+       enable registers
+   * - north strip
+     - about 2 um, above the tiles
+     - link port buffers, clamps of the link outputs of tiles 4 to 7
+
+Tile pins on the north edge are grouped by lane in link-layer order, and each
+top link port lies directly above its tile pin. The ``up_`` and ``down_`` pins
+are spread along the tile's south edge in output order. Tiles route signals
+up to M6 and the top up to M7. M8 and M9 carry power only.
+
+Tile outline
+~~~~~~~~~~~~
+
+The outline comes from the placed area, not the synthesized one. Take the
+synthesized area with scan flip-flops, add the growth of repair and clock
+tree buffers, and divide by 0.54. The plan allowed 15% for the growth. The
+first routed tile grew by 8% (runs records), so the outline uses the
+measured growth and the routed tile lands at 54%.
+
+Spine band tracks
+~~~~~~~~~~~~~~~~~
+
+About 360 signals enter each side of the center at W = 6: for each of the two
+pairs of a side, 16 (W + 2) loop wires a tile and 16 won bits a pair, plus
+the slot, reset and clamp wires. A 25 um band has 25 / 0.048 = 523 tracks on
+M4 and 25 / 0.064 = 393 on M6, 916 together and about 687 after the router's
+0.25 adjustment, so the segment at the center's edge uses about half of them.
+Each band segment must stay under 65% after adjustment, which the global
+route of the top measures per tile (see the runs records).
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS
+   * - weight register to tile tree register
+     - 1.12 ns
+   * - tile tree register, ``up_`` hop, pair node, hop and center merge, to
+       top grant register
+     - 1.12 ns, about 0.96 estimated on M6
+   * - top grant register, ``down_`` hop, clear and count, to tile residue
+       register
+     - 1.12 ns, about 0.92 estimated
+   * - link input, 560 ps outside, to the tile's first register
+     - 0.65 ns inside
+   * - select register to ``xbar_`` pins, 690 ps outside
+     - 0.52 ns inside
+
+1.12 ns is the period (1.25 ns) less the setup uncertainty (35 ps), about
+37 ps of clock OCV and 5% of data OCV.
+
+Tile port budgets follow from the top's. A link input has 560 ps outside the
+block and about 40 ps from the top port to the tile pin, so the tile takes
+600 ps as its outside delay, and its link outputs leave 600 ps too. The
+``down_won`` and slot inputs come from registers in the band, with 600 ps of
+outside delay. The ``up_`` outputs have 1.12 ns less about 0.96 ns of top
+path after the tile pin, so the tile's output delay on ``up_*`` is 900 ps,
+which leaves 0.35 ns inside the tile for a register and its output wire.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is limited to 3% at 1.25 times the power of the peak workload,
+which is 2.4% at the workload's own power. It is shared as 0.5% inside the
+tile and 1.9% from the bumps to the tile pins and the top's cells, on each of
+``VDD``, ``VDD_SW`` and ``VSS``. The bumps sit at 50 um pitch in two rows
+50 um apart about the strip's center line. The south row carries ``VDD`` and
+``VSS`` along the whole strip. The north row carries ``VDD`` and ``VSS`` over
+tiles 0 to 3 and the center, and ``VDD_SW`` and ``VSS`` over tiles 4 to 7,
+where the north-row bump nearest each switched tile's center is ``VDD_SW``.
+
+SLVT cells are limited to 35% of the cells at each level.
