@@ -1,0 +1,12 @@
+# Muskingum-MCS tile, layout
+
+set constraints_dir [file dirname [info script]]
+set sclk_period 1250
+source [file join $constraints_dir sclk.sdc]
+
+# Leave scan_en free, so that the shift paths are timed at the functional clock and get hold repair.
+# Sign-off's modes hold it.
+
+source [file join $constraints_dir input_drivers.sdc]
+source [file join $constraints_dir mcs_tile_budgets.sdc]
+source [file join $constraints_dir mcs_tile_ports.sdc]

@@ -1,0 +1,13 @@
+# Muskingum-MCS top, layout
+
+set constraints_dir [file dirname [info script]]
+set sclk_period 1250
+source [file join $constraints_dir sclk.sdc]
+
+# Leave scan_en and scan_mode free, so that the shift paths are timed at the functional clock and get
+# hold repair. Sign-off's modes hold both.
+
+source [file join $constraints_dir input_drivers.sdc]
+source [file join $constraints_dir mcs_top_budgets.sdc]
+source [file join $constraints_dir mcs_top_ports.sdc]
+source [file join $constraints_dir mcs_top_reset.sdc]

@@ -1,0 +1,20 @@
+# Muskingum-MCS top, scan shift
+
+set constraints_dir [file dirname [info script]]
+set sclk_period 10000
+source [file join $constraints_dir sclk.sdc]
+
+# Hold scan shift on
+set_case_analysis 1 [get_ports scan_en]
+# Hold test mode on, which bypasses the reset synchronizer and takes the clamp enables from scan_clamp
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join $constraints_dir input_drivers.sdc]
+
+# Give every port half the shift period
+set link_budget [expr {$sclk_period / 2}]
+set xbar_budget $link_budget
+set ahb_budget $link_budget
+set control_budget $link_budget
+set test_budget $link_budget
+source [file join $constraints_dir mcs_top_ports.sdc]
