@@ -268,7 +268,8 @@ Register timing:
   adds the number of outputs granted in the slot at the end of phase 7 of that
   slot. A read returns the value in the cycle of its data phase. A
   ``COUNT_CLEAR`` write in the same cycle as an advance wins, and both counters
-  read 0 in the next cycle.
+  read 0 in the next cycle. A clear in mid-slot leaves that whole slot to be
+  counted at its end, so ``GRANT_COUNT`` then holds all of that slot's grants.
 * ``CLAMP`` and ``SW_RESET`` are applied at the next slot boundary (end of
   phase 7), both at the same boundary, so a slot is either clamped or passed
   as a whole. Writes in any phase of a slot are equivalent.
@@ -319,6 +320,13 @@ software, and a 64-port system runs the power-up sequence below.
 
 ``PWR_CTRL.SW_RESET`` resets tiles 4 to 7 only, from the next slot boundary
 until the slot boundary after it is cleared. Hold it for at least 2 slots.
+The tiles enter and leave reset exactly at the boundary. ``req_ready`` is a
+register, so it falls in phase 1 of the first slot in reset, when
+``gnt_restart`` rises, and a beat taken in phase 0 of that slot is lost. With
+``CLAMP`` applied at the same boundary, as in the power-down sequence, the
+lane takes no beat at all. After the reset the lanes behave as after
+``rst_n``: ``req_ready`` rises in phase 1 of the first slot out of reset and
+``gnt_restart`` falls at the end of that slot.
 
 Power-down of tiles 4 to 7: set ``CLAMP``, set ``SW_RESET`` (or both in one
 write), wait 2 slots, then turn off ``VDD_SW``. Power-up: turn on ``VDD_SW``

@@ -310,8 +310,10 @@ enable registers are in the scan chains. The clamp registers, ``CLAMP`` and
 that may have no supply.
 
 ``SW_RESET`` is applied at the same slot boundary as ``CLAMP``, so the reset
-of a switched tile can never come ahead of its clamp, and it reaches the tile
-in phase 1 of the first clamped slot. By then every select of the last open
+of a switched tile can never come ahead of its clamp. The tile's reset
+register takes the next slot's value at the end of phase 7, so the tile
+enters and leaves reset in phase 0, and leaves it in step with
+``slot_start``. By then every select of the last open
 slot is in the top, so a reset in mid-slot cannot corrupt a select of an
 always-on output.
 
