@@ -3,22 +3,54 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
 
-.PHONY: all bench lint synth place flow signoff-early signoff clean help
+.PHONY: all help ci ci-function ci-layout ci-early signoff signoff-tile signoff-top views clean
 
-all: flow
+all: views-tile final-top
 
 help:
-	@echo "make bench          testbench runs on the RTL"
-	@echo "make synth          synthesis of the tile and the top"
-	@echo "make place          floorplan and placement of the tile and the top"
-	@echo "make signoff-early  sign-off's early checks on both levels"
-	@echo "make signoff        every level to GDS, then sign-off"
+	@echo "make bench                 testbench runs on the RTL"
+	@echo "make synth                 synthesis of the tile and the top"
+	@echo "make final-tile views-tile the tile to GDS and its abstract and timing views"
+	@echo "make final-top             the top to GDS, with the tile's views"
+	@echo "make ci                    the checks that run on every landing"
+	@echo "make signoff               every level from a clean checkout, then sign-off"
 
 # Tool commands and their rules
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/pnr_top.mk
+
+# Checks of every landing: function of both levels, the tile through placement,
+# its equivalence to the RTL, and the early constraint checks of both levels
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/mcs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
+	$(SIGNOFF) run signoff/mcs_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/ci/tile_function
+
+ci-layout: place-tile
+	python3 flow/checks/check_tile_floorplan.py --stage place --def $(BUILD)/mcs_tile/place/mcs_tile.def
+	$(MAKE) --no-print-directory equiv-place-tile
+
+ci-early: views-tile
+	$(SIGNOFF) run signoff/mcs_tile.toml --early $(BUILD)/mcs_tile/place/mcs_tile.def --out $(BUILD)/ci/tile_early
+	$(MAKE) --no-print-directory synth-top
+	$(SIGNOFF) run signoff/mcs_top.toml --early $(BUILD)/mcs_top/synth/mcs_top.v --out $(BUILD)/ci/top_early
+
+# Sign-off of every level, tile first, from a clean build
+signoff: signoff-tile signoff-top
+
+signoff-tile: views-tile
+	python3 flow/checks/check_tile_floorplan.py --def $(BUILD)/mcs_tile/final/mcs_tile.def
+	$(SIGNOFF) run signoff/mcs_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/mcs_top.toml -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -8,6 +8,9 @@ source [file join $constraints_dir sclk.sdc]
 set_case_analysis 1 [get_ports scan_en]
 # Hold test mode on, which bypasses the reset synchronizer and takes the clamp enables from scan_clamp
 set_case_analysis 1 [get_ports scan_mode]
+# Hold scan_clamp at 0, the setting that tests every tile. It is static through a test, and at 1 the
+# clamps hold the switched chains' outputs at 0, which leaves only a subset of these paths.
+set_case_analysis 0 [get_ports scan_clamp]
 
 source [file join $constraints_dir input_drivers.sdc]
 
