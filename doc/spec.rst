@@ -45,6 +45,12 @@ Parameters and names
    * - power domains
      - ``PD_AON`` (the top and tiles 0 to 3), ``PD_SW`` (tiles 4 to 7)
 
+The plan estimated 25,000 placed cells per tile and 19,000 own cells at the
+top. The first synthesis and layout gave about 16,000 per tile and about
+12,500 at the top at W = 6, and no accepted W comes near the estimate (W = 7
+adds about 2% and overfills the spine band), so the estimates are corrected to
+these figures. The runs records give the counts.
+
 Tile t serves inputs 8t to 8t+7. Input i of a tile is global input
 n = 8t + i. The tile reads t from its ``tile_id[2:0]`` pins, which the top
 ties.
