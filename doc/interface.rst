@@ -113,6 +113,10 @@ Framing rules:
 A cell whose mask is all zeros is taken, loaded and dropped at its load. It
 gets no grant return.
 
+After a reset, an idle lane's ``req_ready`` first rises in phase 1 of the
+first slot, and a cell taken in that slot loads at its end. A cell taken while
+``gnt_restart`` is still high is kept.
+
 The staged cell becomes the head cell at the end of phase 7 of a slot in
 which the lane's head cell has no residue left, where the staged cell was
 complete by the start of phase 7 (beat 3 taken at the end of phase 6 or
@@ -128,7 +132,8 @@ gets a grant return: four beats in phases 4, 5, 6 and 7 of that slot, with
 ``16b+15`` to ``16b`` for that slot. A return is sent whether or not any bit is
 set, so the line card sees one return per slot for each cell that it has in
 the scheduler. ``gnt_valid[n]`` is low in phases 0 to 3, so returns are
-separated by at least four idle cycles. A receiver frames each return on the
+separated by at least four idle cycles. ``gnt_data`` of a lane is 0 whenever
+its ``gnt_valid`` is low. A receiver frames each return on the
 first cycle in which ``gnt_valid`` rises and drops a run of fewer than four
 valid cycles.
 
@@ -157,6 +162,11 @@ told to the other side.
   first, once ``req_ready`` is high. Returns seen while ``gnt_restart`` is high
   belong to no cell.
 
+A line card that has seen ``gnt_restart`` high sends its cells again as soon
+as ``req_ready`` is high, which is in phase 1 of the first slot after the
+reset, while ``gnt_restart`` is still high. Every cell taken from then on is
+kept.
+
 Lanes 32 to 63 are on the switched tiles. While a switched tile is clamped,
 its ``req_ready``, ``gnt_valid``, ``gnt_data`` and ``gnt_restart`` read 0, and
 its ``req_valid`` and ``req_restart`` are ignored. The link layer of those lanes
@@ -174,8 +184,10 @@ and bits 5:0 are the granted input. An output that was not granted has the
 select all zeros. ``xbar_sel`` is all zeros while ``xbar_valid`` is low.
 
 The first slot after a reset starts in the first cycle after the synchronized
-reset ends inside the block, so the first ``xbar_valid`` is seen 8 cycles
-later, and the phase of every cycle can be read off it.
+reset ends inside the block, 3 cycles after ``rst_n`` rises (the synchronizer
+and the reset registers), so the first ``xbar_valid`` is seen 8 cycles later,
+in phase 0 of the second slot, and the phase of every cycle can be read off
+it.
 
 Scheduling rule
 ---------------
@@ -214,8 +226,12 @@ Registers
 
 The registers sit on the AHB-Lite slave at word addresses ``HADDR[11:2]``.
 Transfers take no wait states (``HREADYOUT`` is always 1) and always respond
-OKAY (``HRESP`` is always 0). ``HSIZE`` is ignored: every write writes the
-whole word. An address that is not listed reads 0 and ignores writes.
+OKAY (``HRESP`` is always 0). A transfer is taken in a cycle with ``HSEL``,
+``HREADY`` and ``HTRANS[1]`` high (NONSEQ or SEQ), and a low ``HREADY`` from
+another slave holds off the address phase. ``HSIZE`` and ``HADDR[1:0]`` are
+ignored: every write writes the whole word. An address that is not listed
+reads 0 and ignores writes, reserved bits read 0, and writes to read-only
+registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +286,11 @@ Register timing:
   ``COUNT_CLEAR`` write in the same cycle as an advance wins, and both counters
   read 0 in the next cycle. A clear in mid-slot leaves that whole slot to be
   counted at its end, so ``GRANT_COUNT`` then holds all of that slot's grants.
-* ``CLAMP`` and ``SW_RESET`` are applied at the next slot boundary (end of
-  phase 7), both at the same boundary, so a slot is either clamped or passed
-  as a whole. Writes in any phase of a slot are equivalent.
+* ``CLAMP``, ``SW_RESET`` and ``SCHED_EN`` are applied at the next slot
+  boundary (end of phase 7), all at the same boundary, so a slot is either
+  clamped or passed as a whole. A slot uses the values that the register holds
+  in its phase 0, so a write whose data phase is in phase 7 applies at that
+  boundary, and writes in any phase of a slot are equivalent.
 
 Outcomes where requests meet
 ----------------------------
