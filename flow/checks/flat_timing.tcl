@@ -1,0 +1,130 @@
+# Flat timing of the top and its tiles
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out_dir $::env(OUT_DIR)
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
+file mkdir $out_dir
+puts "flat timing: mode $mode, corner $corner"
+
+if {[catch {
+  # Read the cells of the corner in every threshold flavor
+  set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz
+                   SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
+      read_liberty $liberty_dir/asap7sc7p5t_[format $group ${vt}_${corner}_nldm]
+    }
+  }
+
+  # Link both levels' final netlists
+  read_verilog $::env(TILE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design mcs_top
+  puts "flat timing: linked mcs_top with [llength $tiles] tiles"
+
+  # Fail on cells without timing other than fill, decap and taps
+  set missing {}
+  foreach inst [get_cells -hierarchical *] {
+    if {![get_property $inst is_hierarchical] && [get_property $inst liberty_cell] eq ""
+        && ![string match {FILLER*} [get_property $inst ref_name]]
+        && ![string match {DECAP*} [get_property $inst ref_name]]
+        && ![string match {TAPCELL*} [get_property $inst ref_name]]} {
+      lappend missing [get_full_name $inst]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] cells have no timing view: [lrange $missing 0 4]"
+  }
+
+  # Read each level's parasitics, the tile's once for every copy
+  read_spef $::env(TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+  }
+  puts "flat timing: read parasitics of the top and of [llength $tiles] tiles"
+
+  # Read the mode's constraints on the built tree
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+
+  # Fail on loaded nets that the extraction missed
+  # A driver whose net has no load, such as a spare adder carry, has no wires and is only listed.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set channel [open $out_dir/annotation.rpt w]
+  puts $channel $annotation
+  close $channel
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    error "parasitic annotation report not understood"
+  }
+  set unannotated 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^\s+(\S+/\S+)$} $line -> name]} {
+      set net [get_nets -of_objects [get_pins $name]]
+      if {[llength [get_pins -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+        incr unannotated
+      }
+    }
+  }
+  puts "flat timing: $listed drivers without parasitics, $unannotated of them with loads"
+  if {$unannotated > 0} {
+    error "$unannotated loaded drivers have no parasitics, see $out_dir/annotation.rpt"
+  }
+
+  # Report the worst five paths of setup and hold
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $out_dir/setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $out_dir/hold.rpt
+  report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $out_dir/setup_end.rpt
+  report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $out_dir/hold_end.rpt
+} error]} {
+  puts "flat timing: ERROR $error"
+  puts "flat timing: FAIL $mode $corner"
+  exit 1
+}
+
+# Sum up setup and hold, in ps as the kit's Liberty gives time
+proc figure {command pattern} {
+  with_output_to_variable text $command
+  if {![regexp $pattern $text -> value]} {
+    error "no figure in '$text'"
+  }
+  return $value
+}
+
+if {[catch {
+  set setup_wns [figure {report_worst_slack -max -digits 1} {worst slack max (\S+)}]
+  set setup_tns [figure {report_tns -max -digits 1} {tns max (\S+)}]
+  set hold_wns [figure {report_worst_slack -min -digits 1} {worst slack min (\S+)}]
+  set hold_tns [figure {report_tns -min -digits 1} {tns min (\S+)}]
+
+  # Find hold at the tiles' own registers, to set against the tile timed alone
+  set tile_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[string match u_tile* [get_full_name $pin]]} {
+      lappend tile_pins $pin
+    }
+  }
+  set path [find_timing_paths -path_delay min -to $tile_pins -group_path_count 1]
+  if {[llength $tile_pins] == 0 || [llength $path] != 1} {
+    error "no hold path to the tiles' registers"
+  }
+  set tile_hold [format %.1f [get_property $path slack]]
+} error]} {
+  puts "flat timing: ERROR $error"
+  puts "flat timing: FAIL $mode $corner"
+  exit 1
+}
+
+set summary [format "%-12s %-3s setup WNS %8s TNS %10s  hold WNS %8s TNS %10s  tile registers' hold %8s ps" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $tile_hold]
+set channel [open $out_dir/summary.rpt w]
+puts $channel $summary
+close $channel
+puts "flat timing: $summary"
+
+if {$setup_wns < 0 || $hold_wns < 0} {
+  puts "flat timing: FAIL $mode $corner, negative slack (paths in $out_dir)"
+  exit 1
+}
+puts "flat timing: PASS $mode $corner"
