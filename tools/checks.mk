@@ -1,0 +1,23 @@
+# Parasitics for the project's own checks, extracted by laypnr from each final database
+
+BUILD ?= build
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_PNR ?= laypnr
+CHECKS_THREADS ?= 4
+
+.PHONY: spef-checks
+
+# Extract one level: level name
+define checks_spef
+$(CHECKS_DIR)/spef/$(1).spef: $(BUILD)/$(1)/final/$(1).odb flow/checks/write_spef.tcl
+	@mkdir -p $$(@D)
+	@echo "laypnr: parasitics of $(1)"
+	@IN_DB=$$< OUT_SPEF=$$@.part THREADS=$(CHECKS_THREADS) \
+	  $(CHECKS_PNR) -threads $(CHECKS_THREADS) -exit flow/checks/write_spef.tcl > $(CHECKS_DIR)/spef/$(1).log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/spef/$(1).log; exit 1; }
+	@mv $$@.part $$@
+endef
+$(eval $(call checks_spef,mcs_tile))
+$(eval $(call checks_spef,mcs_top))
+
+spef-checks: $(CHECKS_DIR)/spef/mcs_tile.spef $(CHECKS_DIR)/spef/mcs_top.spef
