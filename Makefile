@@ -15,6 +15,7 @@ help:
 	@echo "make synth                 synthesis of the tile and the top"
 	@echo "make final-tile views-tile the tile to GDS and its abstract and timing views"
 	@echo "make final-top             the top to GDS, with the tile's views"
+	@echo "make handoff               hand-off views of both levels from their final layouts"
 	@echo "make ci                    the checks that run on every landing"
 	@echo "make signoff               every level from a clean checkout, then sign-off"
 
@@ -23,6 +24,9 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/pnr_top.mk
+include tools/handoff.mk
+include tools/checks.mk
+include mk/checks.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels

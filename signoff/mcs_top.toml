@@ -1,0 +1,52 @@
+# Muskingum-MCS top
+# The bump feed points are generated from the floorplan by flow/top/write_bumps.tcl
+include = ["signoff/mcs_top.limits.toml", "build/mcs_top/floorplan/mcs_top_bumps.toml"]
+design = "design.json"
+
+[vars]
+tile_views = "build/mcs_tile/views"
+
+[files]
+synth = "build/mcs_top/synth/mcs_top.v"
+def = "build/mcs_top/final/mcs_top.def"
+gds = "build/mcs_top/final/mcs_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcs_top_func.sdc"]
+
+[[mode]]
+name = "func_sw_off"
+sdc = ["constraints/mcs_top_func_sw_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcs_top_shift.sdc"]
+
+# Hardened tile, eight copies
+[[macro]]
+name = "mcs_tile"
+lef = "$tile_views/mcs_tile.lef"
+gds = "build/mcs_tile/final/mcs_tile.gds"
+lib = { slow = "$tile_views/mcs_tile_SS.lib", typical = "$tile_views/mcs_tile_TT.lib", fast = "$tile_views/mcs_tile_FF.lib" }
+
+# Block reset: asserted asynchronously, released through mcs_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "func_sw_off"]
+reason = "outside pin, asserted asynchronously; it reaches only the clear pins of the two-stage reset synchronizer"
+
+# In test mode the synchronizer is bypassed and rst_n drives the reset registers directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, and rst_n is held inactive through the shift"
+
+# Scan flip-flops and chains come with the layout; the RTL's scan ports are tied or unread
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains"
