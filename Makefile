@@ -26,6 +26,7 @@ include tools/pnr.mk
 include tools/pnr_top.mk
 include tools/handoff.mk
 include tools/checks.mk
+include tools/netlist_sim.mk
 include mk/checks.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
