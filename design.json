@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=sw_off",

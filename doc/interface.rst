@@ -279,7 +279,8 @@ Register timing:
 
 * A write takes effect at the end of its data phase. A read returns the
   register's value in its data phase, so a read in the cycle after a write to
-  the same register returns the value written.
+  the same register returns the value written. ``HRDATA`` carries no meaning
+  outside the data phase of a read.
 * ``SLOT_COUNT`` advances at the end of phase 7 of each slot. ``GRANT_COUNT``
   adds the number of outputs granted in the slot at the end of phase 7 of that
   slot. A read returns the value in the cycle of its data phase. A
