@@ -5,4 +5,5 @@ r02,tile,final,0.069,0,0.0095,0,0,2237,15934,r02_tile_utilization.rst
 r03,tile,final,0.060,0,0.0099,0,0,2239,16048,r02_tile_utilization.rst
 r04,top,place,-0.193,,,1148,,,,r04_top_band_and_hop.rst
 r05,top,final,0.055,0,0.013,0,0,,,r05_top_route.rst
+r06,top,final,0.008,0,0.013,3958,0,2035,18002,r06_top_closure.rst
 r07,tile,sign-off,0.0759,0,0.0098,0,0,2217,16048,r07_tile_signoff.rst

@@ -1,6 +1,7 @@
 # ASAP7 kit
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] extract.tcl]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 

@@ -31,8 +31,7 @@ write_sdc $out_dir/mcs_tile.sdc
 # Report timing on extracted wires in the functional mode
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing
 source $flow_dir/tile/report.tcl
 report_worst_slack -min -digits 1 >> $out_dir/summary.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $out_dir/hold.rpt

@@ -12,8 +12,7 @@ read_sdc $::env(VIEWS_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Extract and write the timing view
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing
 write_timing_model -library_name mcs_tile_$corners $out_dir/mcs_tile_$corners.lib
 
 # Write the abstract once, with the slow corner

@@ -6,6 +6,7 @@
 set skew_budget 30.0
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 set corner $::env(CORNER)
 read_db $::env(IN_DB)
 read_corner_cells $corner
@@ -15,8 +16,12 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 source $platform/setRC.tcl
 if {$::env(PARASITICS) == "extract"} {
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing
+  extract_for_timing
+} elseif {$::env(PARASITICS) == "global_route"} {
+  stage_hook estimates
+  set_top_routing
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -29,45 +34,6 @@ proc say {text} {
   puts $report $text
 }
 say "clock skew at $corner, parasitics: $::env(PARASITICS), budget: $skew_budget ps"
-
-# Read the tile's clock tree delay against input slew from its timing view
-proc clock_tree_table {lib_file kind} {
-  set stream [open $lib_file]
-  set text [read $stream]
-  close $stream
-  set pin_at [string first {pin("sclk")} $text]
-  if {$pin_at < 0} {
-    error "$lib_file has no pin sclk"
-  }
-  set kind_at [string first "timing_type : $kind;" $text $pin_at]
-  if {$kind_at < 0} {
-    error "$lib_file gives sclk no $kind"
-  }
-  if {![regexp -start $kind_at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-    error "cannot read the $kind table of sclk in $lib_file"
-  }
-  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
-  if {![regexp $pattern $text -> index]} {
-    error "cannot read template $template in $lib_file"
-  }
-  set slews [split [string map {" " ""} $index] ,]
-  set delays [split [string map {" " ""} $values] ,]
-  if {[llength $slews] != [llength $delays]} {
-    error "the $kind table of sclk in $lib_file does not match its template"
-  }
-  return [list $slews $delays]
-}
-
-proc interpolate {table slew} {
-  lassign $table slews delays
-  set last [expr {[llength $slews] - 1}]
-  for {set i 0} {$i < $last - 1 && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
-  set s0 [lindex $slews $i]
-  set s1 [lindex $slews [expr {$i + 1}]]
-  set d0 [lindex $delays $i]
-  set d1 [lindex $delays [expr {$i + 1}]]
-  return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
-}
 
 set late_table [clock_tree_table $tile_lib max_clock_tree_path]
 set early_table [clock_tree_table $tile_lib min_clock_tree_path]

@@ -1,6 +1,7 @@
 # Top layout: shared settings
 
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] .. common extract.tcl]
 set stage_dir $::env(STAGE_DIR)
 set common_dir [file normalize [file join [file dirname [info script]] .. common]]
 file mkdir $stage_dir
@@ -81,4 +82,18 @@ proc write_stage {name} {
   write_db $stage_dir/mcs_top.odb
   write_def $stage_dir/mcs_top.def
   puts "saved $name: $stage_dir/mcs_top.odb and .def"
+}
+
+# Route signals on M2 to M7 and the clock on M5 to M7, with most of M2 kept to the
+# cells' pins. A third of M4 and M6 is held back in the center's band rows, so that
+# the router lifts part of the merge's wiring into the nearly empty center above.
+proc set_top_routing {} {
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.8
+  set center_band [list [floorplan_value center_x0] [floorplan_value band_bottom] \
+    [floorplan_value center_x1] [floorplan_value band_top]]
+  set_global_routing_region_adjustment $center_band -layer M4 -adjustment 0.35
+  set_global_routing_region_adjustment $center_band -layer M6 -adjustment 0.35
+  set_global_routing_region_adjustment $center_band -layer M2 -adjustment 0.9
 }

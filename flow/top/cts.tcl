@@ -1,36 +1,63 @@
 # Top clock tree
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 read_db $::env(IN_DB)
 read_corner_views
 read_constraints $::env(FUNC_SDC)
 source $platform/setRC.tcl
-# Keep the clock's east-west wires to M6, so that the trunk along the band is
-# priced on the layer it is routed on
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.8
+set_top_routing
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
-# Price clock wires as M5, where the trunk along the band will run
+# Price the register trees' wires as M5, and estimates as extraction will price them
 set_wire_rc -clock -layer M5
+stage_hook estimates
 
-# Build the tree from LVT buffers
-# The tile's clock pin is a sink with the insertion delay of its timing view
-# (max_clock_tree_path), so the builder reaches each tile pin earlier than the
-# center's registers by the tile's own tree.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+set report [open $stage_dir/mcs_top_cts.rpt w]
+proc say {text} {
+  global report
+  puts $text
+  puts $report $text
+}
+
+# Build the trunk to the tiles' clock pins and the taps of the top's registers
+set register_nets [build_clock_trunk]
+detailed_placement
+
+# Give the trunk's long wires twice the spacing
+create_ndr -name clock_trunk -spacing *2
+foreach net {clock_root_net clock_sides clock_run_west clock_run_east clock_branch_west_net \
+               clock_branch_east_net clock_pair0_net clock_pair1_net clock_pair2_net clock_pair3_net} {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# Build each group's register tree below its tap from LVT buffers, with no skew
+# on purpose, since the taps are balanced against the tiles afterwards
+set tree_options {}
+stage_hook tree
+clock_tree_synthesis -clk_nets $register_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 30
+  {*}$tree_options
 set_propagated_clock [all_clocks]
 stage_hook cts
 
 # Read the constraints again so that port delays follow the tree
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-estimate_parasitics -placement
 
-# Repair slew and load with the test inputs free
+# Delay the register taps until each group meets the tiles' clock, their own tree
+# included, at both corners. This is judged on global routes, because the
+# placement estimate prices the trunk's long wires about three times too slow.
+global_route -congestion_iterations 30 -allow_congestion
+set groups [clock_tap_groups]
+say "clock balance on global routes"
+balance_clock_trunk $groups -global_routing
+say "clock tree cells held: [hold_clock_tree 1]"
+detailed_placement
+
+# Repair slew and load with the test inputs free, on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
 read_constraints $::env(LAYOUT_SDC)
 repair_design
 
@@ -53,6 +80,7 @@ repair_timing -hold -hold_margin 10
 read_constraints $::env(FUNC_SDC)
 repair_timing -setup
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 
@@ -60,15 +88,12 @@ write_stage cts
 write_sdc $stage_dir/mcs_top.sdc
 
 # Report the tree and the hops in the functional mode
-set report [open $stage_dir/mcs_top_cts.rpt w]
-proc say {text} {
-  global report
-  puts $text
-  puts $report $text
-}
 source [file join [file dirname [info script]] hop_timing.tcl]
-estimate_parasitics -placement
-hop_table "SS and FF, wires estimated from placement" 1
+estimate_parasitics -global_routing
+say ""
+say "clock balance after repair"
+report_clock_balance $groups
+hop_table "SS and FF, wires estimated from global routing" 1
 hop_paths cts
 close $report
 report_clock_latency -include_internal_latency > $stage_dir/clock_latency.rpt

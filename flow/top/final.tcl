@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] hop_timing.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 read_db $::env(IN_DB)
 read_corner_views
 set ::clock_tree_built 1
@@ -39,14 +40,15 @@ write_verilog -include_pwr_gnd $stage_dir/mcs_top_pg.v
 write_sdc $stage_dir/mcs_top.sdc
 
 # Report timing on extracted wires in the functional mode
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing
 set report [open $stage_dir/mcs_top_final.rpt w]
 proc say {text} {
   global report
   puts $text
   puts $report $text
 }
+say "clock balance on extracted wires"
+report_clock_balance [clock_tap_groups]
 hop_table "SS and FF, extracted" 1
 hop_paths final
 close $report

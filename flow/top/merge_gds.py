@@ -80,7 +80,11 @@ def main():
             errors += 1
     if errors:
         sys.exit(f"{errors} errors, {out_file} not written")  # noqa: F821
-    merged.write(out_file)  # noqa: F821
+    # Write no dates, so that the same layout always gives the same file
+    options = pya.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    merged.write(out_file, options)  # noqa: F821
     print(f"wrote {out_file}: {merged.cells()} cells")  # noqa: F821
 
 

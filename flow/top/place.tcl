@@ -9,12 +9,8 @@ read_slow_views
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# Route the top on M2 to M7 with the platform's adjustment of 0.25, but keep most
-# of M2 to the cells' pins, so that long east-west wires take M4 and M6. The
-# clock's east-west wires keep to M6.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.8
+# Route the top on M2 to M7 with the platform's adjustment of 0.25
+set_top_routing
 
 # Keep repair to the platform's cells, and out of SLVT, whose share synthesis sets
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
