@@ -9,7 +9,7 @@ TILE_FUNC_SDC ?= constraints/mcs_tile_func.sdc
 TILE_VIEWS_SDC ?= constraints/mcs_tile_views.sdc
 TILE_CONSTRAINTS := $(filter-out constraints/mcs_top%,$(wildcard constraints/*.sdc))
 TILE_FLOW := flow/tile
-TILE_SHARED := $(wildcard flow/common/*.tcl) $(TILE_FLOW)/report.tcl
+TILE_SHARED := $(wildcard flow/common/*.tcl) $(TILE_FLOW)/report.tcl tools/extract_hook.tcl
 
 .PHONY: FORCE
 
@@ -25,7 +25,7 @@ endef
 define tile_run
 	@echo "laypnr: $(1) of mcs_tile, corners $(3)"
 	@NETLIST=$(TILE_NETLIST) SDC_FILE=$(TILE_SDC) FUNC_SDC_FILE=$(TILE_FUNC_SDC) \
-	  VIEWS_SDC_FILE=$(TILE_VIEWS_SDC) IN_DB=$(TILE_DIR)/$(2)/mcs_tile.odb \
+	  VIEWS_SDC_FILE=$(TILE_VIEWS_SDC) HOOK_EXTRACT=tools/extract_hook.tcl IN_DB=$(TILE_DIR)/$(2)/mcs_tile.odb \
 	  OUT_DIR=$(TILE_DIR)/$(1) THREADS=$(PNR_THREADS) CORNERS="$(3)" \
 	  /usr/bin/time -f "$(4): %e s wall, %M KB peak" -o $(TILE_DIR)/$(1)/$(4).time \
 	  $(PNR) -threads $(PNR_THREADS) -exit $(TILE_FLOW)/$(1).tcl > $(TILE_DIR)/$(1)/$(4).log 2>&1 \
@@ -91,12 +91,18 @@ TILE_CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 .PHONY: gds-tile
 gds-tile: $(TILE_DIR)/final/mcs_tile.gds
 
-$(TILE_DIR)/final/mcs_tile.gds: $(TILE_DIR)/final/mcs_tile.def
+$(TILE_DIR)/final/gds.sha256: $(TILE_DIR)/final/mcs_tile.def $(TILE_CELL_GDS) flow/common/gds_dates.py FORCE
+	$(tile_digest)
+
+$(TILE_DIR)/final/mcs_tile.gds: $(TILE_DIR)/final/gds.sha256
 	$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(TILE_DIR)/final/klayout.lyt \
 	  --lef-files $(TILE_LEFS) --reference-dir $(TILE_DIR)/final
-	klayout -zz -rd design_name=mcs_tile -rd in_def=$< -rd in_files="$(TILE_CELL_GDS)" \
+	klayout -zz -rd design_name=mcs_tile -rd in_def=$(TILE_DIR)/final/mcs_tile.def -rd in_files="$(TILE_CELL_GDS)" \
 	  -rd layer_map= -rd seal_file= -rd out_file=$(@:.gds=.part.gds) \
 	  -rd tech_file=$(TILE_DIR)/final/klayout.lyt \
 	  -rm $(FLOW_HOME)/util/def2stream.py > $(TILE_DIR)/final/gds.log 2>&1
-	mv $(@:.gds=.part.gds) $@
+	klayout -zz -rd in_file=$(@:.gds=.part.gds) -rd out_file=$(@:.gds=.dated.gds) \
+	  -r flow/common/gds_dates.py >> $(TILE_DIR)/final/gds.log 2>&1
+	rm $(@:.gds=.part.gds)
+	mv $(@:.gds=.dated.gds) $@

@@ -18,13 +18,15 @@ TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/mcs_tile_SS.lib
 TOP_TILE_LIBS := $(foreach corner,SS FF,$(TOP_TILE_VIEWS)/mcs_tile_$(corner).lib)
 TOP_CONSTRAINTS := $(filter-out constraints/mcs_tile%,$(wildcard constraints/*.sdc))
 TOP_FLOW := flow/top
-TOP_COMMON := $(TOP_FLOW)/common.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+TOP_COMMON := $(TOP_FLOW)/common.tcl flow/common/extract.tcl tools/extract_hook.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 TOP_TILE_GDS ?= $(BUILD)/mcs_tile/final/mcs_tile.gds
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
 # laypnr's own commands stand in hooks, which the scripts source at named points
 TOP_ROUTE_HOOK := tools/top_route_hook.tcl
-TOP_HOOKS := HOOK_ROUTE=$(TOP_ROUTE_HOOK)
+TOP_ESTIMATE_HOOK := tools/top_estimate_hook.tcl
+TOP_TREE_HOOK := tools/top_tree_hook.tcl
+TOP_HOOKS := HOOK_EXTRACT=tools/extract_hook.tcl HOOK_ROUTE=$(TOP_ROUTE_HOOK) HOOK_ESTIMATES=$(TOP_ESTIMATE_HOOK) HOOK_TREE=$(TOP_TREE_HOOK)
 
 .PHONY: floorplan-top place-top cts-top route-top final-top gds-top image-top clock-skew-top FORCE
 
@@ -80,7 +82,7 @@ place-top: $(TOP_PNR_DIR)/place/mcs_top.odb
 
 # Clock tree, then setup and hold repair at both corners
 $(TOP_PNR_DIR)/cts/inputs.sha256: $(TOP_PNR_DIR)/place/mcs_top.odb $(TOP_TILE_LIBS) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
-    $(addprefix $(TOP_FLOW)/,cts.tcl hop_timing.tcl) FORCE
+    $(addprefix $(TOP_FLOW)/,cts.tcl clock_trunk.tcl hop_timing.tcl) $(TOP_ESTIMATE_HOOK) $(TOP_TREE_HOOK) FORCE
 	$(top_digest)
 
 $(TOP_PNR_DIR)/cts/mcs_top.odb $(TOP_PNR_DIR)/cts/mcs_top.def &: $(TOP_PNR_DIR)/cts/inputs.sha256
@@ -90,7 +92,7 @@ cts-top: $(TOP_PNR_DIR)/cts/mcs_top.odb
 
 # Global route, repair, detailed route on M2 to M7
 $(TOP_PNR_DIR)/route/inputs.sha256: $(TOP_PNR_DIR)/cts/mcs_top.odb $(TOP_TILE_LIBS) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
-    $(addprefix $(TOP_FLOW)/,route.tcl hop_timing.tcl band_tracks.tcl) $(TOP_ROUTE_HOOK) FORCE
+    $(addprefix $(TOP_FLOW)/,route.tcl clock_trunk.tcl hop_timing.tcl band_tracks.tcl) $(TOP_ROUTE_HOOK) $(TOP_ESTIMATE_HOOK) FORCE
 	$(top_digest)
 
 $(TOP_PNR_DIR)/route/mcs_top.odb $(TOP_PNR_DIR)/route/mcs_top.def &: $(TOP_PNR_DIR)/route/inputs.sha256
@@ -102,7 +104,7 @@ route-top: $(TOP_PNR_DIR)/route/mcs_top.odb
 TOP_FINAL := $(addprefix $(TOP_PNR_DIR)/final/mcs_top,.odb .def .v)
 
 $(TOP_PNR_DIR)/final/inputs.sha256: $(TOP_PNR_DIR)/route/mcs_top.odb $(TOP_TILE_LIBS) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
-    $(addprefix $(TOP_FLOW)/,final.tcl hop_timing.tcl) FORCE
+    $(addprefix $(TOP_FLOW)/,final.tcl clock_trunk.tcl hop_timing.tcl) FORCE
 	$(top_digest)
 
 $(TOP_FINAL) &: $(TOP_PNR_DIR)/final/inputs.sha256
@@ -117,10 +119,13 @@ TOP_CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 gds-top: $(TOP_PNR_DIR)/final/mcs_top.gds
 
-$(TOP_PNR_DIR)/final/mcs_top.gds: $(TOP_PNR_DIR)/final/mcs_top.def $(TOP_TILE_GDS) $(TOP_FLOW)/merge_gds.py
+$(TOP_PNR_DIR)/final/gds.sha256: $(TOP_PNR_DIR)/final/mcs_top.def $(TOP_TILE_GDS) $(TOP_CELL_GDS) $(TOP_FLOW)/merge_gds.py FORCE
+	$(top_digest)
+
+$(TOP_PNR_DIR)/final/mcs_top.gds: $(TOP_PNR_DIR)/final/gds.sha256
 	@echo "klayout: GDS of mcs_top with $(TOP_TILE_GDS)"
 	@/usr/bin/time -f "gds: %e s wall, %M KB peak" -o $(@D)/gds.time \
-	  klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd def_file=$< -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	  klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd def_file=$(TOP_PNR_DIR)/final/mcs_top.def -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
 	  -rd lef_files_text="$(TOP_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" -rd block_gds="mcs_tile=$(TOP_TILE_GDS)" \
 	  -rd top=mcs_top -rd out_file=$(@:.gds=.part.gds) > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@mv $(@:.gds=.part.gds) $@
@@ -131,16 +136,16 @@ clock-skew-top: $(foreach stage,cts final,$(foreach corner,SS FF,$(TOP_PNR_DIR)/
 
 define top_skew
 $(TOP_PNR_DIR)/$(1)/clock_skew_$(2).rpt: $(TOP_PNR_DIR)/$(1)/mcs_top.odb $(TOP_TILE_VIEWS)/mcs_tile_$(2).lib \
-    $(TOP_FUNC_SDC) $(TOP_FLOW)/clock_skew.tcl $(TOP_FLOW)/common.tcl
+    $(TOP_FUNC_SDC) $(addprefix $(TOP_FLOW)/,clock_skew.tcl clock_trunk.tcl common.tcl) $(TOP_ESTIMATE_HOOK)
 	@echo "laypnr: clock skew of mcs_top at $(1), corner $(2)"
-	@PLATFORM_DIR=$(ASAP7_DIR) STAGE_DIR=$(TOP_PNR_DIR)/$(1) THREADS=$(TOP_PNR_THREADS) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	@PLATFORM_DIR=$(ASAP7_DIR) STAGE_DIR=$(TOP_PNR_DIR)/$(1) THREADS=$(TOP_PNR_THREADS) TILE_VIEWS=$(TOP_TILE_VIEWS) $(TOP_HOOKS) \
 	  IN_DB=$$< CORNER=$(2) FUNC_SDC=$(TOP_FUNC_SDC) PARASITICS=$(3) \
 	  taskset -c $(TOP_PNR_CPUS) $(TOP_PNR) -threads $(TOP_PNR_THREADS) -exit $(TOP_FLOW)/clock_skew.tcl \
 	  > $(TOP_PNR_DIR)/$(1)/clock_skew_$(2).log 2>&1 || { rm -f $$@; tail -30 $(TOP_PNR_DIR)/$(1)/clock_skew_$(2).log; exit 1; }
 	@tail -1 $$@
 endef
-$(eval $(call top_skew,cts,SS,placement))
-$(eval $(call top_skew,cts,FF,placement))
+$(eval $(call top_skew,cts,SS,global_route))
+$(eval $(call top_skew,cts,FF,global_route))
 $(eval $(call top_skew,final,SS,extract))
 $(eval $(call top_skew,final,FF,extract))
 
