@@ -73,6 +73,26 @@ foreach port {32 33 34 35} {
     -buffer_name port_buffer_scan_in_$port -net_name port_net_scan_in_$port
 }
 
+# Keep every repair off the nets from a switched tile to its clamps, and off the clamps themselves.
+# A buffer there would be an always-on cell with a floating input while VDD_SW is off, and a
+# remapped clamp could no longer be found by name; buffers go after the clamp instead.
+set switched_nets {}
+foreach tile {u_tile4 u_tile5 u_tile6 u_tile7} {
+  foreach pin [get_pins -of_objects [get_cells $tile] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend switched_nets $net
+    }
+  }
+}
+set clamp_cells [get_cells -quiet {u_clamp_up* u_clamp_scan* u_clamp_link* u_clamp_req*}]
+puts "clamps kept: [llength $switched_nets] nets out of tiles 4 to 7, [llength $clamp_cells] clamp cells"
+if {[llength $switched_nets] == 0 || [llength $clamp_cells] == 0} {
+  error "no switched tile nets or clamp cells found"
+}
+set_dont_touch $switched_nets
+set_dont_touch $clamp_cells
+
 # Repair slew and load with the test inputs free, so that scan_en gets a buffer tree
 read_constraints $::env(LAYOUT_SDC)
 estimate_parasitics -placement
