@@ -7,3 +7,5 @@ r04,top,place,-0.193,,,1148,,,,r04_top_band_and_hop.rst
 r05,top,final,0.055,0,0.013,0,0,,,r05_top_route.rst
 r06,top,final,0.008,0,0.013,3958,0,2035,18002,r06_top_closure.rst
 r07,tile,sign-off,0.0759,0,0.0098,0,0,2217,16048,r07_tile_signoff.rst
+r08,top,final,-0.005,0,0.010,,0,2052,18155,r08_clamp_nets.rst
+r09,top,sign-off,0.0022,0,0.0086,,0,2052,18155,r09_top_signoff.rst
