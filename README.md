@@ -21,7 +21,7 @@ same tile as at a772d5d). **The top is not signed off.** Its whole run (r09,
 layout of commit a772d5d) passes every check but two: `ir` (VDD_SW drop 2.12%
 at u_tile7 against the top's share of 1.9%) and `structure` (unread AHB-Lite
 inputs and constant responses that the configuration did not yet list; listed
-since, and `--only structure` passes). The open items stand in [signoff/pending](signoff/pending).
+since, and `--only structure` passes). The open items stand in the pending list (`signoff/pending`).
 
 RTL freeze: the RTL of commit d493db1. Any later RTL change needs a reason
 from a report, a review or a failing test, named in runs/.
@@ -71,7 +71,7 @@ checks on the same layouts.
 
 You need the installed tools of the ASAP7 flow machine: the synthesis,
 place-and-route, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout, Yosys,
+[Tools](tools/README.rst), Verilator, OpenROAD, KLayout, Yosys,
 Python 3, and the sign-off command `signoff`, which is the project's
 sign-off. The ASAP7 kit is read where it is installed (`$FLOW_HOME`).
 
@@ -91,13 +91,13 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
 ## Documents
 
-* [doc/spec.rst](doc/spec.rst): the specification, with the slot pipeline,
+* [Muskingum-MCS specification](doc/spec.rst): the specification, with the slot pipeline,
   floorplan, clocking and the derived sizes and budgets.
-* [doc/interface.rst](doc/interface.rst): every port and register, and the
+* [Muskingum-MCS interface](doc/interface.rst): every port and register, and the
   outcome wherever requests meet.
-* [doc/design_review.rst](doc/design_review.rst): the review findings and
+* [Muskingum-MCS design review](doc/design_review.rst): the review findings and
   what covers each.
-* [doc/pin_order_link.rst](doc/pin_order_link.rst): the link layer's pin
+* [Link-layer pin order](doc/pin_order_link.rst): the link layer's pin
   order.
-* [runs/](runs/): the runs table and a record of each run that decided
+* [Runs](runs/runs.csv): the runs table and a record of each run that decided
   something.
