@@ -34,7 +34,6 @@ include mk/checks.mk
 ci: ci-function ci-layout ci-early
 
 ci-function:
-	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/mcs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
 	$(SIGNOFF) run signoff/mcs_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/ci/tile_function
 
