@@ -31,9 +31,10 @@ include mk/checks.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels
-ci: ci-function ci-layout ci-early
+ci: ci-layout ci-early ci-function
 
-ci-function:
+# The top's configuration includes the bump feed points that its floorplan writes
+ci-function: floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
 	$(SIGNOFF) run signoff/mcs_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/ci/tile_function
 
