@@ -44,7 +44,7 @@ ci-layout: place-tile
 
 ci-early: views-tile
 	$(SIGNOFF) run signoff/mcs_tile.toml --early $(BUILD)/mcs_tile/place/mcs_tile.def --out $(BUILD)/ci/tile_early
-	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml --early $(BUILD)/mcs_top/synth/mcs_top.v --out $(BUILD)/ci/top_early
 
 # Sign-off of every level, tile first, from a clean build
