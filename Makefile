@@ -17,7 +17,9 @@ help:
 	@echo "make final-top             the top to GDS, with the tile's views"
 	@echo "make handoff               hand-off views of both levels from their final layouts"
 	@echo "make ci                    the checks that run on every landing"
-	@echo "make signoff               every level from a clean checkout, then sign-off"
+	@echo "make signoff               every level from a clean checkout, then sign-off and the own checks"
+	@echo "make checks                flat timing, SLVT share, channel widths and the IR sum"
+	@echo "make check-faults          each own check on a bad input, which it must reject"
 
 # Tool commands and their rules
 include tools/sim.mk
@@ -47,15 +49,28 @@ ci-early: views-tile
 	$(MAKE) --no-print-directory floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml --early $(BUILD)/mcs_top/synth/mcs_top.v --out $(BUILD)/ci/top_early
 
-# Sign-off of every level, tile first, from a clean build
-signoff: signoff-tile signoff-top
+# Sign-off of every level, tile first, from a clean build, then the project's own checks
+# of the targets that sign-off does not measure, and each of those checks on its bad input.
+# Every part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := checks netlist-sim clock-skew-top check-faults netlist-sim-faults
+
+signoff:
+	@failed=""; \
+	for part in signoff-tile signoff-top $(OWN_CHECKS); do \
+	  echo "== make $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: every level signed off, and the project's own checks pass"
 
 signoff-tile: views-tile
 	python3 flow/checks/check_tile_floorplan.py --def $(BUILD)/mcs_tile/final/mcs_tile.def
-	$(SIGNOFF) run signoff/mcs_tile.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/mcs_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/mcs_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/mcs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -464,4 +464,14 @@ tile and 1.9% from the bumps to the tile pins and the top's cells, on each of
 tiles 0 to 3 and the center, and ``VDD_SW`` and ``VSS`` over tiles 4 to 7,
 where the north-row bump nearest each switched tile's center is ``VDD_SW``.
 
+Each bump's landing pad is 16 um square on M9, wider than the 12 um pitch of
+one net's M9 straps, so every pad lies over at least one strap of its own
+net. The pad joins every own strap that lies wholly under it along the whole
+16 um of the overlap, and the IR analysis feeds each bump there: at points on
+the strap's center line, one strap width (1.6 um) apart, that tile the
+overlap. The pad's 16 um span always crosses an M8 strap of its net, whose
+pitch is 10.8 um, so the current reaches the mesh without running along M9
+first. A single feed point at the pad's center, 5 um from the nearest M8
+crossing, read about 6 mV more on each ``VDD_SW`` bump (run r10).
+
 SLVT cells are limited to 35% of the cells at each level.

@@ -43,3 +43,56 @@ check-channels: $(BUILD)/mcs_top/final/mcs_top.def $(BUILD)/mcs_tile/views/mcs_t
 ir-sum:
 	python3 flow/checks/ir_sum.py --tile $(BUILD)/signoff/mcs_tile --top $(BUILD)/signoff/mcs_top \
 	  --top-def $(BUILD)/mcs_top/final/mcs_top.def --lef $(BUILD)/mcs_tile/views/mcs_tile.lef
+
+# Each check of the project's own on a bad input, which it must reject. A fault that a
+# check passes, or a check that cannot run on the good input, fails this target.
+CHECK_FAULT_DIR ?= $(CHECKS_DIR)/faults
+IR_CASES := tests/cases/ir
+
+# Run a command that must fail: name, command; its log goes to the fault folder
+define expect_failure
+	@mkdir -p $(CHECK_FAULT_DIR)
+	@if $(2) > $(CHECK_FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "FAULT MISSED $(1): the check passed on its bad input (log $(CHECK_FAULT_DIR)/$(1).log)"; exit 1; \
+	else echo "fault caught  $(1)"; tail -2 $(CHECK_FAULT_DIR)/$(1).log | sed 's/^/    /'; fi
+endef
+
+.PHONY: check-faults fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing
+
+check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing
+
+# IR sum: a good case must pass, a switched tile over the limit and a report with no ir check must fail
+fault-ir-sum:
+	@mkdir -p $(CHECK_FAULT_DIR)
+	@python3 flow/checks/ir_sum.py --tile $(IR_CASES)/tile --top $(IR_CASES)/top \
+	  --top-def $(IR_CASES)/mcs_top.def --lef $(IR_CASES)/mcs_tile.lef > $(CHECK_FAULT_DIR)/ir_sum_good.log 2>&1 \
+	  || { cat $(CHECK_FAULT_DIR)/ir_sum_good.log; echo "ir sum fails its good case"; exit 1; }
+	$(call expect_failure,ir_sum_over,python3 flow/checks/ir_sum.py --tile $(IR_CASES)/tile --top $(IR_CASES)/top_over \
+	  --top-def $(IR_CASES)/mcs_top.def --lef $(IR_CASES)/mcs_tile.lef)
+	$(call expect_failure,ir_sum_missing,python3 flow/checks/ir_sum.py --tile $(IR_CASES)/tile --top $(IR_CASES)/top_missing \
+	  --top-def $(IR_CASES)/mcs_top.def --lef $(IR_CASES)/mcs_tile.lef)
+
+# Channels: one tile moved 2 um east widens its west channel past the limit
+fault-channels: $(BUILD)/mcs_top/final/mcs_top.def $(BUILD)/mcs_tile/views/mcs_tile.lef
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 tests/faults/tile_shift_east.py $(BUILD)/mcs_top/final/mcs_top.def $(CHECK_FAULT_DIR)/mcs_top_shifted.def u_tile2 2.0
+	$(call expect_failure,channels,python3 flow/checks/check_channels.py --def $(CHECK_FAULT_DIR)/mcs_top_shifted.def \
+	  --lef $(BUILD)/mcs_tile/views/mcs_tile.lef --tile-def $(BUILD)/mcs_tile/final/mcs_tile.def)
+
+# SLVT share: the tile's RVT logic cells turned SLVT
+fault-slvt: $(BUILD)/mcs_tile/final/mcs_tile.def $(BUILD)/mcs_top/final/mcs_top.def
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 tests/faults/slvt_swap.py $(BUILD)/mcs_tile/final/mcs_tile.def $(CHECK_FAULT_DIR)/mcs_tile_slvt.def
+	$(call expect_failure,slvt,python3 flow/checks/slvt_share.py --macro mcs_tile \
+	  --level mcs_tile $(CHECK_FAULT_DIR)/mcs_tile_slvt.def --level mcs_top $(BUILD)/mcs_top/final/mcs_top.def)
+
+# Tile floorplan: one link pin moved to the south edge
+fault-tile-floorplan: $(BUILD)/mcs_tile/final/mcs_tile.def
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 tests/faults/link_pin_south.py $(BUILD)/mcs_tile/final/mcs_tile.def $(CHECK_FAULT_DIR)/mcs_tile_pin_south.def
+	$(call expect_failure,tile_floorplan,python3 flow/checks/check_tile_floorplan.py --def $(CHECK_FAULT_DIR)/mcs_tile_pin_south.def)
+
+# Flat timing: 60 ps more hold uncertainty than the specification's, at FF in func
+fault-flat-timing:
+	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory flat-timing-func-FF \
+	  FLAT_SDC=tests/faults/flat_hold_margin.sdc FLAT_DIR=$(CHECK_FAULT_DIR)/flat)

@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--top", default="build/signoff/mcs_top", help="the top's sign-off folder")
     parser.add_argument("--top-def", default="build/mcs_top/final/mcs_top.def")
     parser.add_argument("--lef", default="build/mcs_tile/views/mcs_tile.lef")
+    parser.add_argument("--supply-v", type=float, default=0.7, help="the supply at the power corner, in volts")
     arguments = parser.parse_args()
 
     # Read both levels
@@ -135,7 +136,13 @@ def main():
             share, millivolts = levels["top"]["VDD_SW"]
             if share <= 0:
                 raise ValueError("the top's VDD_SW drop is not positive, so its supply cannot be derived")
-            supply_v = millivolts / 1e3 / (share / 100)
+            # The report's millivolts are rounded to 0.1 mV, too coarse to derive the supply
+            # from; the supply is the typical corner's, and the report must agree with it.
+            supply_v = arguments.supply_v
+            derived_v = millivolts / 1e3 / (share / 100)
+            if abs(derived_v - supply_v) > 0.01 * supply_v:
+                raise ValueError(f"the top's VDD_SW drop of {share}% and {millivolts} mV gives a supply of "
+                                 f"{derived_v:.4f} V, not {supply_v} V")
             boxes = read_tile_boxes(arguments.top_def, arguments.lef, SWITCHED)
             rows, worst = drops_over_tiles(voltage_file, supply_v, boxes)
             print(f"ir sum: {rows} rows in {voltage_file}, supply {supply_v:.4f} V", flush=True)
