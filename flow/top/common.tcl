@@ -97,3 +97,95 @@ proc set_top_routing {} {
   set_global_routing_region_adjustment $center_band -layer M6 -adjustment 0.35
   set_global_routing_region_adjustment $center_band -layer M2 -adjustment 0.9
 }
+
+# The nets out of tiles 4 to 7, found from the tiles' output pins
+proc switched_output_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach t {4 5 6 7} {
+    foreach iterm [[$block findInst u_tile$t] getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$iterm getIoType] == "OUTPUT" && [$net getSigType] == "SIGNAL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Take out every buffer that repair put between a switched tile's output and its clamp,
+# then hold the nets again. Setup repair rebuffers such a net despite the hold, and the
+# buffer would be an always-on cell with a floating input while VDD_SW is off. The
+# repair's own buffer removal refuses these buffers, since the nets are held, so each
+# is bypassed in the database: its loads move to its input net and it is deleted.
+# Any load there other than a clamp or a buffer is an error. Returns the number removed.
+proc unbuffer_clamp_inputs {} {
+  set removed 0
+  foreach net [switched_output_nets] {
+    set again 1
+    while {$again} {
+      set again 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] != "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[string match u_clamp_* $name]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} {
+          error "$name ($master) loads switched tile net [$net getName] ahead of its clamp"
+        }
+        bypass_buffer $inst $net
+        incr removed
+        set again 1
+        break
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] == "INPUT" && ![string match u_clamp_* [[$iterm getInst] getName]]} {
+        error "[[$iterm getInst] getName] still loads switched tile net [$net getName]"
+      }
+    }
+    set_dont_touch [get_nets [$net getName]]
+  }
+  puts "clamp inputs: $removed buffers removed ahead of the clamps"
+  return $removed
+}
+
+# Move a buffer's loads to its input net and delete the buffer and its output net
+proc bypass_buffer {inst in_net} {
+  set out_net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} {
+      set out_net [$iterm getNet]
+    }
+  }
+  # The held nets and clamps refuse new connections: lift the hold for the move only
+  set net_held [$in_net isDoNotTouch]
+  $in_net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  if {$out_net != "NULL"} {
+    if {[llength [$out_net getBTerms]] > 0} {
+      error "buffer [$inst getName] drives a port, so it cannot be bypassed"
+    }
+    $out_net setDoNotTouch 0
+    foreach iterm [$out_net getITerms] {
+      set load [$iterm getInst]
+      if {$load != $inst} {
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $in_net
+        $load setDoNotTouch $held
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+  $in_net setDoNotTouch $net_held
+  if {$out_net != "NULL" && [llength [$out_net getITerms]] == 0} {
+    odb::dbNet_destroy $out_net
+  }
+}

@@ -79,6 +79,7 @@ repair_timing -hold -hold_margin 10
 # Repair setup again where hold cells took it
 read_constraints $::env(FUNC_SDC)
 repair_timing -setup
+unbuffer_clamp_inputs
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -102,6 +102,7 @@ repair_design
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_timing -setup
+unbuffer_clamp_inputs
 
 # Legalize
 detailed_placement

@@ -33,6 +33,7 @@ proc repair_rounds {setup_margin} {
   repair_timing -hold -hold_margin 10
   read_constraints $::env(FUNC_SDC)
   repair_timing -setup -setup_margin $setup_margin
+  unbuffer_clamp_inputs
 }
 
 # Give the hops of the far pair nodes their layers
