@@ -28,7 +28,7 @@ TOP_ESTIMATE_HOOK := tools/top_estimate_hook.tcl
 TOP_TREE_HOOK := tools/top_tree_hook.tcl
 TOP_HOOKS := HOOK_EXTRACT=tools/extract_hook.tcl HOOK_ROUTE=$(TOP_ROUTE_HOOK) HOOK_ESTIMATES=$(TOP_ESTIMATE_HOOK) HOOK_TREE=$(TOP_TREE_HOOK)
 
-.PHONY: floorplan-top place-top cts-top route-top final-top gds-top image-top clock-skew-top FORCE
+.PHONY: floorplan-top place-top cts-top route-top eco-top final-top gds-top image-top clock-skew-top FORCE
 
 # Keep a digest of a stage's inputs and of the tool's version that changes only with
 # their content, so that a stage reruns on new content and never on a new date alone
@@ -100,15 +100,25 @@ $(TOP_PNR_DIR)/route/mcs_top.odb $(TOP_PNR_DIR)/route/mcs_top.def &: $(TOP_PNR_D
 
 route-top: $(TOP_PNR_DIR)/route/mcs_top.odb
 
+# ECO on the routed database: the last violations on extracted wires
+$(TOP_PNR_DIR)/eco/inputs.sha256: $(TOP_PNR_DIR)/route/mcs_top.odb $(TOP_TILE_LIBS) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
+    $(addprefix $(TOP_FLOW)/,eco.tcl hop_timing.tcl) $(TOP_ESTIMATE_HOOK) FORCE
+	$(top_digest)
+
+$(TOP_PNR_DIR)/eco/mcs_top.odb $(TOP_PNR_DIR)/eco/mcs_top.def &: $(TOP_PNR_DIR)/eco/inputs.sha256
+	$(call top_run,eco,$(TOP_PNR_DIR)/eco,eco,route)
+
+eco-top: $(TOP_PNR_DIR)/eco/mcs_top.odb
+
 # Fill, the final netlist and timing on extracted wires
 TOP_FINAL := $(addprefix $(TOP_PNR_DIR)/final/mcs_top,.odb .def .v)
 
-$(TOP_PNR_DIR)/final/inputs.sha256: $(TOP_PNR_DIR)/route/mcs_top.odb $(TOP_TILE_LIBS) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
+$(TOP_PNR_DIR)/final/inputs.sha256: $(TOP_PNR_DIR)/eco/mcs_top.odb $(TOP_TILE_LIBS) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
     $(addprefix $(TOP_FLOW)/,final.tcl clock_trunk.tcl hop_timing.tcl) FORCE
 	$(top_digest)
 
 $(TOP_FINAL) &: $(TOP_PNR_DIR)/final/inputs.sha256
-	$(call top_run,final,$(TOP_PNR_DIR)/final,final,route)
+	$(call top_run,final,$(TOP_PNR_DIR)/final,final,eco)
 
 final-top: $(TOP_FINAL) $(TOP_PNR_DIR)/final/mcs_top.gds
 
