@@ -9,3 +9,6 @@ r06,top,final,0.008,0,0.013,3958,0,2035,18002,r06_top_closure.rst
 r07,tile,sign-off,0.0759,0,0.0098,0,0,2217,16048,r07_tile_signoff.rst
 r08,top,final,-0.005,0,0.010,,0,2052,18155,r08_clamp_nets.rst
 r09,top,sign-off,0.0022,0,0.0086,,0,2052,18155,r09_top_signoff.rst
+r10,top,sign-off (ir only),,,,,,2052,18155,r10_bump_feed.rst
+r11,top,sign-off,0.0368,0,0.0143,,0,2098,18604,r11_clamp_bypass_eco.rst
+r12,top,sign-off,0.0370,0,0.0140,,0,2098,18605,r12_top_signoff.rst
