@@ -65,11 +65,11 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: every level signed off, and the project's own checks pass"
 
-signoff-tile: views-tile
+signoff-tile: views-tile gds-tile
 	python3 flow/checks/check_tile_floorplan.py --def $(BUILD)/mcs_tile/final/mcs_tile.def
 	$(SIGNOFF) run signoff/mcs_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: final-top
+signoff-top: final-top floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
