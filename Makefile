@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all help ci ci-function ci-layout ci-early signoff signoff-tile signoff-top views clean
 
-all: views-tile final-top
+all: views-tile final-top handoff
 
 help:
 	@echo "make bench                 testbench runs on the RTL"

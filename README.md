@@ -92,7 +92,7 @@ Make `build/` a link to a folder outside the checkout first, for example
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the tile through placement with its floorplan check and equivalence to the RTL, and sign-off's early checks of both levels |
 | `make bench` | the testbench runs on the RTL |
-| `make all` | both levels to GDS, tile first |
+| `make` or `make all` | both levels to GDS, tile first, and the hand-off views into `build/handoff` |
 | `make handoff` | the hand-off views of both levels into `build/handoff` |
 | `make checks` | flat timing, SLVT share, channel widths and the IR sum |
 | `make check-faults` | each of those checks on a bad input, which it must reject |
