@@ -308,6 +308,12 @@ strip before their port buffers. ``req_valid`` and ``req_restart`` into a
 clamped tile are gated to 0 as well, so a clamped lane takes no beat that the
 line card does not see taken.
 
+The net from a switched tile's output pin to its clamp carries no other
+cell. A buffer there would be an always-on cell with a floating input while
+``VDD_SW`` is off. The layout holds these nets against repair, and each
+repair of the top ends by bypassing any buffer that it put there anyway, so
+buffers go after the clamp.
+
 Each switched tile has its own clamp enable register in the band next to its
 clamps, loaded from ``PWR_CTRL.CLAMP`` at the end of phase 7. In
 ``scan_mode`` the enables are taken from ``scan_clamp`` instead, because the
