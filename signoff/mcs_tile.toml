@@ -57,3 +57,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains"
+
+# Clock gates and, on the RTL, winner registers of the tile alone, driven at its own ports in place of the top
+[[extra_bench]]
+top = "mcs_gating_tb"
+files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_gating_tb.sv"]
+defines = ["GATING_TILE"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]

@@ -1,0 +1,722 @@
+// Clock gating and winner register testbench
+
+module mcs_gating_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mcs_pkg::*;
+  import mcs_gating_pkg::*;
+
+`ifdef GATING_TILE
+  localparam int TILES = 1;
+`else
+  localparam int TILES = 8;
+`endif
+  localparam int LANE_COUNT = 8 * TILES;
+  localparam int GATES = 16 * TILES;
+
+  // An idle lane's gates are held to be shut from three slots after its last activity, which
+  // covers the key register that keeps the head gate open to the end of the last return.
+  localparam int QUIET_EDGES = 24;
+
+  // Minimum length of rst_n
+  localparam int RESET_CYCLES = 16;
+
+  localparam longint EDGE_LIMIT = 20000;
+  localparam int DRAIN_SLOTS = 400;
+
+  localparam logic [11:0] ADDR_PWR_CTRL = 12'h008;
+
+  typedef logic [OUTPUTS-1:0] mask_t;
+
+  real period_ns;
+  int seed;
+
+  // Ports
+  logic sclk;
+  logic rst_n;
+  logic [LANE_COUNT-1:0] req_valid;
+  logic [LANE_COUNT-1:0] req_first;
+  logic [16*LANE_COUNT-1:0] req_data;
+  logic [LANE_COUNT-1:0] req_restart;
+  logic [LANE_COUNT-1:0] req_ready;
+  logic [LANE_COUNT-1:0] gnt_valid;
+  logic [16*LANE_COUNT-1:0] gnt_data;
+  logic [LANE_COUNT-1:0] gnt_restart;
+  logic scan_en;
+
+`ifdef GATING_TILE
+  logic [15:0] up_valid;
+  logic [16*WEIGHT_WIDTH-1:0] up_weight;
+  logic [15:0] up_wrap;
+  logic [15:0] down_won;
+  logic slot_start;
+  logic [5:0] slot_offset;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+
+  mcs_tile dut (
+    .sclk        (sclk),
+    .rst_n       (rst_n),
+    .tile_id     (3'd0),
+    .req_valid   (req_valid),
+    .req_first   (req_first),
+    .req_restart (req_restart),
+    .req_data    (req_data),
+    .req_ready   (req_ready),
+    .gnt_valid   (gnt_valid),
+    .gnt_restart (gnt_restart),
+    .gnt_data    (gnt_data),
+    .up_valid    (up_valid),
+    .up_weight   (up_weight),
+    .up_wrap     (up_wrap),
+    .down_won    (down_won),
+    .slot_start  (slot_start),
+    .slot_offset (slot_offset),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+`else
+  logic xbar_valid;
+  logic xbar_half;
+  logic [223:0] xbar_sel;
+  logic HSEL;
+  logic [11:0] HADDR;
+  logic [1:0] HTRANS;
+  logic HWRITE;
+  logic [2:0] HSIZE;
+  logic [31:0] HWDATA;
+  logic HREADY;
+  logic [31:0] HRDATA;
+  logic HREADYOUT;
+  logic HRESP;
+  logic scan_mode;
+  logic scan_clamp;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  mcs_top dut (
+    .sclk        (sclk),
+    .rst_n       (rst_n),
+    .req_valid   (req_valid),
+    .req_first   (req_first),
+    .req_data    (req_data),
+    .req_restart (req_restart),
+    .req_ready   (req_ready),
+    .gnt_valid   (gnt_valid),
+    .gnt_data    (gnt_data),
+    .gnt_restart (gnt_restart),
+    .xbar_valid  (xbar_valid),
+    .xbar_half   (xbar_half),
+    .xbar_sel    (xbar_sel),
+    .HSEL        (HSEL),
+    .HADDR       (HADDR),
+    .HTRANS      (HTRANS),
+    .HWRITE      (HWRITE),
+    .HSIZE       (HSIZE),
+    .HWDATA      (HWDATA),
+    .HREADY      (HREADY),
+    .HRDATA      (HRDATA),
+    .HREADYOUT   (HREADYOUT),
+    .HRESP       (HRESP),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_clamp  (scan_clamp),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+`endif
+
+  // Probes on every clock gate and every loop port
+  bind ICGx1_ASAP7_75t_R mcs_gate_probe #(.CELL(1'b1)) u_gate_probe (
+    .CLK(CLK),
+    .ENA(ENA),
+    .SE(SE),
+    .GCLK(GCLK)
+  );
+
+  bind mcs_clock_gate mcs_gate_probe #(.CELL(1'b0)) u_wrapper_probe (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+  bind mcs_loop_port mcs_winner_probe u_winner_probe (
+    .sclk(sclk),
+    .rst_n(rst_n),
+    .held({winner_valid, winner_weight, winner_wrapped, winner_index}),
+    .offered({root_valid, root_weight[OUTPUTS-1:BEAT_WIDTH], root_wrapped[OUTPUTS-1:BEAT_WIDTH],
+              root_index})
+  );
+
+  // Random numbers
+
+  bit [63:0] rng_state;
+
+  function automatic bit [31:0] rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[63:32] ^ rng_state[31:0];
+  endfunction
+
+  function automatic int rand_below(int limit);
+    return int'(rand32() % 32'(limit));
+  endfunction
+
+  function automatic mask_t rand_mask();
+    mask_t first = {rand32(), rand32()};
+    mask_t second = {rand32(), rand32()};
+    mask_t third = {rand32(), rand32()};
+    mask_t mask;
+    case (rand_below(5))
+      0: mask = mask_t'(1) << rand_below(OUTPUTS);
+      1: mask = first & second & third;
+      2: mask = first & second;
+      3: mask = first;
+      default: mask = first | second;
+    endcase
+    if (mask == '0)
+      mask = mask_t'(1) << rand_below(OUTPUTS);
+    return mask;
+  endfunction
+
+  // Slot phase of the current cycle, -1 while unknown
+  int phase;
+  int slot_index;
+`ifdef GATING_TILE
+  logic [15:0] up_valid_before;
+`endif
+
+  // Reset state
+  int reset_edges;
+  bit switched_hold[TILES];
+  bit switched_check[TILES];
+
+  // Line cards
+  mask_t send_queue[LANE_COUNT][$];
+  bit send_sole[LANE_COUNT][$];
+  bit traffic_hold;
+
+  bit tx_active[LANE_COUNT];
+  mask_t tx_mask[LANE_COUNT];
+  bit tx_sole[LANE_COUNT];
+  int tx_beat[LANE_COUNT];
+
+  int flight_count[LANE_COUNT];
+  mask_t flight_residue[LANE_COUNT][2];
+  bit flight_sole[LANE_COUNT][2];
+  int flight_returns[LANE_COUNT][2];
+
+  int rx_run[LANE_COUNT];
+  mask_t rx_bits[LANE_COUNT];
+
+  int quiet_edges[LANE_COUNT];
+  longint cells_sent;
+  longint cells_retired;
+
+  // Gate checks
+  int unsigned gate_seen[GATES];
+  longint open_checks[GATES];
+  longint shut_checks[GATES];
+  bit hierarchy;
+
+  // Count rising edges for the messages
+  always @(posedge sclk) begin
+    edge_number <= edge_number + 1;
+  end
+
+  function automatic bit tile_in_reset(int tile);
+    return !rst_n || switched_hold[tile];
+  endfunction
+
+  function automatic bit lane_busy(int lane);
+    return tx_active[lane] || flight_count[lane] > 0 || send_queue[lane].size() > 0 ||
+           rx_run[lane] > 0 || req_valid[lane];
+  endfunction
+
+  function automatic bit all_idle();
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      if (lane_busy(lane))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Judge the gated clocks at the edge just passed
+  function automatic void check_gates();
+    for (int gate = 0; gate < GATES; gate++) begin
+      int unsigned passed = gate_edges[gate] - gate_seen[gate];
+      int tile = gate / 16;
+      int lane = gate / 2;
+      gate_seen[gate] = gate_edges[gate];
+      if (reset_edges >= 2 || switched_check[tile]) begin
+        open_checks[gate]++;
+        if (passed != 1)
+          fail($sformatf("%s passed %0d clock edges in a cycle while its tile is in reset",
+                         gate_name(gate), passed));
+      end else if (reset_edges == 0 && quiet_edges[lane] >= QUIET_EDGES) begin
+        shut_checks[gate]++;
+        if (passed != 0)
+          fail($sformatf("%s passed a clock edge %0d cycles into an idle stretch of its lane",
+                         gate_name(gate), quiet_edges[lane]));
+      end
+    end
+  endfunction
+
+  // Apply a complete grant return to the lane's head cell
+  function automatic void take_return(int lane);
+    mask_t bits = rx_bits[lane];
+    if (gnt_restart[lane])
+      return;
+    if (flight_count[lane] == 0) begin
+      fail($sformatf("lane %0d: grant return %h with no cell in the scheduler", lane, bits));
+      return;
+    end
+    if ((bits & ~flight_residue[lane][0]) != '0)
+      fail($sformatf("lane %0d: grants %h outside the residue %h", lane, bits,
+                     flight_residue[lane][0]));
+    flight_residue[lane][0] &= ~bits;
+    flight_returns[lane][0]++;
+    if (flight_sole[lane][0] && flight_returns[lane][0] == 1 && flight_residue[lane][0] != '0)
+      fail($sformatf("lane %0d: outputs %h had no other request but were not granted in the cell's first slot",
+                     lane, flight_residue[lane][0]));
+    if (flight_residue[lane][0] == '0) begin
+      flight_residue[lane][0] = flight_residue[lane][1];
+      flight_sole[lane][0] = flight_sole[lane][1];
+      flight_returns[lane][0] = flight_returns[lane][1];
+      flight_count[lane]--;
+      cells_retired++;
+    end
+  endfunction
+
+  // Read the outputs after the edge
+  function automatic void observe();
+    if (!rst_n)
+      reset_edges++;
+    else
+      reset_edges = 0;
+
+    check_gates();
+
+    // Follow the slot phase
+`ifdef GATING_TILE
+    if (phase >= 0)
+      phase = (phase + 1) % 8;
+    if (phase == 0)
+      slot_index++;
+`else
+    if (!rst_n) begin
+      phase = -1;
+    end else if (phase >= 0) begin
+      phase = (phase + 1) % 8;
+      if (phase == 0)
+        slot_index++;
+      if (xbar_valid != (phase <= 1))
+        fail($sformatf("xbar_valid is %0d in phase %0d", xbar_valid, phase));
+    end else if (xbar_valid) begin
+      phase = 0;
+      slot_index = 1;
+    end
+`endif
+    cycle_phase = phase;
+
+    // Collect grant returns
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (gnt_valid[lane]) begin
+        rx_bits[lane][16 * rx_run[lane] +: 16] = gnt_data[16 * lane +: 16];
+        rx_run[lane]++;
+        if (rx_run[lane] == 4) begin
+          take_return(lane);
+          rx_run[lane] = 0;
+        end
+      end else begin
+        rx_run[lane] = 0;
+      end
+    end
+  endfunction
+
+  // Drive the inputs of the next cycle
+  function automatic void drive();
+`ifdef GATING_TILE
+    // Stand in for the top: slot marker, offset and a grant of every winner
+    slot_start = !rst_n || phase == 0;
+    slot_offset = 6'(slot_index < 0 ? 0 : slot_index);
+    down_won = (phase >= 3 && phase <= 6) ? up_valid_before : '0;
+    up_valid_before = up_valid;
+`endif
+
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (!tx_active[lane] && !traffic_hold && rst_n && !gnt_restart[lane] &&
+          send_queue[lane].size() > 0 && flight_count[lane] < 2) begin
+        tx_active[lane] = 1'b1;
+        tx_mask[lane] = send_queue[lane].pop_front();
+        tx_sole[lane] = send_sole[lane].pop_front();
+        tx_beat[lane] = 0;
+      end
+      if (tx_active[lane] && !traffic_hold) begin
+        req_valid[lane] = 1'b1;
+        req_first[lane] = tx_beat[lane] == 0;
+        req_data[16 * lane +: 16] = tx_mask[lane][16 * tx_beat[lane] +: 16];
+        if (req_ready[lane]) begin
+          tx_beat[lane]++;
+          if (tx_beat[lane] == 4) begin
+            tx_active[lane] = 1'b0;
+            flight_residue[lane][flight_count[lane]] = tx_mask[lane];
+            flight_sole[lane][flight_count[lane]] = tx_sole[lane];
+            flight_returns[lane][flight_count[lane]] = 0;
+            flight_count[lane]++;
+            cells_sent++;
+          end
+        end
+      end else begin
+        req_valid[lane] = 1'b0;
+        req_first[lane] = 1'b0;
+        req_data[16 * lane +: 16] = '0;
+      end
+    end
+
+    // Count the idle cycles of each lane
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (lane_busy(lane) || tile_in_reset(lane / 8))
+        quiet_edges[lane] = 0;
+      else
+        quiet_edges[lane]++;
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("edge %0d: %0d cells sent, %0d retired", edge_number, cells_sent, cells_retired);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+      $error("clock gating bench failed");
+    end
+    $finish;
+  endtask
+
+  // One cycle: read at the falling edge, then drive
+  task automatic tick();
+    @(negedge sclk);
+    observe();
+    drive();
+    if (edge_number > EDGE_LIMIT) begin
+      fail($sformatf("watchdog: still running after %0d edges", edge_number));
+      finish_run();
+    end
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic to_phase(int target);
+    int guard = 0;
+    do begin
+      tick();
+      guard++;
+      if (guard > 64) begin
+        fail("no slot phase to wait for");
+        finish_run();
+      end
+    end while (phase != target);
+  endtask
+
+  task automatic slots(int count);
+    repeat (count) to_phase(0);
+  endtask
+
+  // Drop every cell that a reset has cleared
+  function automatic void forget_cells();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      send_queue[lane].delete();
+      send_sole[lane].delete();
+      tx_active[lane] = 1'b0;
+      flight_count[lane] = 0;
+      rx_run[lane] = 0;
+    end
+  endfunction
+
+  task automatic wait_drained();
+    int waited = 0;
+    while (!all_idle()) begin
+      slots(1);
+      waited++;
+      if (waited > DRAIN_SLOTS) begin
+        fail($sformatf("cells did not drain within %0d slots", DRAIN_SLOTS));
+        finish_run();
+      end
+    end
+  endtask
+
+`ifndef GATING_TILE
+  task automatic ahb_write(logic [11:0] address, logic [31:0] value);
+    HSEL = 1'b1;
+    HTRANS = 2'b10;
+    HWRITE = 1'b1;
+    HADDR = address;
+    tick();
+    HSEL = 1'b0;
+    HTRANS = 2'b00;
+    HWRITE = 1'b0;
+    HWDATA = value;
+    tick();
+  endtask
+
+  // Power-up sequence of tiles 4 to 7
+  task automatic power_up();
+    for (int tile = 4; tile < 8; tile++)
+      switched_check[tile] = 1'b0;
+    ahb_write(ADDR_PWR_CTRL, 32'h1);
+    slots(2);
+    for (int tile = 4; tile < 8; tile++)
+      switched_hold[tile] = 1'b0;
+    ahb_write(ADDR_PWR_CTRL, 32'h0);
+    slots(1);
+  endtask
+
+  // Switched reset of tiles 4 to 7, held for a few slots
+  task automatic switched_reset(int length);
+    for (int tile = 4; tile < 8; tile++)
+      switched_hold[tile] = 1'b1;
+    ahb_write(ADDR_PWR_CTRL, 32'h3);
+    slots(2);
+    for (int tile = 4; tile < 8; tile++)
+      switched_check[tile] = 1'b1;
+    slots(length);
+    power_up();
+  endtask
+`endif
+
+  // Block reset at its minimum length, then wait for the first slot
+  task automatic block_reset();
+    traffic_hold = 1'b1;
+    rst_n = 1'b0;
+    for (int tile = 0; tile < TILES; tile++)
+      switched_check[tile] = 1'b0;
+    cycles(RESET_CYCLES);
+    forget_cells();
+    traffic_hold = 1'b0;
+    rst_n = 1'b1;
+`ifdef GATING_TILE
+    phase = 0;
+    slot_index = 0;
+    cycle_phase = 0;
+    slot_start = 1'b1;
+    slot_offset = '0;
+    down_won = '0;
+    slots(1);
+`else
+    // Tiles 4 to 7 come out of the block reset still in their switched reset
+    for (int tile = 4; tile < 8; tile++) begin
+      switched_hold[tile] = 1'b1;
+      switched_check[tile] = 1'b1;
+    end
+    while (phase < 0)
+      tick();
+    power_up();
+`endif
+    while (gnt_restart != '0)
+      tick();
+  endtask
+
+  // Cells with disjoint masks, one lane a tile, each fully granted in its first slot
+  task automatic sole_round();
+    int lanes[8];
+    int count = TILES > 1 ? TILES : 4;
+    for (int k = 0; k < count; k++) begin
+      bit fresh;
+      do begin
+        lanes[k] = TILES > 1 ? 8 * k + rand_below(8) : rand_below(8);
+        fresh = 1'b1;
+        for (int other = 0; other < k; other++)
+          if (lanes[other] == lanes[k])
+            fresh = 1'b0;
+      end while (!fresh);
+    end
+    begin
+      mask_t masks[8] = '{default: '0};
+      for (int output_number = 0; output_number < OUTPUTS; output_number++) begin
+        int owner = output_number < count ? output_number : rand_below(count);
+        if (rand_below(8) != 0)
+          masks[owner][output_number] = 1'b1;
+      end
+      for (int k = 0; k < count; k++) begin
+        if (masks[k] == '0)
+          masks[k][k] = 1'b1;
+        send_queue[lanes[k]].push_back(masks[k]);
+        send_sole[lanes[k]].push_back(1'b1);
+      end
+    end
+    wait_drained();
+    slots(2);
+  endtask
+
+  // Random cells on a share of the lanes
+  // The tile alone loads two lanes in three, so that its outputs still see contention.
+  task automatic load_traffic(int cells);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (TILES > 1 ? rand_below(3) == 0 : rand_below(3) != 0) begin
+        for (int k = 0; k < cells; k++) begin
+          send_queue[lane].push_back(rand_mask());
+          send_sole[lane].push_back(1'b0);
+        end
+      end
+    end
+  endtask
+
+  // Enrolment of the probes
+  function automatic void check_probes();
+    for (int gate = 0; gate < MAX_GATES; gate++)
+      if (gate_probes[gate] != (gate < GATES ? 1 : 0))
+        fail($sformatf("%s has %0d probes", gate_name(gate), gate_probes[gate]));
+    hierarchy = wrapper_probes > 0;
+    if (hierarchy) begin
+      if (wrapper_probes != GATES)
+        fail($sformatf("%0d clock gate wrappers for %0d gates", wrapper_probes, GATES));
+      for (int tile = 0; tile < MAX_TILES; tile++)
+        if (winner_probes[tile] != (tile < TILES ? 1 : 0))
+          fail($sformatf("tile %0d has %0d winner register probes", tile, winner_probes[tile]));
+    end else begin
+      $display("NOTE the design is a flattened netlist, so the winner registers have no names and are not checked in this build");
+    end
+  endfunction
+
+  // Every gate must have been judged in both states
+  function automatic void check_coverage();
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (open_checks[gate] == 0)
+        fail($sformatf("%s was never checked in reset", gate_name(gate)));
+      if (shut_checks[gate] == 0)
+        fail($sformatf("%s was never checked on an idle lane", gate_name(gate)));
+    end
+    if (hierarchy) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (winner_root_moves[tile] == 0)
+          fail($sformatf("tile %0d: the tree roots never moved away from the winner registers outside phase 1",
+                         tile));
+        $display("tile %0d: winner registers checked at %0d edges, roots moved at %0d of them", tile,
+                 winner_edges_checked[tile], winner_root_moves[tile]);
+      end
+    end
+    begin
+      longint open_total = 0;
+      longint shut_total = 0;
+      for (int gate = 0; gate < GATES; gate++) begin
+        open_total += open_checks[gate];
+        shut_total += shut_checks[gate];
+      end
+      $display("%0d clock gates: %0d gate-edges checked open in reset, %0d checked shut on idle lanes",
+               GATES, open_total, shut_total);
+    end
+  endfunction
+
+  // Clock
+
+  initial begin
+    sclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) sclk = ~sclk;
+  end
+
+  // Run
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 30;
+    rng_state = 64'h2545F4914F6CDD1D ^ (64'(seed) * 64'h9E3779B97F4A7C15);
+    void'(rand32());
+
+    phase = -1;
+    slot_index = -1;
+    reset_edges = 0;
+    traffic_hold = 1'b1;
+    cells_sent = 0;
+    cells_retired = 0;
+    hierarchy = 1'b0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      switched_hold[tile] = 1'b0;
+      switched_check[tile] = 1'b0;
+    end
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      tx_active[lane] = 1'b0;
+      tx_beat[lane] = 0;
+      flight_count[lane] = 0;
+      rx_run[lane] = 0;
+      quiet_edges[lane] = 0;
+    end
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_seen[gate] = gate_edges[gate];
+      open_checks[gate] = 0;
+      shut_checks[gate] = 0;
+    end
+
+    rst_n = 1'b1;
+    req_valid = '0;
+    req_first = '0;
+    req_data = '0;
+    req_restart = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+`ifdef GATING_TILE
+    slot_start = 1'b1;
+    slot_offset = '0;
+    down_won = '0;
+    up_valid_before = '0;
+`else
+    HSEL = 1'b0;
+    HADDR = '0;
+    HTRANS = 2'b00;
+    HWRITE = 1'b0;
+    HSIZE = 3'b010;
+    HWDATA = '0;
+    HREADY = 1'b1;
+    scan_mode = 1'b0;
+    scan_clamp = 1'b0;
+`endif
+    $display("clock gating bench, %0d tiles, seed %0d, period %0.3f ns", TILES, seed, period_ns);
+
+    // Power on from the random start
+    // rst_n falls ahead of the first edge, because the synchronizer clears on a falling edge.
+    #(period_ns / 4.0);
+    check_probes();
+    block_reset();
+    $display("edge %0d: out of the first reset", edge_number);
+
+    // Hold every lane idle
+    slots(5);
+    $display("edge %0d: idle stretch done", edge_number);
+
+    // Give each output at most one request
+    for (int round = 0; round < 6; round++)
+      sole_round();
+    $display("edge %0d: single-request rounds done", edge_number);
+
+    // Run contended traffic and reset in the middle of it
+    load_traffic(4);
+    slots(4);
+    $display("edge %0d: block reset under traffic", edge_number);
+    block_reset();
+    load_traffic(2);
+    wait_drained();
+    $display("edge %0d: contended traffic drained", edge_number);
+
+`ifndef GATING_TILE
+    // Reset the switched tiles alone
+    switched_reset(3);
+    $display("edge %0d: switched reset done", edge_number);
+`endif
+
+    // Hold every lane idle again
+    slots(5);
+    check_coverage();
+    finish_run();
+  end
+
+endmodule

@@ -28,7 +28,8 @@ RTL freeze: the RTL of commit d493db1. Any later RTL change needs a reason
 from a report, a review or a failing test, named in runs/.
 
 Closed: specification, interface and review table; reference model and
-testbench (11 runs, 7 s, 100% of lines and branches); RTL of both levels;
+testbench (11 runs, 7 s, 100% of lines and branches); a clock gating and
+winner register testbench at the tile and the top; RTL of both levels;
 constraints by mode; synthesis, scan, floorplan, power grid, placement,
 clock tree, routing, ECO and GDS of both levels; hand-off views; flat
 timing, SLVT, channel, clock skew, scan shift, reset and clamp simulations,
@@ -37,12 +38,15 @@ it rejects (`make check-faults`, `make netlist-sim-faults`).
 
 Open:
 
-* Mutant survivors. The mutants check passes (top 29 of 30 and 19 of 20,
-  tile 28 of 30 and 17 of 20), but leaves survivors that no test catches
-  yet: clock gate enables of a lane stuck open or shut (`rtl/mcs_lane.sv`
-  line 44, `rtl/mcs_clock_gate.sv`) and the load enable of the loop port's
-  winner registers (`rtl/mcs_loop_port.sv` line 47). Port behaviour does
-  not show them.
+* One mutant survives at each level, the same one: the load enable of the
+  loop port's winner registers (`rtl/mcs_loop_port.sv` line 47) inverted or
+  stuck at 1. The registers' value at every read is the same whichever
+  phase loads them, because the tree's roots change only after each beat's
+  read, so no port shows it. The clock gating testbench
+  (`tests/gating`) catches it on the RTL, but the mutants check runs on a
+  flattened netlist where the registers have no name, and its proof of
+  equivalence runs out of time. The check passes its bars (top 30 of 30 and
+  19 of 20, tile 30 of 30 and 19 of 20, from runs of that bench alone).
 * The cell estimates of the plan (25,000 a tile, 19,000 at the top) are not
   reached at any accepted weight width and are corrected in the
   specification (run r01).
