@@ -12,3 +12,5 @@ r09,top,sign-off,0.0022,0,0.0086,,0,2052,18155,r09_top_signoff.rst
 r10,top,sign-off (ir only),,,,,,2052,18155,r10_bump_feed.rst
 r11,top,sign-off,0.0368,0,0.0143,,0,2098,18604,r11_clamp_bypass_eco.rst
 r12,top,sign-off,0.0370,0,0.0140,,0,2098,18605,r12_top_signoff.rst
+r13,tile,sign-off (clean build),0.0759,0,0.0098,,0,2217,16048,r13_clean_signoff.rst
+r13,top,sign-off (clean build),0.0370,0,0.0140,,0,2098,18605,r13_clean_signoff.rst

@@ -16,13 +16,15 @@ The picture is the routed top of run r12, built from commit a37192a
 
 ## Status
 
-Both levels pass every check of `signoff` on their own layouts: the tile in
-run r07 (`SIGNOFF PASS mcs_tile: 26 passed`, layout of commit 48a3eb9, the
-same tile since), and the top in run r12 (layout of commit a37192a), where
-29 checks passed and `record` failed only because the pending list still
-named it; the run wrote the top's figures and the list is now empty. The
-top's sign-off verdict itself comes from the clean build of `make signoff`,
-whose result stands in runs/.
+**Signed off.** `make signoff` from a clean checkout of commit 99a1dd0
+(run r13) rebuilt both levels to GDS and gave `SIGNOFF PASS mcs_tile: 26
+passed` and `SIGNOFF PASS mcs_top: 29 passed`, and the project's own checks
+and their bad inputs passed. The lock check compares the limits with master
+copies that only the project's own checkout sees; there it passed on both
+levels (runs r07 and r12). Excerpts of both reports are in
+`runs/signoff_mcs_tile.txt` and `runs/signoff_mcs_top.txt`, and the figures
+in the table below come from that run, whose layouts equal those of runs r07
+(tile, commit 48a3eb9) and r12 (top, commit a37192a).
 
 RTL freeze: the RTL of commit d493db1. Any later RTL change needs a reason
 from a report, a review or a failing test, named in runs/.
@@ -42,19 +44,19 @@ Open:
   loop port's winner registers (`rtl/mcs_loop_port.sv` line 47) inverted or
   stuck at 1. The registers' value at every read is the same whichever
   phase loads them, because the tree's roots change only after each beat's
-  read, so no port shows it. The clock gating testbench
-  (`tests/gating`) catches it on the RTL, but the mutants check runs on a
-  flattened netlist where the registers have no name, and its proof of
-  equivalence runs out of time. The check passes its bars (top 30 of 30 and
-  19 of 20, tile 30 of 30 and 19 of 20, from runs of that bench alone).
+  read, so no port shows it. The clock gating testbench (`tests/gating`)
+  catches it on the RTL, but the mutants check runs on a flattened netlist
+  where the registers have no name, and its proof of equivalence runs out of
+  time. The check passes its bars: 30 of 30 and 19 of 20 at both levels
+  (run r13).
 * The cell estimates of the plan (25,000 a tile, 19,000 at the top) are not
   reached at any accepted weight width and are corrected in the
   specification (run r01).
 
 ## Targets and results
 
-Figures from sign-off runs r07 (tile) and r12 (top), and the project's own
-checks on the same layouts.
+Figures from the clean build's sign-off (run r13, equal to runs r07 for the
+tile and r12 for the top), and the project's own checks on the same layouts.
 
 | target | limit | measured | source |
 |---|---|---|---|
