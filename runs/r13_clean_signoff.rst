@@ -71,3 +71,10 @@ The own checks on the clean build:
      - pass
    * - bad inputs (``check-faults``, ``netlist-sim-faults``)
      - all 12 rejected
+
+Sign-off's DRC runs the deck on a sample of windows (the top 132 of 657,
+the tile 36 of 48), drawn by the run's seed. As a review of the windows
+that the default draw leaves out, ``--only drc`` ran again on the same
+layouts with seeds 2 and 3 for the tile and 2, 3 and 4 for the top. Every
+draw passed. The windows of the different draws may overlap, so at most 528
+of the top's 657 windows have been read, and the rest have not.
