@@ -1,15 +1,6 @@
-# Top ECO on the routed database: the last timing and slew violations on extracted wires
-#
-# Reads the routed top and extracts it. Each round then splits the nets whose slew at a
-# pin comes within 10% of the limit with a buffer halfway along, and repairs what misses
-# setup at SS in the functional mode or hold at FF with the test inputs free and in scan
-# shift. Cells that a round leaves as they were are locked while the new and resized
-# cells are legalized, and only the nets whose pins were added, resized or moved lose
-# their wires before the router routes them again; the next round reads the new wires
-# extracted. Where nothing misses, the routed database passes through unchanged.
+# Top ECO on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] hop_timing.tcl]
 read_db $::env(IN_DB)
 read_corner_views
 set ::clock_tree_built 1
@@ -207,6 +198,8 @@ proc eco_round {round setup_before hold_before slow_pins} {
   return [array size changed]
 }
 
+# Repair in rounds until nothing misses, each round on the last round's wires extracted.
+# Cells that a round leaves as they were keep their places and wires.
 for {set round 1} {1} {incr round} {
   extract_for_timing
   lassign [eco_slacks] setup hold
