@@ -78,3 +78,18 @@ that the default draw leaves out, ``--only drc`` ran again on the same
 layouts with seeds 2 and 3 for the tile and 2, 3 and 4 for the top. Every
 draw passed. The windows of the different draws may overlap, so at most 528
 of the top's 657 windows have been read, and the rest have not.
+
+With the release bars (``signoff run CONFIG --release``) in the project's own
+checkout, on the same layouts:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS mcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At a release only the design's own testbench counts for the mutants, not
+the clock gating testbench. The tile then catches 28 of 30 (93.3%, bar 85%)
+and 17 of 20 in control logic (85%, bar 70%), with the five clock gate and
+winner enable survivors named before; the top 29 of 30 and 19 of 20, with
+survivors 12 and 98. The gating checks would count there only inside the
+design's own testbench, which has not been done.

@@ -49,6 +49,11 @@ Open:
   where the registers have no name, and its proof of equivalence runs out of
   time. The check passes its bars: 30 of 30 and 19 of 20 at both levels
   (run r13).
+* At a release only the design's own testbench counts for the mutants. The
+  release runs pass (`SIGNOFF PASS`, tile 27 and top 30 checks, run r13),
+  but the clock gate survivors come back there (tile 28 of 30 and 17 of 20,
+  top 29 of 30 and 19 of 20), because the gating checks stand in a
+  testbench of their own and not in the design's.
 * The cell estimates of the plan (25,000 a tile, 19,000 at the top) are not
   reached at any accepted weight width and are corrected in the
   specification (run r01).
