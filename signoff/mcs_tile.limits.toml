@@ -25,3 +25,8 @@ name = ["sclk"]
 modes = ["func"]
 period_ns = 1.25
 uncertainty_ns = [0.010, 0.035]
+
+# Tile outline at the specification's 54% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4430.0

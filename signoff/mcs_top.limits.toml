@@ -81,3 +81,8 @@ min = 100.0
 [[goal]]
 figure = "bench_sw_off_grant_utilization_pct"
 min = 100.0
+
+# Strip outline at RTL freeze: eight tiles at 54% utilization, 10.4 um channels, center, spine band and north strip
+[[goal]]
+figure = "die_area_um2"
+max = 63600.0
