@@ -10,7 +10,7 @@ FLAT_DIR ?= $(CHECKS_DIR)/flat
 
 .PHONY: checks flat-timing slvt-share check-channels ir-sum
 
-checks: flat-timing slvt-share check-channels ir-sum
+checks: flat-timing tile-timing worst-paths slvt-share check-channels ir-sum
 
 # Flat timing of both levels, one session for each mode and corner; two at a time with make -j2 -k.
 # FLAT_SDC replaces the mode's constraints and FLAT_DIR the reports' folder, for a run on a fault.
@@ -28,6 +28,26 @@ flat-timing-$(1)-$(2): $(BUILD)/mcs_top/final/mcs_top.v $(BUILD)/mcs_tile/final/
 flat-timing: flat-timing-$(1)-$(2)
 endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+# The tile timed alone in its own modes, for its worst paths beside the flat ones
+TILE_CHECK_MODES := func shift
+define tile_session
+.PHONY: tile-timing-$(1)-$(2)
+tile-timing-$(1)-$(2): $(BUILD)/mcs_tile/final/mcs_tile.v $(CHECKS_DIR)/spef/mcs_tile.spef constraints/mcs_tile_$(1).sdc
+	@mkdir -p $(CHECKS_DIR)/tile
+	@LEVEL=mcs_tile MODE=$(1) CORNER=$(2) OUT_DIR=$(CHECKS_DIR)/tile/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+	  TILE_NETLIST=$(BUILD)/mcs_tile/final/mcs_tile.v TILE_SPEF=$(CHECKS_DIR)/spef/mcs_tile.spef \
+	  SDC=constraints/mcs_tile_$(1).sdc \
+	  sta -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/flat_timing.tcl > $(CHECKS_DIR)/tile/$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep '^flat timing:' $(CHECKS_DIR)/tile/$(1)_$(2).log | tail -3; exit $$$$status
+tile-timing: tile-timing-$(1)-$(2)
+endef
+$(foreach mode,$(TILE_CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call tile_session,$(mode),$(corner)))))
+
+# The three worst paths of every session, flat and tile, in one table
+.PHONY: tile-timing worst-paths
+worst-paths:
+	python3 flow/checks/worst_paths.py $(FLAT_DIR) $(CHECKS_DIR)/tile | tee $(CHECKS_DIR)/worst_paths.txt
 
 # SLVT share of each level, hardened tiles counted at their own level
 slvt-share: $(BUILD)/mcs_tile/final/mcs_tile.def $(BUILD)/mcs_top/final/mcs_top.def
@@ -59,7 +79,7 @@ endef
 
 .PHONY: check-faults fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing
 
-check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing
+check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing fault-pin-order
 
 # IR sum: a good case must pass, a switched tile over the limit and a report with no ir check must fail
 fault-ir-sum:

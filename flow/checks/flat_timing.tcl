@@ -3,9 +3,10 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
-set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mcs_top"}]
+set tiles [expr {$level eq "mcs_top" ? {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} : {}}]
 file mkdir $out_dir
-puts "flat timing: mode $mode, corner $corner"
+puts "flat timing: $level, mode $mode, corner $corner"
 
 if {[catch {
   # Read the cells of the corner in every threshold flavor
@@ -17,11 +18,13 @@ if {[catch {
     }
   }
 
-  # Link both levels' final netlists
+  # Link both levels' final netlists, or the tile's alone
   read_verilog $::env(TILE_NETLIST)
-  read_verilog $::env(TOP_NETLIST)
-  link_design mcs_top
-  puts "flat timing: linked mcs_top with [llength $tiles] tiles"
+  if {$level eq "mcs_top"} {
+    read_verilog $::env(TOP_NETLIST)
+  }
+  link_design $level
+  puts "flat timing: linked $level with [llength $tiles] tiles"
 
   # Fail on cells without timing other than fill, decap and taps
   set missing {}
@@ -38,9 +41,13 @@ if {[catch {
   }
 
   # Read each level's parasitics, the tile's once for every copy
-  read_spef $::env(TOP_SPEF)
-  foreach tile $tiles {
-    read_spef -path $tile $::env(TILE_SPEF)
+  if {$level eq "mcs_top"} {
+    read_spef $::env(TOP_SPEF)
+    foreach tile $tiles {
+      read_spef -path $tile $::env(TILE_SPEF)
+    }
+  } else {
+    read_spef $::env(TILE_SPEF)
   }
   puts "flat timing: read parasitics of the top and of [llength $tiles] tiles"
 
@@ -77,6 +84,29 @@ if {[catch {
   report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $out_dir/hold.rpt
   report_checks -path_delay max -group_path_count 5 -format end -digits 1 > $out_dir/setup_end.rpt
   report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $out_dir/hold_end.rpt
+
+  # List the three worst distinct paths of setup and hold
+  # A path that recurs in several tiles is listed once, under the tile where it is worst.
+  set channel [open $out_dir/worst_paths.rpt w]
+  puts $channel [format "%-5s %8s  %-60s %s" check slack_ps startpoint endpoint]
+  foreach {check delay} {setup max hold min} {
+    set seen {}
+    set listed 0
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      regsub -all {u_tile\d/} "$start $end" {u_tileN/} key
+      if {$key in $seen} {
+        continue
+      }
+      lappend seen $key
+      puts $channel [format "%-5s %8.1f  %-60s %s" $check [get_property $path slack] $start $end]
+      if {[incr listed] == 3} {
+        break
+      }
+    }
+  }
+  close $channel
 } error]} {
   puts "flat timing: ERROR $error"
   puts "flat timing: FAIL $mode $corner"
@@ -101,7 +131,7 @@ if {[catch {
   # Find hold at the tiles' own registers, to set against the tile timed alone
   set tile_pins {}
   foreach pin [all_registers -data_pins] {
-    if {[string match u_tile* [get_full_name $pin]]} {
+    if {$level eq "mcs_tile" || [string match u_tile* [get_full_name $pin]]} {
       lappend tile_pins $pin
     }
   }
