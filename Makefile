@@ -17,7 +17,9 @@ help:
 	@echo "make final-top             the top to GDS, with the tile's views"
 	@echo "make handoff               hand-off views of both levels from their final layouts"
 	@echo "make ci                    the checks that run on every landing"
-	@echo "make signoff               every level from a clean checkout, then sign-off and the own checks"
+	@echo "make signoff               every level from a clean checkout, then sign-off, the own checks and the hand-off"
+	@echo "make release               sign-off of both levels with the release bars, after make signoff"
+	@echo "make handoff-all           hand-off views, IR views and the manifest"
 	@echo "make checks                flat timing, SLVT share, channel widths and the IR sum"
 	@echo "make check-faults          each own check on a bad input, which it must reject"
 
@@ -30,6 +32,7 @@ include tools/handoff.mk
 include tools/checks.mk
 include tools/netlist_sim.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels
@@ -52,13 +55,14 @@ ci-early: views-tile
 # Sign-off of every level, tile first, from a clean build, then the project's own checks
 # of the targets that sign-off does not measure, and each of those checks on its bad input.
 # Every part runs even when an earlier one fails, and the target fails if any did.
+# The hand-off views, the IR views and their manifest follow from the signed-off layouts.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := checks netlist-sim clock-skew-top check-faults netlist-sim-faults
+OWN_CHECKS := checks netlist-sim clock-skew-top check-pin-order-docs check-faults netlist-sim-faults
 
 signoff:
 	@failed=""; \
-	for part in signoff-tile signoff-top $(OWN_CHECKS); do \
+	for part in signoff-tile signoff-top $(OWN_CHECKS) handoff-all; do \
 	  echo "== make $$part"; \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
@@ -71,6 +75,18 @@ signoff-tile: views-tile gds-tile
 
 signoff-top: final-top floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The release bars on both levels, after make signoff, each into a folder of its own
+.PHONY: release
+release:
+	@failed=""; \
+	for level in mcs_tile mcs_top; do \
+	  echo "== signoff --release $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$${level}_release \
+	    || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make release: FAIL:$$failed"; exit 1; fi; \
+	echo "make release: both levels pass the release bars"
 
 clean:
 	rm -rf $(BUILD)/*

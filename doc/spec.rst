@@ -402,8 +402,16 @@ east end.
      - link port buffers, clamps of the link outputs of tiles 4 to 7
 
 Tile pins on the north edge are grouped by lane in link-layer order, and each
-top link port lies directly above its tile pin. The ``up_`` and ``down_`` pins
-are spread along the tile's south edge in output order. Tiles route signals
+top link port lies directly above its tile pin. Lane 0 of a tile is at its
+west end. Within a lane the 38 pins run west to east as ``req_valid``,
+``req_first``, ``req_restart``, ``req_data`` from its lowest bit to its
+highest, ``req_ready``, ``gnt_valid``, ``gnt_restart`` and ``gnt_data`` from
+its lowest bit to its highest. The crossbar ports are on the center's south
+edge in bit order, west to east ``xbar_valid``, ``xbar_half`` and
+``xbar_sel[0]`` to ``xbar_sel[223]``, so the seven bits of each select are
+adjacent. Both pin orders are generated from the floorplan databases as the
+documents Link pin order and Crossbar pin order. The ``up_`` and ``down_``
+pins are spread along the tile's south edge in output order. Tiles route signals
 up to M6 and the top up to M7. M8 and M9 carry power only.
 
 Tile outline

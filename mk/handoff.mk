@@ -1,0 +1,85 @@
+# Pin order documents, IR views and the full hand-off
+
+BUILD ?= build
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff-work
+
+.PHONY: pin-order-docs check-pin-order-docs fault-pin-order handoff-views handoff-ir handoff-all
+
+# Pin order documents from the floorplan databases
+PIN_ORDER_TILE_DEF ?= $(BUILD)/mcs_tile/floorplan/mcs_tile.def
+PIN_ORDER_TOP_DEF ?= $(BUILD)/mcs_top/floorplan/mcs_top.def
+PIN_ORDER_DOCS := pin_order_link.rst pin_order_xbar.rst
+PIN_ORDER_CHECK_DIR ?= $(BUILD)/pin_order_docs
+pin_order_command = python3 flow/handoff/pin_order_doc.py --tile-def $(PIN_ORDER_TILE_DEF) \
+  --top-def $(PIN_ORDER_TOP_DEF) --out-dir $(1)
+
+pin-order-docs:
+	$(call pin_order_command,doc)
+
+# Regenerate the documents outside doc/ and fail where a committed one differs
+check-pin-order-docs:
+	@rm -rf $(PIN_ORDER_CHECK_DIR)
+	$(call pin_order_command,$(PIN_ORDER_CHECK_DIR))
+	@status=0; for name in $(PIN_ORDER_DOCS); do \
+	  if diff -u doc/$$name $(PIN_ORDER_CHECK_DIR)/$$name > $(PIN_ORDER_CHECK_DIR)/$$name.diff; then \
+	    echo "pin order docs: doc/$$name equals the floorplan's"; \
+	  else head -20 $(PIN_ORDER_CHECK_DIR)/$$name.diff; \
+	    echo "pin order docs: FAIL, doc/$$name differs from the floorplan's, run make pin-order-docs"; status=1; fi; \
+	done; exit $$status
+
+# Pin order check: the floorplans must pass, and each with two link pins or two crossbar
+# ports swapped must fail. The expect_failure recipe is the one of the project's other checks.
+PIN_ORDER_FAULT_DIR ?= $(BUILD)/checks/faults
+fault-pin-order:
+	@mkdir -p $(PIN_ORDER_FAULT_DIR)
+	@$(MAKE) --no-print-directory check-pin-order-docs > $(PIN_ORDER_FAULT_DIR)/pin_order_good.log 2>&1 \
+	  || { cat $(PIN_ORDER_FAULT_DIR)/pin_order_good.log; echo "pin order docs fail their good case"; exit 1; }
+	python3 tests/faults/swap_pins.py $(PIN_ORDER_TILE_DEF) $(PIN_ORDER_FAULT_DIR)/mcs_tile_swapped.def \
+	  'req_data[3]' 'req_data[4]'
+	$(call expect_failure,pin_order_link,$(MAKE) --no-print-directory check-pin-order-docs \
+	  PIN_ORDER_TILE_DEF=$(PIN_ORDER_FAULT_DIR)/mcs_tile_swapped.def PIN_ORDER_CHECK_DIR=$(PIN_ORDER_FAULT_DIR)/pin_order_link)
+	python3 tests/faults/swap_pins.py $(PIN_ORDER_TOP_DEF) $(PIN_ORDER_FAULT_DIR)/mcs_top_swapped.def \
+	  'xbar_sel[7]' 'xbar_sel[8]'
+	$(call expect_failure,pin_order_xbar,$(MAKE) --no-print-directory check-pin-order-docs \
+	  PIN_ORDER_TOP_DEF=$(PIN_ORDER_FAULT_DIR)/mcs_top_swapped.def PIN_ORDER_CHECK_DIR=$(PIN_ORDER_FAULT_DIR)/pin_order_xbar)
+
+# IR views of both levels from their sign-off runs, which are read and never run here
+HANDOFF_IR_TILE ?= $(BUILD)/signoff/mcs_tile
+HANDOFF_IR_TOP ?= $(BUILD)/signoff/mcs_top
+HANDOFF_IR_DIR := $(HANDOFF_DIR)/ir
+HANDOFF_IR_WORK := $(HANDOFF_WORK)/ir
+HANDOFF_COMMAND_ir := python3 flow/handoff/ir_views.py --tile $(HANDOFF_IR_TILE) --top $(HANDOFF_IR_TOP) \
+  --top-def $(BUILD)/mcs_top/final/mcs_top.def --lef $(BUILD)/mcs_tile/views/mcs_tile.lef --out $(HANDOFF_IR_DIR)
+
+handoff-ir:
+	@for run in $(HANDOFF_IR_TILE) $(HANDOFF_IR_TOP); do \
+	  test -f $$run/report.json || { echo "handoff-ir: $$run holds no sign-off run, so sign that level off first"; exit 1; }; \
+	done
+	@echo "handoff: ir"
+	@mkdir -p $(HANDOFF_IR_WORK)
+	@$(HANDOFF_COMMAND_ir) --inputs $(HANDOFF_IR_WORK)/inputs.txt > $(HANDOFF_IR_WORK)/run.log 2>&1 \
+	  || { tail -20 $(HANDOFF_IR_WORK)/run.log; exit 1; }
+	@sha256sum flow/handoff/ir_views.py flow/checks/ir_sum.py $$(cat $(HANDOFF_IR_WORK)/inputs.txt) \
+	  > $(HANDOFF_IR_WORK)/inputs.sha256
+	@for file in $(HANDOFF_IR_DIR)/*; do printf '%s\t%s\n' "$$file" '$(HANDOFF_COMMAND_ir)'; done \
+	  > $(HANDOFF_IR_WORK)/commands.tsv
+	@grep -E '^(PASS|FAIL) |worst|^ir (sum|views): (PASS|FAIL)' $(HANDOFF_IR_WORK)/run.log
+
+# Rewrite the manifest when the checkout's commit or state changes, and when IR views are present
+HANDOFF_COMMIT := $(HANDOFF_WORK)/manifest/commit.txt
+$(HANDOFF_COMMIT): FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD && if [ -n "$$(git status --porcelain)" ]; then echo "with uncommitted changes"; fi; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(HANDOFF_WORK)/manifest/inputs.sha256: $(HANDOFF_COMMIT) $(wildcard $(HANDOFF_IR_DIR)/*)
+
+# Every view and check of the hand-off without its manifest
+handoff-views: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+
+# The views, the IR views, then the manifest of all of them. Each step is its own make
+# run, so that the last one finds the IR views that the second wrote.
+handoff-all:
+	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-ir
+	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/MANIFEST.tsv
