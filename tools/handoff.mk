@@ -75,6 +75,7 @@ $(eval $(call handoff_copy,mcs_top/netlist,$(HANDOFF_TOP_FINAL)/mcs_top.v,$(HAND
 $(eval $(call handoff_copy,mcs_top/netlist_pg,$(HANDOFF_TOP_FINAL)/mcs_top_pg.v,$(HANDOFF_DIR)/mcs_top/mcs_top_pg.v))
 $(eval $(call handoff_copy,mcs_top/upf,upf/mcs_top.upf,$(HANDOFF_DIR)/mcs_top/mcs_top.upf))
 $(eval $(call handoff_copy,pin_order_document,doc/pin_order_link.rst,$(HANDOFF_DIR)/pin_order_link.rst))
+$(eval $(call handoff_copy,pin_order_xbar_document,doc/pin_order_xbar.rst,$(HANDOFF_DIR)/pin_order_xbar.rst))
 
 # Extract a level once and write its parasitics under every corner's name: level
 define handoff_parasitics
