@@ -1,0 +1,809 @@
+Muskingum-MCS integration notes
+===============================
+
+Muskingum-MCS is delivered as one hard block, ``mcs_top``, a strip
+724.464 um wide and 87.75 um tall that lies between the link layer (north)
+and the crossbar array (south). It contains eight instances of the hardened
+tile ``mcs_tile`` in one row, four on each side of a center that holds the
+merge, the AHB-Lite registers and the crossbar selects. The top and tiles 0
+to 3 run on ``VDD``. Tiles 4 to 7 (lanes 32 to 63) run on ``VDD_SW``, which
+the board turns off in 32-port systems. The block runs on one clock,
+``sclk``, at 800 MHz in operation and 100 MHz in scan shift.
+
+What is seen at the ports and registers is given in the Muskingum-MCS
+interface, and the structure behind it in the Muskingum-MCS specification.
+
+Outline
+-------
+
+The figures below come from the final layout
+(``build/mcs_top/final/mcs_top.def``), the abstracts and the floorplan
+scripts (``flow/top/floorplan.tcl``, ``flow/tile/floorplan.tcl``).
+Positions are in um from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - size or position
+   * - block ``mcs_top``
+     - 724.464 x 87.75 (63,571.7 um2), aspect 8.26:1
+   * - tile ``mcs_tile``
+     - 73.872 x 59.94, with a core of 71.712 x 57.78 inside a 1.08 um margin
+   * - spine band (always on)
+     - y 0.27 to 25.38, along the whole strip
+   * - tile row
+     - y 25.38 to 85.32
+   * - north strip (always on)
+     - y 85.32 to 87.48, above the tiles
+   * - center
+     - x 332.208 to 392.256 (60.048 wide), full height
+   * - channel between tiles
+     - 10.368 wide
+   * - end of the strip
+     - 5.616 from each short edge to tile 0 and to tile 7
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lanes
+     - origin x
+     - supply
+   * - ``u_tile0``
+     - 0 to 7
+     - 5.616
+     - ``VDD``
+   * - ``u_tile1``
+     - 8 to 15
+     - 89.856
+     - ``VDD``
+   * - ``u_tile2``
+     - 16 to 23
+     - 174.096
+     - ``VDD``
+   * - ``u_tile3``
+     - 24 to 31
+     - 258.336
+     - ``VDD``
+   * - ``u_tile4``
+     - 32 to 39
+     - 392.256
+     - ``VDD_SW``
+   * - ``u_tile5``
+     - 40 to 47
+     - 476.496
+     - ``VDD_SW``
+   * - ``u_tile6``
+     - 48 to 55
+     - 560.736
+     - ``VDD_SW``
+   * - ``u_tile7``
+     - 56 to 63
+     - 644.976
+     - ``VDD_SW``
+
+Every tile is placed in R0 at y 25.38. Place the block itself in R0 (N),
+with its north edge towards the link layer and its south edge towards the
+crossbar array. The abstract declares no symmetry. A mirrored block would
+put lane 0 at the east end or the pins on the wrong edges.
+
+Pins
+~~~~
+
+Every signal pin is on M5 at the die edge, 0.024 um wide. The link pins are
+0.084 um deep and the center's pins 0.192 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 22 12 8
+
+   * - interface
+     - ports
+     - edge
+     - x span
+     - pins
+   * - link layer
+     - ``req_valid``, ``req_first``, ``req_restart``, ``req_data``,
+       ``req_ready``, ``gnt_valid``, ``gnt_restart``, ``gnt_data``
+     - north, above each tile, lane 0 at the west end
+     - 6.672 to 717.792
+     - 2,432
+   * - crossbar selects
+     - ``xbar_valid``, ``xbar_half``, ``xbar_sel[223:0]``
+     - south edge of the center
+     - 334.224 to 390.096
+     - 226
+   * - AHB-Lite
+     - ``HSEL``, ``HADDR[11:0]``, ``HTRANS[1:0]``, ``HWRITE``,
+       ``HSIZE[2:0]``, ``HWDATA[31:0]``, ``HREADY``, ``HRDATA[31:0]``,
+       ``HREADYOUT``, ``HRESP``
+     - north edge of the center
+     - 361.008 to 390.096
+     - 86
+   * - clock and reset
+     - ``sclk`` (x 360.720), ``rst_n`` (x 360.432)
+     - north edge of the center
+     -
+     - 2
+   * - scan
+     - ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``, ``scan_mode``,
+       ``scan_clamp``
+     - north edge of the center
+     - 334.224 to 360.144
+     - 75
+
+Each link port lies directly above the tile pin of its lane, so the ports
+keep the tile's order. That order is given in the Link pin order, and
+the order of the selects in the Crossbar pin order. The pin lists generated
+from the final layout are ``build/handoff/mcs_top/mcs_top_link_pins.txt``
+and ``build/handoff/mcs_top/mcs_top_xbar_pins.txt``.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+The tiles route signals on M2 to M6 and the top on M2 to M7. M8 and M9
+carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - layer
+     - use in the block
+   * - M1, M2
+     - supply rails in the rows, and signals on M2
+   * - M3, M4
+     - signals
+   * - M5
+     - signals, the tiles' supply straps, and every signal pin
+   * - M6
+     - signals of the tiles and the top, the tiles' supply straps and
+       supply pins
+   * - M7
+     - signals of the top (vertical), and supply straps 0.544 um wide at
+       10.8 um pitch
+   * - M8
+     - supply straps only, 1.6 um wide at 10.8 um pitch
+   * - M9
+     - supply straps only, 1.6 um wide at 12 um pitch per net, under the
+       bumps
+
+The top's abstract (``mcs_top.lef``) closes every layer from M1 to M9 over
+the whole outline. It is open only in front of each M5 pin, from the die
+edge to the pin. You can route no chip signal over the block on any layer,
+and your wires reach the pins on M5 from beyond the north and south edges.
+The block defines no halo of its own. Its rows stop 0.432 um inside the west
+and east edges and 0.27 um inside the north and south edges.
+
+Bumps and supply
+----------------
+
+The block carries its own bump plan, written from the floorplan by
+``flow/top/write_bumps.tcl``. There are 30 bumps at 50 um pitch in two rows
+of 15, 50 um apart about the strip's center line (y 43.875). The south row
+(S0 to S14) lies at y 18.875 over the spine band, and the north row (N0 to
+N14) at y 68.875 over the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - x
+     - south row S\ *k*
+     - north row N\ *k*
+   * - 0
+     - 12.232
+     - ``VDD``
+     - ``VSS``
+   * - 1
+     - 62.232
+     - ``VSS``
+     - ``VDD``
+   * - 2
+     - 112.232
+     - ``VDD``
+     - ``VSS``
+   * - 3
+     - 162.232
+     - ``VSS``
+     - ``VDD``
+   * - 4
+     - 212.232
+     - ``VDD``
+     - ``VSS``
+   * - 5
+     - 262.232
+     - ``VSS``
+     - ``VDD``
+   * - 6
+     - 312.232
+     - ``VDD``
+     - ``VSS``
+   * - 7
+     - 362.232
+     - ``VSS``
+     - ``VDD``
+   * - 8
+     - 412.232
+     - ``VDD``
+     - ``VDD_SW`` (``u_tile4``)
+   * - 9
+     - 462.232
+     - ``VSS``
+     - ``VSS``
+   * - 10
+     - 512.232
+     - ``VDD``
+     - ``VDD_SW`` (``u_tile5``)
+   * - 11
+     - 562.232
+     - ``VSS``
+     - ``VSS``
+   * - 12
+     - 612.232
+     - ``VDD``
+     - ``VDD_SW`` (``u_tile6``)
+   * - 13
+     - 662.232
+     - ``VSS``
+     - ``VDD_SW`` (``u_tile7``)
+   * - 14
+     - 712.232
+     - ``VDD``
+     - ``VSS``
+
+This gives 12 ``VDD``, 4 ``VDD_SW`` and 14 ``VSS`` bumps. Over tiles 4 to 7
+the north-row bump nearest each tile's center is ``VDD_SW``, so every
+switched tile has a bump of its own, and the other north-row bumps there are
+``VSS``. ``VDD_SW`` has its own mesh on M7 to M9 over tiles 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - center x
+     - ``VDD_SW`` bump
+     - drop of tile and top at 1.25 times the workload's power (estimate)
+   * - ``u_tile4``
+     - 429.19
+     - N8 at 412.232
+     - 0.90%
+   * - ``u_tile5``
+     - 513.43
+     - N10 at 512.232
+     - 0.95%
+   * - ``u_tile6``
+     - 597.67
+     - N12 at 612.232
+     - 1.16%
+   * - ``u_tile7``
+     - 681.91
+     - N13 at 662.232
+     - 1.47%
+
+The IR analysis assumes a landing pad 16 um square centered on each bump,
+which contacts every M9 strap of the bump's own net that lies wholly under
+it, along the whole overlap (the Muskingum-MCS specification, section Power
+and IR drop). The layout holds the M9 straps but no pads, so your bump
+structure must make this contact. A single contact at the pad's center read
+about 6 mV more on each ``VDD_SW`` bump (run r10). The straps and contact
+points of each bump are listed in ``build/mcs_top/floorplan/mcs_top_bumps.csv``,
+and ``build/mcs_top/floorplan/mcs_top_bumps.toml`` gives them as the current
+sources of the IR analysis. The top's sign-off configuration reads that file
+as its ``[power]`` section.
+
+The static IR drop is limited to 3% at 1.25 times the power of the peak
+workload, which is 2.4% at the workload's own power. It is shared as 0.5%
+inside the tile and 1.9% from the bumps to the tile pins and the top's
+cells, so any drop in the package or on the board is not part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top's drop at the workload's power (limit 1.9%)
+     - tile and top at 1.25 times that power (limit 3%, estimate)
+   * - ``VDD``
+     - 0.74%
+     - 1.14%
+   * - ``VDD_SW``
+     - 1.00% (``u_tile7``)
+     - 1.47% (``u_tile7``)
+   * - ``VSS``
+     - 0.91%
+     - 1.33%
+
+The package and the board must provide:
+
+* the 30 bumps at the positions above, with the contact described above
+* ``VDD`` and ``VDD_SW`` at 0.70 V, the supply of the UPF's ``ON`` state and
+  of the IR analysis, and ``VSS`` at 0 V
+* ``VDD_SW`` on a package net of its own, switched off the chip by the board
+  regulator, with ``VSS`` shared
+* about 19.8 mW on ``VDD`` and 15.7 mW on ``VDD_SW`` at the workload
+  (estimate), which is about 28 mA and 22 mA at 0.70 V, and 5.6 mA for
+  each switched tile
+
+Power sequences
+---------------
+
+At chip power-on, bring up ``VDD`` with ``VDD_SW`` off, start ``sclk``, and
+hold ``rst_n`` low for at least 16 cycles. Keep ``VDD_SW`` off until then,
+because only the block reset sets the clamps. The registers behind the
+synchronizer have a synchronous reset, so ``sclk`` must run during it.
+After the reset ``PWR_CTRL`` reads 3, so tiles 4 to 7 are clamped and in
+reset. A 32-port system needs nothing more and leaves ``VDD_SW`` off.
+
+``PWR_CTRL.CLAMP`` (bit 0) and ``PWR_CTRL.SW_RESET`` (bit 1) are applied at
+the next slot boundary, and ``PWR_STATUS`` shows the values in use in the
+current slot. A slot is 8 cycles (10 ns at 800 MHz).
+
+.. list-table:: Power-up of tiles 4 to 7
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - step
+     - action
+     - ``PWR_CTRL``
+   * - 1
+     - Leave ``CLAMP`` and ``SW_RESET`` set, as the block reset left them.
+     - 3
+   * - 2
+     - Turn on ``VDD_SW`` at the board and wait until it is stable.
+     - 3
+   * - 3
+     - Clear ``SW_RESET``.
+     - 1
+   * - 4
+     - Wait at least 2 slots (16 cycles, 20 ns at 800 MHz), the minimum
+       length of the switched reset.
+     - 1
+   * - 5
+     - Clear ``CLAMP``.
+     - 0
+
+.. list-table:: Power-down of tiles 4 to 7
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - step
+     - action
+     - ``PWR_CTRL``
+   * - 1
+     - Set ``CLAMP`` and ``SW_RESET``, in one write or ``CLAMP`` first.
+     - 3
+   * - 2
+     - Wait at least 2 slots.
+     - 3
+   * - 3
+     - Turn off ``VDD_SW`` at the board.
+     - 3
+
+While a switched tile is clamped, its link outputs read 0 and its
+``req_valid`` and ``req_restart`` are ignored (the Muskingum-MCS interface,
+section Restart in each direction). The sequences and the reset behaviour
+are specified in the Muskingum-MCS interface, section Resets, and in the
+Muskingum-MCS specification, section Clamps and the switched domain.
+
+Power intent
+------------
+
+The block's UPF (``mcs_top.upf``) describes both domains. Load it at the
+scope of the block instance and connect your supply nets to its supply
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - in the block's UPF
+   * - supply ports
+     - ``VDD``, ``VDD_SW``, ``VSS``, each to a supply net of the same name
+   * - ``PD_AON``
+     - the top and tiles 0 to 3 (``-include_scope``), on ``VDD`` and
+       ``VSS``
+   * - ``PD_SW``
+     - ``u_tile4`` to ``u_tile7``, on ``VDD_SW`` and ``VSS``
+   * - port states
+     - ``VDD`` ``ON`` 0.70 V, ``VDD_SW`` ``ON`` 0.70 V or ``OFF``, ``VSS``
+       0 V
+   * - power states
+     - ``all_on`` and ``sw_off``, both with ``VDD`` on
+   * - switch
+     - none in the block, since ``VDD_SW`` is switched by the board
+       regulator
+   * - isolation
+     - every output of ``PD_SW``, clamped to 0 in the parent, enabled by
+       ``u_clamp_enable4/clamp`` to ``u_clamp_enable7/clamp`` (active high)
+
+Your power intent must treat ``VDD_SW`` as an off-chip supply with the two
+states above, and must add no switch for it. The power state table has no
+state in which ``VDD_SW`` is on while ``VDD`` is off, so ``VDD`` comes up
+first and goes down last. The isolation stands in the RTL as ``mcs_clamp``
+gates, so no isolation cell is added in implementation, and you must not add
+one. Every block output is driven by always-on cells, so the block needs no
+isolation at its boundary.
+
+The link inputs of lanes 32 to 63 enter always-on port buffers of the top,
+and the UPF puts no isolation on the block's inputs. While the link layer of
+those lanes is powered down, your power intent must keep their
+``req_valid``, ``req_first``, ``req_restart`` and ``req_data`` at a defined
+level.
+
+Clock and resets
+----------------
+
+``sclk`` enters at the center's north edge. The top's tree runs a balanced
+trunk along the spine band to every tile's clock pin and to the center's
+registers, with each tile's own insertion delay taken from its timing view.
+The port budgets count from the mean clock arrival at the block's registers,
+so give your clock tree the block's insertion delay at the ``sclk`` pin
+(the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the top's
+view) to clock the block's registers together with yours.
+
+.. list-table:: Insertion delay and skew, rising edge, in ps
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - source
+   * - top view, ``sclk`` to the registers, early to late, at 20 ps of
+       slew at the pin
+     - 343.4 to 376.8
+     - 261.3 to 288.5
+     - 214.2 to 238.1
+     - ``mcs_top_*.lib``
+   * - mean arrival at the top's registers
+     - 366.3
+     - 278.3
+     - 228.1
+     - sign-off
+   * - arrival at the top's 1,202 registers
+     - 362.7 to 373.8
+     -
+     - 222.3 to 231.7
+     - clock skew report
+   * - tile view, own tree, early to late, at 20 ps of slew
+     - 139.4 to 156.2
+     - 104.6 to 117.9
+     - 84.1 to 95.9
+     - ``mcs_tile_*.lib``
+   * - worst tile-to-center skew (budget 30)
+     - 10.6 (``u_tile4``)
+     -
+     - 9.8 (``u_tile4``)
+     - clock skew report
+   * - worst port register from the mean (budget 30)
+     - 4.3
+     -
+     - 4.7
+     - clock skew report
+   * - minimum period in the view, top and tile
+     - 1222.5, 1190.0
+     - 885.4, 804.8
+     - 700.6, 597.6
+     - Liberty views
+
+The early and late figures of the views include the 5% derate of the
+constraints. At the slew that the top's tree gives the tile pins (about
+16 ps at SS and 10 ps at FF), the tile's own tree adds about 146.7 ps at SS
+and 88.2 ps at FF, midway between early and late. The clock skew reports
+are ``build/mcs_top/final/clock_skew_SS.rpt`` and ``clock_skew_FF.rpt``,
+written by ``flow/top/clock_skew.tcl``. The block was closed with a setup
+uncertainty of 35 ps and a hold uncertainty of 10 ps on ``sclk``, and with
+``sclk`` driven by a ``BUFx2_ASAP7_75t_R``. The
+``sclk`` pin of the top presents 2.33 fF at SS, 2.51 fF at TT and 2.79 fF
+at FF.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - reset
+     - minimum length
+     - behaviour
+   * - ``rst_n``
+     - 16 cycles of ``sclk``
+     - Resets the whole block. Asserted asynchronously, released through a
+       two-stage synchronizer. The first slot starts 3 cycles after
+       ``rst_n`` rises, and the first ``xbar_valid`` follows 8 cycles later.
+       In ``scan_mode`` the synchronizer is bypassed.
+   * - ``PWR_CTRL.SW_RESET``
+     - 2 slots (16 cycles)
+     - Resets tiles 4 to 7 only, from the slot boundary after it is set to
+       the slot boundary after it is cleared.
+
+Constraints
+-----------
+
+Each mode has its own SDC in ``constraints/``. The copies in
+``build/handoff/mcs_top/`` are the same modes with every port delay resolved
+on the final layout. The mode files in ``constraints/`` find the reference
+register through a procedure of the sign-off installation, so take the
+hand-off copies for timing outside this project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 50
+
+   * - mode
+     - file
+     - period
+     - held by case analysis
+   * - ``func``
+     - ``mcs_top_func.sdc``
+     - 1.25 ns
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - ``func_sw_off``
+     - ``mcs_top_func_sw_off.sdc``
+     - 1.25 ns
+     - as ``func``, and the clamp enable registers of tiles 4 to 7 at 1
+       (the ``QN`` pin of ``u_clamp_enable4`` to ``u_clamp_enable7`` at 0)
+   * - ``shift``
+     - ``mcs_top_shift.sdc``
+     - 10 ns
+     - ``scan_en`` 1, ``scan_mode`` 1, ``scan_clamp`` 0
+
+In every mode the setup uncertainty is 35 ps and the hold uncertainty
+10 ps, cells and nets are derated by 5% early and late, and every input is
+driven by a ``BUFx2_ASAP7_75t_R``. In the functional modes ``rst_n`` is
+bounded to one period (1.25 ns) from the port with no hold check, because
+it is asserted asynchronously. No scan capture mode is constrained.
+
+.. list-table:: Port budgets (outside delay)
+   :header-rows: 1
+
+   * - ports
+     - ``func``, ``func_sw_off``
+     - ``shift``
+     - load
+   * - link layer, in and out
+     - 560 ps
+     - 5 ns
+     - 4 fF
+   * - crossbar selects, out
+     - 690 ps
+     - 5 ns
+     - 8 fF
+   * - AHB-Lite, in and out
+     - 560 ps
+     - 5 ns
+     - 4 fF
+   * - ``rst_n``, scan and test inputs, ``scan_out``
+     - 560 ps
+     - 5 ns
+     - 4 fF
+
+Every budget counts from the mean clock arrival at the block's registers.
+In the hand-off copies this is the clock pin of one register near the mean,
+given as ``-reference_pin`` (``u_pair3.choice_store_q[53]$_DFFE_PP_/CLK`` in
+every mode of the top). An input may arrive at the port at most the budget
+after that arrival, and an output leaves you the budget before the next
+edge there. In ``shift`` each budget is 50% of the 10 ns period. Every
+minimum delay is 0, so the block's hold repair assumes that data outside
+changes no earlier than the clock edge at its registers. If your launching
+registers are clocked before that edge, the difference needs hold margin on
+your side.
+
+.. list-table:: Static inputs
+   :header-rows: 1
+
+   * - input
+     - ``func``
+     - ``func_sw_off``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1
+   * - ``scan_mode``
+     - 0
+     - 0
+     - 1
+   * - ``scan_clamp``
+     - not read
+     - not read
+     - 0 to test every tile, 1 with ``VDD_SW`` off, static through a test
+   * - ``rst_n``
+     -
+     -
+     - held high
+
+The timing views are written with ``scan_en``, ``scan_mode`` and
+``scan_clamp`` left free, so one view serves every mode. The setup times of
+these three inputs in the top's view (up to 1.45 ns at SS) exceed the
+functional period, and ``scan_mode`` and
+``scan_clamp`` reach the link outputs of lanes 32 to 63 and
+``scan_out[31:16]`` through combinational arcs of the clamps. Hold all
+three by case analysis in your own modes, as the block's files do.
+
+The top's view gives these port figures from the edge at the ``sclk`` pin,
+at 20 ps of clock and data slew and the loads above. They include the
+block's insertion delay.
+
+.. list-table:: Port timing in the top's view, in ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - SS, 0.63 V, 100 C
+     - FF, 0.77 V, 0 C
+     - figure
+   * - link outputs
+     - 510.6 to 766.0
+     - 296.1 to 441.4
+     - clock to output
+   * - ``xbar_*``
+     - 497.4 to 554.1
+     - 290.5 to 319.2
+     - clock to output
+   * - AHB-Lite outputs
+     - 526.1 to 845.3
+     - 306.9 to 467.2
+     - clock to output
+   * - ``scan_out``
+     - 531.6 to 895.7
+     - 312.8 to 520.0
+     - clock to output
+   * - link inputs
+     - 163.1, 258.2
+     - 37.5, 176.8
+     - worst setup, worst hold
+   * - AHB-Lite inputs
+     - 224.7, 203.7
+     - 96.8, 158.5
+     - worst setup, worst hold
+   * - ``scan_in``
+     - 185.2, 248.8
+     - 55.4, 175.8
+     - worst setup, worst hold
+   * - ``rst_n``
+     - 251.9
+     - 90.5
+     - worst setup
+
+Scan
+----
+
+Full scan uses the kit's SDFH flip-flops, which have only an inverted
+output, so every flip-flop inverts the data it passes. A chain with an odd
+number of flip-flops inverts from ``scan_in`` to ``scan_out``, and one with
+an even number does not. No chain crosses a domain. The two flip-flops of
+the reset synchronizer are not scanned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 18 12 24
+
+   * - ports
+     - chain
+     - domain
+     - length
+     - polarity
+   * - ``scan_in[4t+k]``, ``scan_out[4t+k]``, t = 0 to 3
+     - chain k of tile t
+     - ``PD_AON`` (``VDD``)
+     - 559
+     - inverting
+   * - ``scan_in[4t+k]``, ``scan_out[4t+k]``, t = 4 to 7
+     - chain k of tile t
+     - ``PD_SW`` (``VDD_SW``)
+     - 559
+     - inverting
+   * - ``scan_in[32+k]``, ``scan_out[32+k]``
+     - chain k of the top
+     - ``PD_AON`` (``VDD``)
+     - 300
+     - non-inverting
+
+The lengths are counted from the final netlists (2,236 SDFH flip-flops in
+each tile, 1,200 in the top) and match the stitch reports and the scan
+shift simulation (``make scan-sim``, logs in ``build/netlist_sim/logs``).
+A full load takes 559 shift cycles. Shift with ``scan_mode`` and
+``scan_en`` at 1 and ``sclk`` at 100 MHz. With ``scan_clamp`` at 1 the
+clamps hold ``scan_out[31:16]`` at 0, so only the 20 chains of tiles 0 to 3
+and the top shift, and ``VDD_SW`` can be off.
+
+Corners and delivered views
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - voltage
+     - temperature
+     - use
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup at 800 MHz
+   * - TT
+     - 0.70 V
+     - 25 C
+     - typical, power and IR drop
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+The voltages and temperatures are those of the Liberty headers, equal for
+the tile and the top. Both levels are timed in every mode at all three
+corners with extracted parasitics, and both signed off (run r13).
+
+``make handoff-all`` writes the views and the IR results into
+``build/handoff`` from the final layouts and the sign-off runs, without
+rebuilding them. ``MANIFEST.tsv`` lists every file with its level, corner or
+mode, kind, size, SHA-256 digest and the command that wrote it, and records
+the commit and the digests of the layouts that it was written from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``mcs_top/mcs_top.gds``
+     - layout of the block, the tiles included
+   * - ``mcs_top/mcs_top.lef``
+     - abstract, closed on M1 to M9 apart from the pin openings
+   * - ``mcs_top/mcs_top.v``, ``mcs_top/mcs_top_pg.v``
+     - netlist, without and with supply connections, instantiating
+       ``mcs_tile``
+   * - ``mcs_top/mcs_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views of the block, the tiles included
+   * - ``mcs_top/mcs_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the top
+   * - ``mcs_top/mcs_top_func.sdc``, ``_func_sw_off.sdc``, ``_shift.sdc``
+     - constraints of each mode
+   * - ``mcs_top/mcs_top.upf``
+     - power intent
+   * - ``mcs_top/mcs_top_link_pins.txt``, ``mcs_top_xbar_pins.txt``
+     - pin lists of the link and crossbar edges
+   * - ``mcs_tile/``
+     - the same files for the tile (modes ``func`` and ``shift``), for flat
+       timing and simulation of the top's netlist
+   * - ``pin_order_link.rst``, ``pin_order_xbar.rst``
+     - the Link pin order and the Crossbar pin order
+   * - ``ir/mcs_top_ir.rpt``, ``ir/mcs_tile_ir.rpt``, ``ir/ir_sum.rpt``
+     - static IR drop of each rail of each level at the typical corner, at
+       the workload's power and at 1.25 times it, and the sum of both
+       levels per rail and per switched tile
+   * - ``ir/*.png``
+     - maps of the drop of each rail of each level
+
+The top's views are enough to time the block in the chip. The tile's files
+are needed only where you read the top's netlist with its tiles. The three
+parasitics files of a level are one extraction with the kit's only set of
+rules, so they are equal. The top's Liberty views carry no supply pins, and
+in ``mcs_top_pg.v`` the supplies are internal nets of ``mcs_top``, not
+ports, so take the supplies from the UPF and the abstract.
+
+The IR results are read from the sign-off runs, whose node voltages and
+currents stand in ``build/signoff/mcs_top/ir`` and
+``build/signoff/mcs_tile/ir``.
+
+Figures that rest on an estimate
+--------------------------------
+
+* Power at the workload, 35.43 mW in all, and the rail currents derived
+  from it, rest on the activity of the sustained workload run
+  (``+test=workload``) at the typical corner.
+* The IR drop at 1.25 times the workload's power rests on drop scaling
+  linearly with current, on adding the tile's worst drop to the top's drop
+  at the tile, and on the 16 um pad contact described above.
+* The parasitics rest on one extraction for all three corners, so wire
+  resistance and capacitance do not vary with the corner.
+* The port loads (4 fF and 8 fF) and the ``BUFx2_ASAP7_75t_R`` input
+  drivers are assumed values, not taken from your neighbors' pins.
+* The tile's own port budgets (600 ps on the link pins, 900 ps on the
+  ``up_`` pins) rest on the specification's estimates of about 40 ps of top
+  wiring to a tile pin and about 0.96 ns of top path after the tile
+  (the Muskingum-MCS specification, section Timing budgets). They matter
+  only if you time the tile on its own views.

@@ -119,7 +119,9 @@ CI runs `.ci/run`, which installs what it uses and calls `make ci`.
   outcome wherever requests meet.
 * [Muskingum-MCS design review](doc/design_review.rst): the review findings and
   what covers each.
-* [Link-layer pin order](doc/pin_order_link.rst): the link layer's pin
-  order.
+* [Muskingum-MCS integration notes](doc/integration.rst): placing the block, bumps, power sequences, clock, constraints, scan and the delivered views.
+* [Link pin order](doc/pin_order_link.rst) and
+  [Crossbar pin order](doc/pin_order_xbar.rst): the pin orders of both
+  neighbours, generated from the floorplan databases (`make pin-order-docs`).
 * [Runs](runs/runs.csv): the runs table and a record of each run that decided
   something.
