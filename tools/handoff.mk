@@ -72,7 +72,6 @@ $(eval $(call handoff_copy,mcs_tile/netlist_pg,$(HANDOFF_TILE_FINAL)/mcs_tile_pg
 $(eval $(call handoff_copy,mcs_tile/abstract,$(HANDOFF_TILE_VIEWS)/mcs_tile.lef,$(HANDOFF_DIR)/mcs_tile/mcs_tile.lef))
 $(eval $(call handoff_copy,mcs_top/gds,$(HANDOFF_TOP_FINAL)/mcs_top.gds,$(HANDOFF_DIR)/mcs_top/mcs_top.gds,$(HANDOFF_TOP_FINAL)/mcs_top.def))
 $(eval $(call handoff_copy,mcs_top/netlist,$(HANDOFF_TOP_FINAL)/mcs_top.v,$(HANDOFF_DIR)/mcs_top/mcs_top.v))
-$(eval $(call handoff_copy,mcs_top/netlist_pg,$(HANDOFF_TOP_FINAL)/mcs_top_pg.v,$(HANDOFF_DIR)/mcs_top/mcs_top_pg.v))
 $(eval $(call handoff_copy,mcs_top/upf,upf/mcs_top.upf,$(HANDOFF_DIR)/mcs_top/mcs_top.upf))
 $(eval $(call handoff_copy,pin_order_document,doc/pin_order_link.rst,$(HANDOFF_DIR)/pin_order_link.rst))
 $(eval $(call handoff_copy,pin_order_xbar_document,doc/pin_order_xbar.rst,$(HANDOFF_DIR)/pin_order_xbar.rst))
@@ -117,6 +116,19 @@ $(foreach mode,$(HANDOFF_MODES_mcs_tile),$(eval $(call handoff_session,mcs_tile,
   constraints/mcs_tile_$(mode).sdc,$(HANDOFF_DIR)/mcs_tile/mcs_tile_$(mode).sdc,,SS)))
 $(foreach mode,$(HANDOFF_MODES_mcs_top),$(eval $(call handoff_session,mcs_top,sdc_$(mode),constraints.tcl,\
   constraints/mcs_top_$(mode).sdc,$(HANDOFF_DIR)/mcs_top/mcs_top_$(mode).sdc,$(HANDOFF_DIR)/mcs_tile/mcs_tile_SS.lib,SS)))
+
+# Write the top's netlist with supplies, which get ports as in its abstract
+HANDOFF_COMMAND_mcs_top/netlist_pg := env IN_DB=$(HANDOFF_TOP_FINAL)/mcs_top.odb \
+  OUT_FILE=$(HANDOFF_DIR)/mcs_top/mcs_top_pg.v THREADS=$(HANDOFF_THREADS) \
+  $(HANDOFF_PNR) -threads $(HANDOFF_THREADS) -exit $(HANDOFF_FLOW)/pg_netlist.tcl
+
+$(HANDOFF_WORK)/mcs_top/netlist_pg/inputs.sha256: $(HANDOFF_FLOW)/pg_netlist.tcl FORCE
+	$(call handoff_digest,$(HANDOFF_TOP_FINAL)/mcs_top.odb)
+
+$(HANDOFF_DIR)/mcs_top/mcs_top_pg.v: $(HANDOFF_WORK)/mcs_top/netlist_pg/inputs.sha256
+	$(call handoff_run,mcs_top/netlist_pg,$(HANDOFF_COMMAND_mcs_top/netlist_pg),$@)
+
+HANDOFF_FILES += $(HANDOFF_DIR)/mcs_top/mcs_top_pg.v
 
 # Write the top's own abstract, with its pin fronts open
 HANDOFF_COMMAND_mcs_top/abstract := env IN_DB=$(HANDOFF_TOP_FINAL)/mcs_top.odb \
