@@ -80,6 +80,26 @@ equiv-tile: $(TILE_SYNTH)/mcs_tile.v | $(SS_LIBS)
 	  tools/eqcheck_tile.yaml > $(TILE_EQ)/job.yaml
 	@set -o pipefail; cd $$(realpath $(TILE_EQ)) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
 
+# Prove the synthesized top equal to the RTL, the tiles compared at their pins. The synthesis stages
+# name the tile, which they do not define, so the proof runs without their hints. TOP_EQ_NETLIST can
+# name another netlist, such as a damaged copy for a fault run.
+TOP_EQ ?= $(BUILD)/mcs_top/eqcheck
+TOP_EQ_NETLIST ?= $(TOP_SYNTH)/mcs_top.v
+TOP_RTL = $(sort $(wildcard $(TOP_SYNTH)/rtl/*.sv))
+
+.PHONY: equiv-top
+equiv-top: $(TOP_EQ_NETLIST) | $(SS_LIBS)
+	@echo "eqcheck: mcs_top netlist ($(TOP_EQ_NETLIST)) against the RTL"
+	@rm -rf $(TOP_EQ)
+	@mkdir -p $(TOP_EQ)/in
+	@cp $(TOP_EQ_NETLIST) $(TOP_EQ)/in/mcs_top.v
+	$(GATESYN) ref --top mcs_top --blackbox mcs_tile $(addprefix --lib ,$(SS_LIBS)) --threads 4 \
+	  --findings $(TOP_EQ)/in/findings.txt -o $(TOP_EQ)/in/ref.v \
+	  $(filter %_pkg.sv,$(TOP_RTL)) $(filter-out %_pkg.sv,$(TOP_RTL))
+	@sed "s|@LIBERTY@|$(shell for lib in $(SS_LIBS); do printf "'%s', " $$(realpath $$lib); done)|; s|, \]|]|" \
+	  tools/eqcheck_top.yaml > $(TOP_EQ)/job.yaml
+	@set -o pipefail; cd $$(realpath $(TOP_EQ)) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
+
 # Prove the placed tile, with its scan flip-flops, chains and repair buffers, equal to the RTL.
 # The chains drive scan_out, which the RTL ties low, so scan_out leaves the reference and a copy of
 # the netlist. PLACE_NETLIST can name another netlist, such as a damaged copy for a fault run.
