@@ -79,7 +79,7 @@ endef
 
 .PHONY: check-faults fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing
 
-check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing fault-pin-order
+check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing fault-pin-order fault-equiv-top
 
 # IR sum: a good case must pass, a switched tile over the limit and a report with no ir check must fail
 fault-ir-sum:
@@ -116,3 +116,11 @@ fault-tile-floorplan: $(BUILD)/mcs_tile/final/mcs_tile.def
 fault-flat-timing:
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory flat-timing-func-FF \
 	  FLAT_SDC=tests/faults/flat_hold_margin.sdc FLAT_DIR=$(CHECK_FAULT_DIR)/flat)
+
+# Equivalence of the top: one NAND2 of the synthesized top made an AND2 must fail the proof
+.PHONY: fault-equiv-top
+fault-equiv-top: $(BUILD)/mcs_top/synth/mcs_top.v
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 tests/faults/swap_gate_in_netlist.py $< $(CHECK_FAULT_DIR)/mcs_top_swapped_gate.v
+	$(call expect_failure,equiv_top,$(MAKE) --no-print-directory equiv-top \
+	  TOP_EQ_NETLIST=$(CHECK_FAULT_DIR)/mcs_top_swapped_gate.v TOP_EQ=$(CHECK_FAULT_DIR)/equiv_top)
