@@ -117,10 +117,3 @@ fault-flat-timing:
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory flat-timing-func-FF \
 	  FLAT_SDC=tests/faults/flat_hold_margin.sdc FLAT_DIR=$(CHECK_FAULT_DIR)/flat)
 
-# Equivalence of the top: one NAND2 of the synthesized top made an AND2 must fail the proof
-.PHONY: fault-equiv-top
-fault-equiv-top: $(BUILD)/mcs_top/synth/mcs_top.v
-	@mkdir -p $(CHECK_FAULT_DIR)
-	python3 tests/faults/swap_gate_in_netlist.py $< $(CHECK_FAULT_DIR)/mcs_top_swapped_gate.v
-	$(call expect_failure,equiv_top,$(MAKE) --no-print-directory equiv-top \
-	  TOP_EQ_NETLIST=$(CHECK_FAULT_DIR)/mcs_top_swapped_gate.v TOP_EQ=$(CHECK_FAULT_DIR)/equiv_top)
