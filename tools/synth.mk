@@ -125,3 +125,14 @@ equiv-place-tile: $(PLACE_NETLIST) | $(SS_LIBS)
 	@sed "s|@LIBERTY@|$(shell for lib in $(SS_LIBS); do printf "'%s', " $$(realpath $$lib); done)|; s|, \]|]|" \
 	  tools/eqcheck_place_tile.yaml > $(PLACE_EQ)/job.yaml
 	@set -o pipefail; cd $$(realpath $(PLACE_EQ)) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
+
+# Equivalence of the top: one NAND2 of the synthesized top made an AND2 must fail the proof
+.PHONY: fault-equiv-top
+TOP_EQ_FAULT_DIR ?= $(BUILD)/checks/faults
+fault-equiv-top: $(BUILD)/mcs_top/synth/mcs_top.v
+	@mkdir -p $(TOP_EQ_FAULT_DIR)
+	python3 tests/faults/swap_gate_in_netlist.py $< $(TOP_EQ_FAULT_DIR)/mcs_top_swapped_gate.v
+	$(call expect_failure,equiv_top,$(MAKE) --no-print-directory equiv-top \
+	  TOP_EQ_NETLIST=$(TOP_EQ_FAULT_DIR)/mcs_top_swapped_gate.v TOP_EQ=$(TOP_EQ_FAULT_DIR)/equiv_top)
+	@grep -q "NOT-EQUIVALENT" $(CHECK_FAULT_DIR)/equiv_top.log \
+	  || { echo "the proof failed on its bad input without finding the difference"; exit 1; }
