@@ -33,6 +33,7 @@ include tools/checks.mk
 include tools/netlist_sim.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/mutants.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels
