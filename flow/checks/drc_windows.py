@@ -88,8 +88,15 @@ def main():
             return 1
         new = len(places - seen)
         seen |= places
+        figures = check.get("figures", {})
+        violations = figures.get("drc_violations", {}).get("value")
+        stock = figures.get("drc_stock_markers", {}).get("value")
+        if violations is None or stock is None:
+            print(f"drc windows: {folder}: no drc_violations or drc_stock_markers figure")
+            return 1
         print(f"drc windows: {folder}: {read} of {count} windows, {new} not read before, "
-              f"{len(seen)} in all ({100.0 * len(seen) / count:.1f}%)", flush=True)
+              f"{len(seen)} in all ({100.0 * len(seen) / count:.1f}%), {violations} violations, "
+              f"{stock} stock markers", flush=True)
     return 0
 
 
