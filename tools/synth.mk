@@ -105,7 +105,7 @@ equiv-top: $(TOP_EQ_NETLIST) | $(SS_LIBS)
 # the netlist. PLACE_NETLIST can name another netlist, such as a damaged copy for a fault run.
 PLACE_NETLIST ?= $(BUILD)/mcs_tile/place/mcs_tile.v
 PLACE_EQ := $(BUILD)/mcs_tile/eqcheck_place
-SCAN_OUT_TO_WIRE := $$n = s/,\n\s*scan_out(?=[,)])//; $$n += s/^(\s*)output (\[3:0\] )scan_out;/$$1wire $$2scan_out;/m; \
+SCAN_OUT_TO_WIRE := $$n = s/,\n\s*scan_out(?=[,)])//; $$n += s/^(\s*)output (\[\d+:0\] )scan_out;/$$1wire $$2scan_out;/m; \
   $$n == 2 or die "eqcheck: no port scan_out to take off the netlist\n"
 
 .PHONY: equiv-place-tile
@@ -126,6 +126,31 @@ equiv-place-tile: $(PLACE_NETLIST) | $(SS_LIBS)
 	  tools/eqcheck_place_tile.yaml > $(PLACE_EQ)/job.yaml
 	@set -o pipefail; cd $$(realpath $(PLACE_EQ)) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
 
+# Prove each level's final netlist, with scan, clock tree and repair buffers, equal to the RTL.
+# The top's scan outputs leave both sides as the tile's do, and the tiles are compared at their pins.
+# FINAL_TOP_NETLIST can name another netlist, such as a damaged copy for a fault run.
+FINAL_TOP_NETLIST ?= $(BUILD)/mcs_top/final/mcs_top.v
+FINAL_TOP_EQ ?= $(BUILD)/mcs_top/eqcheck_final
+
+.PHONY: equiv-final equiv-final-tile equiv-final-top
+equiv-final: equiv-final-tile equiv-final-top
+
+equiv-final-tile: $(BUILD)/mcs_tile/final/mcs_tile.v
+	@$(MAKE) --no-print-directory equiv-place-tile PLACE_NETLIST=$(BUILD)/mcs_tile/final/mcs_tile.v \
+	  PLACE_EQ=$(BUILD)/mcs_tile/eqcheck_final
+
+equiv-final-top: $(FINAL_TOP_NETLIST) $(TOP_SYNTH)/mcs_top.v | $(SS_LIBS)
+	@echo "eqcheck: final mcs_top ($(FINAL_TOP_NETLIST)) against the RTL"
+	@rm -rf $(FINAL_TOP_EQ)
+	@mkdir -p $(FINAL_TOP_EQ)/in
+	@perl -0777 -pe '$(SCAN_OUT_TO_WIRE)' $(FINAL_TOP_NETLIST) > $(FINAL_TOP_EQ)/in/mcs_top.v
+	$(GATESYN) ref --top mcs_top --blackbox mcs_tile $(addprefix --lib ,$(SS_LIBS)) --threads 4 \
+	  --remove-port scan_out --findings $(FINAL_TOP_EQ)/in/findings.txt -o $(FINAL_TOP_EQ)/in/ref.v \
+	  $(filter %_pkg.sv,$(TOP_RTL)) $(filter-out %_pkg.sv,$(TOP_RTL))
+	@sed "s|@LIBERTY@|$(shell for lib in $(SS_LIBS); do printf "'%s', " $$(realpath $$lib); done)|; s|, \]|]|" \
+	  tools/eqcheck_final_top.yaml > $(FINAL_TOP_EQ)/job.yaml
+	@set -o pipefail; cd $$(realpath $(FINAL_TOP_EQ)) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
+
 # Equivalence of the top: one NAND2 of the synthesized top made an AND2 must fail the proof
 .PHONY: fault-equiv-top
 TOP_EQ_FAULT_DIR ?= $(BUILD)/checks/faults
@@ -135,4 +160,24 @@ fault-equiv-top: $(BUILD)/mcs_top/synth/mcs_top.v
 	$(call expect_failure,equiv_top,$(MAKE) --no-print-directory equiv-top \
 	  TOP_EQ_NETLIST=$(TOP_EQ_FAULT_DIR)/mcs_top_swapped_gate.v TOP_EQ=$(TOP_EQ_FAULT_DIR)/equiv_top)
 	@grep -q "NOT-EQUIVALENT" $(CHECK_FAULT_DIR)/equiv_top.log \
+	  || { echo "the proof failed on its bad input without finding the difference"; exit 1; }
+
+# The same for the final top's proof, on a copy of the final netlist
+.PHONY: fault-equiv-final-top
+fault-equiv-final-top: $(BUILD)/mcs_top/final/mcs_top.v
+	@mkdir -p $(TOP_EQ_FAULT_DIR)
+	python3 tests/faults/swap_gate_in_netlist.py $< $(TOP_EQ_FAULT_DIR)/mcs_top_final_swapped_gate.v
+	$(call expect_failure,equiv_final_top,$(MAKE) --no-print-directory equiv-final-top \
+	  FINAL_TOP_NETLIST=$(TOP_EQ_FAULT_DIR)/mcs_top_final_swapped_gate.v FINAL_TOP_EQ=$(TOP_EQ_FAULT_DIR)/equiv_final_top)
+	@grep -q "NOT-EQUIVALENT" $(CHECK_FAULT_DIR)/equiv_final_top.log \
+	  || { echo "the proof failed on its bad input without finding the difference"; exit 1; }
+
+# The same for the tile's proof, on a copy of the final tile netlist
+.PHONY: fault-equiv-final-tile
+fault-equiv-final-tile: $(BUILD)/mcs_tile/final/mcs_tile.v
+	@mkdir -p $(TOP_EQ_FAULT_DIR)
+	python3 tests/faults/swap_gate_in_netlist.py $< $(TOP_EQ_FAULT_DIR)/mcs_tile_final_swapped_gate.v
+	$(call expect_failure,equiv_final_tile,$(MAKE) --no-print-directory equiv-place-tile \
+	  PLACE_NETLIST=$(TOP_EQ_FAULT_DIR)/mcs_tile_final_swapped_gate.v PLACE_EQ=$(TOP_EQ_FAULT_DIR)/equiv_final_tile)
+	@grep -q "NOT-EQUIVALENT" $(CHECK_FAULT_DIR)/equiv_final_tile.log \
 	  || { echo "the proof failed on its bad input without finding the difference"; exit 1; }
