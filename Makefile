@@ -59,7 +59,7 @@ ci-early: views-tile
 # The hand-off views, the IR views and their manifest follow from the signed-off layouts.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := checks equiv-top netlist-sim clock-skew-top check-pin-order-docs check-faults netlist-sim-faults
+OWN_CHECKS := checks equiv-top equiv-final netlist-sim clock-skew-top check-pin-order-docs check-faults netlist-sim-faults
 
 signoff:
 	@failed=""; \

@@ -79,7 +79,7 @@ endef
 
 .PHONY: check-faults fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing
 
-check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing fault-pin-order fault-equiv-top
+check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing fault-pin-order fault-equiv-top fault-equiv-final-tile fault-equiv-final-top
 
 # IR sum: a good case must pass, a switched tile over the limit and a report with no ir check must fail
 fault-ir-sum:
