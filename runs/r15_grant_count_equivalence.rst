@@ -106,5 +106,19 @@ while sign-off's ``rtl`` check itself still rests on random runs for these
 three bits, and says so. ``make fault-equiv-top`` runs the proof on a copy of
 the netlist with one NAND2 made an AND2, and it ends not equivalent.
 
+The tile has the same gap. Its ``rtl`` check leaves 60 of 6,988 points to
+the random runs, bits 1 to 3 of each lane's residue count
+(``g_lane[*].u_lane.u_decode.count``), which subtracts the popcount of a
+beat's won bits, built by synthesis as one tree in the same way. The tile's
+RTL is kept as frozen too.
+
+``make equiv-final`` (added after this run) proves the final netlist of each
+level, scan chains, clock tree and repair buffers included, equal to the RTL
+directly, with ``scan_en`` held at 0 and ``scan_out`` taken off both sides.
+Both end equivalent in seconds, and each ends not equivalent on a copy of its
+netlist with one NAND2 made an AND2 (``make fault-equiv-final-tile``,
+``make fault-equiv-final-top``). Sign-off's ``rtl`` note stays, because the
+command's own proof still rests on random runs for these points.
+
 Not checked: the full-adder trial ran no bench, gate simulation or mutants,
 and the trial's layout was not kept.
