@@ -104,10 +104,16 @@ Make `build/` a link to a folder outside the checkout first, for example
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the tile through placement with its floorplan check and equivalence to the RTL, and sign-off's early checks of both levels |
 | `make bench` | the testbench runs on the RTL |
 | `make` or `make all` | both levels to GDS, tile first, and the hand-off views into `build/handoff` |
-| `make handoff` | the hand-off views of both levels into `build/handoff` |
-| `make checks` | flat timing, SLVT share, channel widths and the IR sum |
-| `make check-faults` | each of those checks on a bad input, which it must reject |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off, tile first, then the project's own checks and their bad inputs; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make handoff` | the hand-off views of both levels into `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, the SDC of each mode, UPF, pin lists and both pin order documents |
+| `make handoff-all` | the hand-off views, the IR reports and drop maps of each rail at both levels (`build/handoff/ir`, from the sign-off runs), and `MANIFEST.tsv`, which lists every view with its level, corner or mode, kind, digest, command and commit |
+| `make checks` | flat timing and the tile's own timing with their three worst paths, SLVT share, channel widths and the IR sum |
+| `make equiv-top`, `make equiv-final` | the synthesized top, and the final netlists of both levels, proved equal to the RTL |
+| `make check-faults` | each of the project's own checks on a bad input, which it must reject |
+| `make pin-order-docs` | the pin order documents regenerated from the floorplans; `make check-pin-order-docs` fails where the committed ones differ |
+| `make signoff` | every level from a clean checkout to GDS, then sign-off, tile first, then the project's own checks and their bad inputs, then `handoff-all`; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make release` | sign-off of both levels with the release bars, after `make signoff` |
+| `make picture` | the README's layout picture from the routed top |
+| `make mutant-pairs` | each mutant survivor of a release side by side with the design under the testbench (evidence for run r14, not a check) |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
