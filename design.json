@@ -52,6 +52,7 @@
       "+test=fair +seed=4",
       "+test=resets +seed=5",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=clamp +seed=7",
       "+test=clamp +seed=9",
       "+test=regs +seed=8"

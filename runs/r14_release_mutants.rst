@@ -143,7 +143,7 @@ and in 3 of 40 random starts, and it fails both controls in every run.
 Not checked
 -----------
 
-The mutants check was not run again. ``signoff run signoff/mcs_tile.toml
+The mutants check was not run again at this point. ``signoff run signoff/mcs_tile.toml
 --only mutants --release`` stops with ``SIGNOFF ERROR: a release runs every
 check: drop --only``, and no whole release run was made, so the check's
 verdicts stand as in r13. Its mutant runs also start from all ones, yet its
@@ -151,3 +151,39 @@ flattened mutant 12 passed there while the RTL fails, and that difference was
 not examined. The side-by-side runs cover only the testbench's stimulus, and
 the argument above, not a proof, covers every other input. Scan shift is in no
 testbench run, and netlists were not run side by side.
+
+Follow-up: mutant 12 on the check's own design
+----------------------------------------------
+
+The mutants check builds its own mutated design and testbench, and each
+mutant's run can be repeated from the command beside its log. Mutant 12 was
+repeated with the release build of commit 661780d, from the check's own
+binary, so the design under test is exactly the one that the check judged:
+
+.. code-block:: text
+
+   start                                 runs  bench pass  bench fail
+   all ones, each of the 11 runs            11          11           0
+   random (resets, seeds 1 to 40)           40          34           6
+   random, no mutant (the same 40)          40          40           0
+
+From all ones the key flag starts at 1, which opens the head gate in the
+first reset cycle even without the reset term, and that is the likely reason
+why the check's all-ones runs pass the mutant. Why the all-ones runs of
+``make mutant-pairs`` fail it was not found: both use the same latch model of
+the clock gate cell, and the difference was not traced further. From random
+starts the mutant is caught in 6 of 40 (Verilator
+seeds 7, 14, 15, 18, 39 and 40), each by the reset check (``gnt_valid high in
+reset`` or ``gnt_data not zero in reset`` in cycle 3), and the design passes
+all 40.
+
+The mutant is therefore visible at the block's ports on the check's design,
+and the release's one random start did not reach a state that shows it. The
+testbench now has a second random-start run, ``+test=resets +seed=10
++verilator+rand+reset+2 +verilator+seed+7``, its twelfth and last. Its start
+seed is the first of the 40 above whose start shows mutant 12, so it was
+chosen with the mutant in view; any start that leaves a lane's key and staged
+flags clear with grant registers set would serve. The design passes it
+(``make bench``: 12 runs in 9.7 s), and the mutant fails it in cycle 3. The
+other six survivors change no port and stay listed as such. The mutants
+check's verdicts with the twelfth run are in the release run's record.

@@ -30,7 +30,7 @@ RTL freeze: the RTL of commit d493db1. Any later RTL change needs a reason
 from a report, a review or a failing test, named in runs/.
 
 Closed: specification, interface and review table; reference model and
-testbench (11 runs, 7 s, 100% of lines and branches); a clock gating and
+testbench (12 runs, 10 s, 100% of lines and branches); a clock gating and
 winner register testbench at the tile and the top; RTL of both levels;
 constraints by mode; synthesis, scan, floorplan, power grid, placement,
 clock tree, routing, ECO and GDS of both levels; hand-off views; flat
