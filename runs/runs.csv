@@ -16,3 +16,5 @@ r13,tile,sign-off (clean build),0.0759,0,0.0098,,0,2217,16048,r13_clean_signoff.
 r13,top,sign-off (clean build),0.0370,0,0.0140,,0,2098,18605,r13_clean_signoff.rst
 r15,top (trial: grant count as full adders),sign-off slack and rtl only,0.0207,0,0.0147,,,,,r15_grant_count_equivalence.rst
 r14,tile and top,mutant survivors side by side,,,,,,,,r14_release_mutants.rst
+r16,tile,release 1.0 (clean build and release bars),0.0759,0,0.0098,,0,2217,16048,r16_release.rst
+r16,top,release 1.0 (clean build and release bars),0.0370,0,0.0140,,0,2098,18605,r16_release.rst

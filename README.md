@@ -11,71 +11,89 @@ the switched supply `VDD_SW`.
 
 ![Routed top: eight tiles in a row around the center, spine band along the south edge](doc/layout_top.png)
 
-The picture is the routed top of run r12, built from commit a37192a
-(`make picture`).
+The picture is the routed top of release 1.0 (run r16, commit cb27e0a),
+drawn by `make picture` from that build.
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit 99a1dd0
-(run r13) rebuilt both levels to GDS and gave `SIGNOFF PASS mcs_tile: 26
-passed` and `SIGNOFF PASS mcs_top: 29 passed`, and the project's own checks
-and their bad inputs passed. The lock check compares the limits with master
-copies that only the project's own checkout sees; there it passed on both
-levels (runs r07 and r12). Excerpts of both reports are in
-`runs/signoff_mcs_tile.txt` and `runs/signoff_mcs_top.txt`, and the figures
-in the table below come from that run, whose layouts equal those of runs r07
-(tile, commit 48a3eb9) and r12 (top, commit a37192a).
+**Release 1.0 is commit cb27e0a, signed off at both levels.** In a fresh
+clone of that commit with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt both levels from RTL to GDS and hand-off
+views and gave `SIGNOFF PASS mcs_tile` and `SIGNOFF PASS mcs_top`, and the
+project's own checks and each of their bad inputs passed. `make release`
+then gave `SIGNOFF PASS` at both levels with the release bars (run r16).
+The lock check compares the limits with master copies that only the
+project's own checkout sees, so it does not apply in a clone; in this
+checkout the limits equal them. Excerpts of the release reports are in
+`runs/signoff_mcs_tile.txt` and `runs/signoff_mcs_top.txt`, the IR results
+in `runs/ir_results.txt`, and the figures below come from run r16. Its
+layouts are the same, by GDS digest, as those of runs r07 (tile) and r12
+(top). Later commits change only documents.
 
-RTL freeze: the RTL of commit d493db1. Any later RTL change needs a reason
-from a report, a review or a failing test, named in runs/.
+RTL freeze: the RTL of commit d493db1, unchanged since. Any later RTL
+change needs a reason from a report, a review or a failing test, named in
+runs/.
 
-Closed: specification, interface and review table; reference model and
-testbench (12 runs, 10 s, 100% of lines and branches); a clock gating and
-winner register testbench at the tile and the top; RTL of both levels;
-constraints by mode; synthesis, scan, floorplan, power grid, placement,
-clock tree, routing, ECO and GDS of both levels; hand-off views; flat
-timing, SLVT, channel, clock skew, scan shift, reset and clamp simulations,
-the clamp structure probe and the IR sum, each also run on a bad input that
-it rejects (`make check-faults`, `make netlist-sim-faults`).
+Closed:
+
+* Specification, interface, review table and integration notes; both pin
+  order documents, generated from the floorplans.
+* Reference model and testbench (12 runs, 10 s, 100% of lines and
+  branches), and a clock gating and winner register testbench at both
+  levels.
+* RTL of both levels; constraints by mode; synthesis, scan, floorplan,
+  power grid, placement, clock tree, routing, ECO and GDS of both levels.
+* Hand-off views with their manifest, and IR reports and drop maps of
+  every rail at both levels (`make handoff-all`).
+* Flat timing in every mode at SS and FF with the three worst paths of
+  each, SLVT share, channels, clock skew, the IR sum, scan shift through
+  every chain, the four-state reset simulation, the clamp simulation on the
+  final netlists and the clamp structure probe, each also run on a bad input
+  that it rejects.
+* Equivalence of the synthesized top and of the final netlists of both
+  levels to the RTL, each also run on a netlist with one gate changed.
+* Mutants at the release: the top catches 30 of 30 and 19 of 20 with the
+  design's own testbench, the tile 28 of 30 and 17 of 20.
 
 Open:
 
-* One mutant survives at each level, the same one: the load enable of the
-  loop port's winner registers (`rtl/mcs_loop_port.sv` line 47) inverted or
-  stuck at 1. The registers' value at every read is the same whichever
-  phase loads them, because the tree's roots change only after each beat's
-  read, so no port shows it. The clock gating testbench (`tests/gating`)
-  catches it on the RTL, but the mutants check runs on a flattened netlist
-  where the registers have no name, and its proof of equivalence runs out of
-  time. The check passes its bars: 30 of 30 and 19 of 20 at both levels
-  (run r13).
-* At a release only the design's own testbench counts for the mutants. The
-  release runs pass (`SIGNOFF PASS`, tile 27 and top 30 checks, run r13),
-  but the clock gate survivors come back there (tile 28 of 30 and 17 of 20,
-  top 29 of 30 and 19 of 20), because the gating checks stand in a
-  testbench of their own and not in the design's.
+* Six mutants survive at a release (tile 5, 7, 90, 93 and 104, top 98).
+  None of them changes a port of the block: four hold a head clock gate
+  open, which only costs clock power, and two change when the winner
+  registers load, which gives the same value at every read. Run r14 ran
+  each side by side with the design under the testbench. The bars pass.
+* Sign-off's RTL check leaves 3 compare points of the top and 60 of the
+  tile (grant and lane count bits) to random cycles, because synthesis
+  fuses the count and its accumulator into one carry-save tree. The
+  project's own proofs of the synthesized top and of both final netlists
+  cover them (run r15).
+* DRC has read 47 of the tile's 48 windows and 368 of the top's 657 (56%),
+  in 8 and 10 draws of the release GDS, with no violation in any draw
+  (`runs/drc_draws.rst`). The remaining windows have not been read by the
+  deck.
 * The cell estimates of the plan (25,000 a tile, 19,000 at the top) are not
   reached at any accepted weight width and are corrected in the
   specification (run r01).
 
 ## Targets and results
 
-Figures from the clean build's sign-off (run r13, equal to runs r07 for the
-tile and r12 for the top), and the project's own checks on the same layouts.
+Figures from the release build (run r16) and the project's own checks on
+the same layouts.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps | tile +75.9 ps, top +37.0 ps, flat +50.1 ps | r07, r12, flat timing |
-| hold at FF, 10 ps uncertainty | 0 ps | tile +9.8 ps, top +14.0 ps, flat +10.1 ps | r07, r12, flat timing |
-| modes | func, func_sw_off, shift | all timed at SS, TT and FF | r07, r12 |
-| link, AHB-Lite and crossbar budgets | 560, 560, 690 ps | held by the constraints (sign-off sdc) | r12 |
-| slew, capacitance | Liberty limits | worst slew 128 ps at SS against 320 ps | r12 |
-| tile utilization | 54% | 54.03% | r07 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps | tile +75.9 ps, top +37.0 ps, flat +50.1 ps | sign-off, flat timing |
+| hold at FF, 10 ps uncertainty | 0 ps | tile +9.8 ps, top +14.0 ps, flat +10.1 ps | sign-off, flat timing |
+| modes | func, func_sw_off, shift | all timed at SS, TT and FF | sign-off |
+| link, AHB-Lite and crossbar budgets | 560, 560, 690 ps | held by the constraints (sign-off sdc) | sign-off |
+| slew, capacitance | Liberty limits | worst slew 128 ps at SS against 320 ps | sign-off |
+| outline (goal at RTL freeze) | tile 4,430 um2, top 63,600 um2 | 4,427.9 um2, 63,571.7 um2 | sign-off goals |
+| tile utilization | 54% | 54.03% | tile floorplan check |
 | channels between tiles | at most 12 um | 10.368 um | channel check |
 | SLVT share | at most 35% | tile 0.1%, top 0.0% | SLVT check |
-| static IR drop, tile | 0.5% | 0.17% | r07 |
-| static IR drop, top, VDD / VSS / VDD_SW | 1.9% | 0.74% / 0.91% / 1.00% | r12 |
-| IR drop of both levels at 1.25 times the workload's power | 3% | VDD 1.14%, VSS 1.33%, VDD_SW 1.47% (u_tile7; u_tile4 to 6: 0.90 to 1.16%) | IR sum on r07 and r12 |
+| static IR drop, tile | 0.5% | 0.17% | sign-off |
+| static IR drop, top, VDD / VSS / VDD_SW | 1.9% | 0.74% / 0.91% / 1.00% | sign-off |
+| IR drop of both levels at 1.25 times the workload's power | 3% | VDD 1.14%, VSS 1.33%, VDD_SW 1.47% (u_tile7; u_tile4 to 6: 0.90 to 1.16%) | IR sum |
 | sustained workload utilization | 100% | 100.00% | `+test=workload` |
 | tiles 4 to 7 off, ports 0 to 31 | 100% | 100.00% | `+test=sw_off`, clamp simulation |
 | fair share, smallest input | reported | 97.82% (workload), 98.46% (sw_off) | testbench |
@@ -83,10 +101,10 @@ tile and r12 for the top), and the project's own checks on the same layouts.
 | no cell between a switched tile's output and its clamp | none | none of 1,136 bits | clamp structure probe |
 | scan shift through every chain | pass | 36 chains; 20 with `scan_clamp` at 1 | scan simulation |
 | band tracks per segment | under 65% | 61.7% (tile 4), center 57.6% | r11 |
-| tile-to-center skew | 30 ps (own budget) | within budget at SS and FF; sign-off clock skew 12.8 ps | r12 |
-| power at the workload, typical | reported | 35.43 mW | r12 |
-| placed cells, tile | estimate 25,000 | 16,048 | r07 |
-| placed cells, top's own | estimate 19,000 | 18,605 | r12 |
+| tile-to-center skew | 30 ps (own budget) | within budget at SS and FF; sign-off clock skew 12.8 ps | clock skew check |
+| power at the workload, typical | reported | 35.43 mW | sign-off |
+| placed cells, tile | estimate 25,000 | 16,048 | SLVT check |
+| placed cells, top's own | estimate 19,000 | 18,605 | SLVT check |
 
 ## Using the repository
 
