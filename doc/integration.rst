@@ -735,7 +735,8 @@ Corners and delivered views
 
 The voltages and temperatures are those of the Liberty headers, equal for
 the tile and the top. Both levels are timed in every mode at all three
-corners with extracted parasitics, and both signed off (run r13).
+corners with extracted parasitics, and both are signed off in release 1.0
+(run r16).
 
 ``make handoff-all`` writes the views and the IR results into
 ``build/handoff`` from the final layouts and the sign-off runs, without
