@@ -86,7 +86,7 @@ the same layouts.
 | hold at FF, 10 ps uncertainty | 0 ps | tile +9.8 ps, top +14.0 ps, flat +10.1 ps | sign-off, flat timing |
 | modes | func, func_sw_off, shift | all timed at SS, TT and FF | sign-off |
 | link, AHB-Lite and crossbar budgets | 560, 560, 690 ps | held by the constraints (sign-off sdc) | sign-off |
-| slew, capacitance | Liberty limits | worst slew 128 ps at SS against 320 ps | sign-off |
+| slew, capacitance | Liberty limits | worst slew at SS: tile 181 ps, top 128 ps, against 320 ps | sign-off |
 | outline (goal at RTL freeze) | tile 4,430 um2, top 63,600 um2 | 4,427.9 um2, 63,571.7 um2 | sign-off goals |
 | tile utilization | 54% | 54.03% | tile floorplan check |
 | channels between tiles | at most 12 um | 10.368 um | channel check |
@@ -101,7 +101,7 @@ the same layouts.
 | no cell between a switched tile's output and its clamp | none | none of 1,136 bits | clamp structure probe |
 | scan shift through every chain | pass | 36 chains; 20 with `scan_clamp` at 1 | scan simulation |
 | band tracks per segment | under 65% | 61.7% (tile 4), center 57.6% | r11 |
-| tile-to-center skew | 30 ps (own budget) | within budget at SS and FF; sign-off clock skew 12.8 ps | clock skew check |
+| tile-to-center skew | 30 ps (own budget) | worst hop 10.6 ps at SS, 9.8 ps at FF; sign-off clock skew 12.8 ps, port skew 5.8 ps | clock skew check, sign-off |
 | power at the workload, typical | reported | 35.43 mW | sign-off |
 | placed cells, tile | estimate 25,000 | 16,048 | SLVT check |
 | placed cells, top's own | estimate 19,000 | 18,605 | SLVT check |
