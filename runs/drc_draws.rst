@@ -14,14 +14,23 @@ the windows read in all. Its lines:
 .. code-block:: text
 
    tile (48 windows)
-   default: 36 of 48 windows, 36 not read before, 36 in all (75.0%), 0 violations, 16068 stock markers
-   seed 2:  36 of 48 windows, 10 not read before, 46 in all (95.8%), 0 violations, 16464 stock markers
-   seed 3:  36 of 48 windows,  1 not read before, 47 in all (97.9%), 0 violations, 16189 stock markers
-   seed 4:  36 of 48 windows,  0 not read before, 47 in all (97.9%), 0 violations, 16434 stock markers
-   seed 5:  36 of 48 windows,  0 not read before, 47 in all (97.9%), 0 violations, 16518 stock markers
-   seed 6:  36 of 48 windows,  0 not read before, 47 in all (97.9%), 0 violations, 16592 stock markers
-   seed 7:  36 of 48 windows,  0 not read before, 47 in all (97.9%), 0 violations, 16204 stock markers
-   seed 8:  36 of 48 windows,  0 not read before, 47 in all (97.9%), 0 violations, 16314 stock markers
+   default: 36 of 48 windows,  36 not read before, 36 in all (75.0%), 0 violations, 16068 stock markers
+   seed 2:  36 of 48 windows,  10 not read before, 46 in all (95.8%), 0 violations, 16464 stock markers
+   seed 3:  36 of 48 windows,   1 not read before, 47 in all (97.9%), 0 violations, 16189 stock markers
+   seed 4:  36 of 48 windows,   0 not read before, 47 in all (97.9%), 0 violations, 16434 stock markers
+   seed 5:  36 of 48 windows,   0 not read before, 47 in all (97.9%), 0 violations, 16518 stock markers
+   seed 6:  36 of 48 windows,   0 not read before, 47 in all (97.9%), 0 violations, 16592 stock markers
+   seed 7:  36 of 48 windows,   0 not read before, 47 in all (97.9%), 0 violations, 16204 stock markers
+   seed 8:  36 of 48 windows,   0 not read before, 47 in all (97.9%), 0 violations, 16314 stock markers
+   seed 9:  36 of 48 windows,   1 not read before, 48 in all (100.0%), 0 violations, 16101 stock markers
+   seed 10: 36 of 48 windows,   0 not read before, 48 in all (100.0%), 0 violations, 16427 stock markers
+   seed 11: 36 of 48 windows,   0 not read before, 48 in all (100.0%), 0 violations, 16495 stock markers
+   seed 12: 36 of 48 windows,   0 not read before, 48 in all (100.0%), 0 violations, 16733 stock markers
+   seed 13: 36 of 48 windows,   0 not read before, 48 in all (100.0%), 0 violations, 16341 stock markers
+   seed 14: 36 of 48 windows,   0 not read before, 48 in all (100.0%), 0 violations, 16566 stock markers
+   seed 15: 36 of 48 windows,   0 not read before, 48 in all (100.0%), 0 violations, 16830 stock markers
+   seed 16: 36 of 48 windows,   0 not read before, 48 in all (100.0%), 0 violations, 16073 stock markers
+   seed 17: 36 of 48 windows,   0 not read before, 48 in all (100.0%), 0 violations, 16593 stock markers
 
    top (657 windows)
    default: 132 of 657 windows, 132 not read before, 132 in all (20.1%), 0 violations, 154428 stock markers
@@ -34,17 +43,26 @@ the windows read in all. Its lines:
    seed 8:  132 of 657 windows,  13 not read before, 343 in all (52.2%), 0 violations, 152355 stock markers
    seed 9:  132 of 657 windows,  16 not read before, 359 in all (54.6%), 0 violations, 150897 stock markers
    seed 10: 132 of 657 windows,   9 not read before, 368 in all (56.0%), 0 violations, 153421 stock markers
+   seed 11: 132 of 657 windows,  11 not read before, 379 in all (57.7%), 0 violations, 152084 stock markers
+   seed 12: 132 of 657 windows,  11 not read before, 390 in all (59.4%), 0 violations, 150911 stock markers
+   seed 13: 132 of 657 windows,  10 not read before, 400 in all (60.9%), 0 violations, 149962 stock markers
+   seed 14: 132 of 657 windows,  13 not read before, 413 in all (62.9%), 0 violations, 148783 stock markers
+   seed 15: 132 of 657 windows,   9 not read before, 422 in all (64.2%), 0 violations, 150103 stock markers
+   seed 16: 132 of 657 windows,  14 not read before, 436 in all (66.4%), 0 violations, 150941 stock markers
+   seed 17: 132 of 657 windows,   8 not read before, 444 in all (67.6%), 0 violations, 155933 stock markers
+   seed 18: 132 of 657 windows,   8 not read before, 452 in all (68.8%), 0 violations, 152138 stock markers
+   seed 19: 132 of 657 windows,  11 not read before, 463 in all (70.5%), 0 violations, 152667 stock markers
 
 Every draw passed: no marker in a rule that stock blocks keep clean. The
 stock markers lie in the rules that the sign-off command does not judge.
 
-Windows read in all: the tile 47 of 48 in eight draws, and the top 368 of
-657 (56%) in ten. The draws are not uniform. The tile's north-west corner
-window (x 0 to 9.2 um, y 50 to 60 um) was never drawn in eight draws, and at
-the top each later draw found fewer new windows. By region of the top, by
-the window's center: the spine band 178 of 219, the center 29 of 42, the
-channels and strip ends 25 of 60, and the windows over the tiles 136 of 336.
-The inside of a tile is the tile's own GDS, which its draws read in 47 of 48
-windows. So 289 windows of the top, and one of the tile, have not been read
-by the deck, and nothing is known of them beyond what the router's own
-checks report.
+Windows read in all: the tile 48 of 48 in seventeen draws (the last one,
+the north-west corner window at x 0 to 9.2 um and y 50 to 60 um, first in
+seed 9), and the top 463 of 657 (70.5%) in nineteen. The draws are not
+uniform, and at the top each later draw found fewer new windows (8 to 14
+from seed 10 on). By region of the top, by the window's center: the spine
+band 195 of 219, the center 36 of 42, the channels and strip ends 36 of 60,
+and the windows over the tiles 196 of 336. The inside of a tile is the
+tile's own GDS, which its draws read in every window. So 194 windows of the
+top have not been read by the deck, and nothing is known of them beyond
+what the router's own checks report.
