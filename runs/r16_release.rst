@@ -270,6 +270,14 @@ of each mode, UPF, pin lists, both pin order documents, the IR reports and
 drop maps of each rail at both levels, and ``MANIFEST.tsv``, which names
 commit cb27e0a. IR excerpts are in ``runs/ir_results.txt``.
 
+Each timing view is written in a session that loads only its own corner,
+from the views' SDC, which has no driving cells, so that a fast view cannot
+take the slow corner's delays. The tile's views agree: the clock-to-output
+of ``up_valid[0]`` (first table entry) is 272.6 ps at SS, 191.9 ps at TT and
+146.9 ps at FF, and the clock tree latency 133.6, 99.5 and 80.1 ps. The
+hand-off's own comparison of each view with the tile's timing passed at
+every corner.
+
 Not checked
 -----------
 
