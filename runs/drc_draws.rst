@@ -52,17 +52,23 @@ the windows read in all. Its lines:
    seed 17: 132 of 657 windows,   8 not read before, 444 in all (67.6%), 0 violations, 155933 stock markers
    seed 18: 132 of 657 windows,   8 not read before, 452 in all (68.8%), 0 violations, 152138 stock markers
    seed 19: 132 of 657 windows,  11 not read before, 463 in all (70.5%), 0 violations, 152667 stock markers
+   seed 20: 132 of 657 windows,   8 not read before, 471 in all (71.7%), 0 violations, 152520 stock markers
+   seed 21: 132 of 657 windows,  12 not read before, 483 in all (73.5%), 0 violations, 150613 stock markers
+   seed 22: 132 of 657 windows,   3 not read before, 486 in all (74.0%), 0 violations, 154902 stock markers
+   seed 23: 132 of 657 windows,   8 not read before, 494 in all (75.2%), 0 violations, 150061 stock markers
+   seed 24: 132 of 657 windows,   7 not read before, 501 in all (76.3%), 0 violations, 154718 stock markers
+   seed 25: 132 of 657 windows,   7 not read before, 508 in all (77.3%), 0 violations, 152012 stock markers
 
 Every draw passed: no marker in a rule that stock blocks keep clean. The
 stock markers lie in the rules that the sign-off command does not judge.
 
 Windows read in all: the tile 48 of 48 in seventeen draws (the last one,
 the north-west corner window at x 0 to 9.2 um and y 50 to 60 um, first in
-seed 9), and the top 463 of 657 (70.5%) in nineteen. The draws are not
-uniform, and at the top each later draw found fewer new windows (8 to 14
+seed 9), and the top 508 of 657 (77.3%) in twenty-five. The draws are not
+uniform, and at the top each later draw found fewer new windows (3 to 14
 from seed 10 on). By region of the top, by the window's center: the spine
-band 195 of 219, the center 36 of 42, the channels and strip ends 36 of 60,
-and the windows over the tiles 196 of 336. The inside of a tile is the
-tile's own GDS, which its draws read in every window. So 194 windows of the
+band 201 of 219, the center 37 of 42, the channels and strip ends 39 of 60,
+and the windows over the tiles 231 of 336. The inside of a tile is the
+tile's own GDS, which its draws read in every window. So 149 windows of the
 top have not been read by the deck, and nothing is known of them beyond
 what the router's own checks report.

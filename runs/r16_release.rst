@@ -284,7 +284,7 @@ Not checked
 * ``lock`` in the clone (it applies only in the project's own checkout).
 * DRC outside the windows that the draws read: on the release GDS the
   draws of ``runs/drc_draws.rst`` read every one of the tile's 48 windows
-  and 463 of the top's 657, and the top's other 194 were not read.
+  and 508 of the top's 657, and the top's other 149 were not read.
 * LVS: the kit has no LVS deck, and sign-off traced metal and vias to the
   cells' pins without extracting devices. Inside the tile views the top's
   trace does not look.

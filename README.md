@@ -67,9 +67,9 @@ Open:
   fuses the count and its accumulator into one carry-save tree. The
   project's own proofs of the synthesized top and of both final netlists
   cover them (run r15).
-* DRC has read all 48 of the tile's windows and 463 of the top's 657
-  (70.5%), in 17 and 19 draws of the release GDS, with no violation in any
-  draw (`runs/drc_draws.rst`). The top's other 194 windows have not been
+* DRC has read all 48 of the tile's windows and 508 of the top's 657
+  (77.3%), in 17 and 25 draws of the release GDS, with no violation in any
+  draw (`runs/drc_draws.rst`). The top's other 149 windows have not been
   read by the deck.
 * The cell estimates of the plan (25,000 a tile, 19,000 at the top) are not
   reached at any accepted weight width and are corrected in the
