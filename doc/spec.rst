@@ -234,9 +234,10 @@ Grant decode and retire
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 In phase b+3 the won bits of beat b clear residue bit 16b+k of the input that
-won output 16b+k, and reduce that input's count by the number of bits it won
-in the beat. The same bits are registered per input and sent as grant return
-beat b in the next phase. ``gnt_valid`` of an input is set for phases 4 to 7
+won output 16b+k. The same bits are registered per input and sent as grant
+return beat b in the next phase, and in that phase the count is reduced by the
+number of bits in the return beat, so the count trails the residue by one
+phase and equals its population count again from phase 0. ``gnt_valid`` of an input is set for phases 4 to 7
 if its head cell was valid in phase 0.
 
 At the end of phase 7 an input whose residue is empty loads its staged cell
@@ -247,12 +248,115 @@ head and staged cells instead.
 Clock gates
 ~~~~~~~~~~~
 
-Each input's head registers (residue, count, age) and its ingress registers
-are behind a ``mcs_clock_gate`` each. The head gate opens while the input has
-a head cell or a staged cell, and the ingress gate while its lane offers a
-beat, holds a staged cell or has a restart pending. The tile's reset is ORed
-into every gate's enable, because the synchronous reset needs a clock edge to
-reach a gated register. The test enable of every gate is ``scan_en``.
+Most tile registers load in only a few phases of the slot, so each register
+group is clocked through its own ``mcs_clock_gate``, and the gate opens only
+in the cycles in which the group can load. The gate takes the place of the
+group's enable multiplexer. An input is active while it holds a head cell
+(``key_valid``) or a staged cell, and the groups of a lane are gated by
+activity as well as by phase, so an idle input's registers are never clocked.
+The tile's reset is ORed into every gate's enable, because the synchronous
+reset needs a clock edge to reach a gated register. The test enable of every
+gate is ``scan_en``, so a scan shift clocks every flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 28 24 20
+
+   * - gate
+     - count
+     - registers
+     - open (besides reset)
+     - loads in phases
+   * - residue, beat b
+     - 4 a lane
+     - residue bits 16b+15:16b
+     - input active, phase b+3 or 7
+     - b+3 (clears), 7 (load, drop)
+   * - return
+     - 1 a lane
+     - ``gnt_valid``, ``gnt_data``, count
+     - input active, phases 3 to 7
+     - 3 to 7
+   * - age
+     - 1 a lane
+     - age
+     - input active, phase 7
+     - 7
+   * - section, beat b
+     - 4 a lane
+     - staged mask bits 16b+15:16b
+     - beat b of a cell is written
+     - when the beat arrives
+   * - ingress
+     - 1 a lane
+     - beat counter, framed flag, staged flag, staged count, restart
+       pending flag
+     - beat offered, staged cell, restart offered or pending
+     - any
+   * - winner, beat b
+     - 4
+     - winner valid and index of outputs 16b to 16b+15, and their weight and
+       wrap bit for b of 1 to 3
+     - phase 1
+     - 1
+   * - key
+     - 1
+     - keys, valid flags, pair order
+     - ``slot_start``
+     - 0
+
+The tile has 93 gates. The phase counter (7 flip-flops), the flag behind
+``gnt_restart`` (1), ``req_ready`` (8) and the loop bus (128) stay on the free
+clock, 144 flip-flops in all. Beat 0's winners keep no weight or wrap bit,
+because its loop wires load straight from the tree's roots. The loop bus loads in six
+phases and must read 0 in phases 0 and 1, ``req_ready`` must rise after
+reset while every lane is idle, and ``gnt_restart`` must fall at the end of
+the first slot on idle lanes too.
+
+A group's registers can change only in the phases where its gate opens. The
+residue of beat b changes only where its won bits clear it (phase b+3) and at
+the retire (phase 7). ``gnt_data`` takes the won bits in phases 3 to 6 and 0 in
+phase 7, ``gnt_valid`` rises in phase 3 and falls in phase 7, and the count
+follows ``gnt_data`` one phase later and loads at the retire. A closed gate
+therefore holds exactly the value that the register would have loaded.
+
+At the sustained workload, where every input is active, the groups are
+expected to save this much of the tile's power (typical corner, release 1.0
+figures of 1 uW a clocked flip-flop):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 16
+
+   * - group
+     - flip-flops
+     - clocked (of 8 cycles)
+     - saving, mW
+   * - staged mask
+     - 512
+     - under 1
+     - 0.49
+   * - winners
+     - 592
+     - 1
+     - 0.50
+   * - residue
+     - 512
+     - 2
+     - 0.37
+   * - keys
+     - 92
+     - 1
+     - 0.08
+   * - return and age
+     - 256
+     - 5 and 1
+     - 0.12
+
+The tree below a gate switches only while it is open, which should halve the
+tree's 1.19 mW, and 77 more gates cost about 0.1 mW. The tile is expected at
+about 1.8 mW against 3.92 mW in release 1.0, and the block at about 19 mW
+against 35.4 mW, where the goals of this release are 2.94 mW and 26.5 mW.
 
 Top
 ---
@@ -361,6 +465,22 @@ registers, with each tile's insertion delay taken from its timing view. Only
 the reset synchronizer has asynchronous flip-flops, because ASAP7's scan
 flip-flops have no asynchronous clear.
 
+Inside the tile the tree is built from the clock pin through the gates. Each
+gate is placed among its registers and drives a subtree of its own, and the
+branches behind gates are balanced against the free ones within the tile's
+skew bound of 30 ps, because most port registers (staged masks, residues,
+``gnt_``) sit behind gates while the loop bus does not. The root part of the
+tree then reaches 93 gates and 144 free flip-flops, where release 1.0 reached
+2,236 sinks, so most tree buffers switch only in their gate's open cycles.
+A gate's enable must arrive before the gate's own clock, which is earlier than
+its registers' clock by the gate and its subtree. The enables come from the
+phase counter and the lane's own registers, and from three inputs of the tile:
+``rst_n`` reaches every gate, ``slot_start`` the key gate, and ``req_valid``
+and ``req_restart`` the ingress gate and, through the beat decode, the section
+gates. These are timed as clock gating setup and hold checks on the gate cell
+in every mode at SS and FF, with the input delays of the tile's ports, 600 ps
+outside the tile.
+
 Scan
 ----
 
@@ -462,9 +582,11 @@ Tile port budgets follow from the top's. A link input has 560 ps outside the
 block and about 40 ps from the top port to the tile pin, so the tile takes
 600 ps as its outside delay, and its link outputs leave 600 ps too. The
 ``down_won`` and slot inputs come from registers in the band, with 600 ps of
-outside delay. The ``up_`` outputs have 1.12 ns less about 0.96 ns of top
-path after the tile pin, so the tile's output delay on ``up_*`` is 900 ps,
-which leaves 0.35 ns inside the tile for a register and its output wire.
+outside delay. The ``up_`` path is estimated at 0.96 ns
+in all, of which the hop, the pair node and the center merge after the tile
+pin take most. The tile's output delay on ``up_*`` is 900 ps, which leaves
+0.35 ns inside the tile for the loop bus register and its output wire, and
+flat timing across both levels judges the whole path.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
