@@ -3,10 +3,11 @@
 module mcs_grant_decode
   import mcs_pkg::*;
 (
-  input  logic clk,
+  input  logic [BEATS-1:0] residue_clk,
+  input  logic return_clk,
+  input  logic age_clk,
   input  logic rst_n,
   input  logic phase_return,
-  input  logic phase_retire,
   input  logic key_valid,
   input  logic [BEAT_WIDTH-1:0] won,
   input  logic [OUTPUTS-1:0] clear,
@@ -49,37 +50,58 @@ module mcs_grant_decode
     end
   end
 
-  // Update the head cell
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      residue <= '0;
-      count <= '0;
-      age <= '0;
-    end else if (load) begin
-      residue <= staged_mask;
-      count <= staged_count;
-      age <= '0;
-    end else if (drop) begin
-      residue <= '0;
-      count <= '0;
-      age <= '0;
-    end else begin
-      residue <= residue & ~clear;
-      count <= count_left;
-      if (phase_retire) begin
-        age <= age_next;
+  // Update the residue by beat
+  // Each beat's gate opens only in the beat's clear phase and at the retire, where these bits can change.
+  for (genvar b = 0; b < BEATS; b++) begin : g_beat
+    logic [BEAT_WIDTH-1:0] beat_residue;
+
+    always_ff @(posedge residue_clk[b]) begin
+      if (!rst_n) begin
+        beat_residue <= '0;
+      end else if (load) begin
+        beat_residue <= staged_mask[BEAT_WIDTH*b +: BEAT_WIDTH];
+      end else if (drop) begin
+        beat_residue <= '0;
+      end else begin
+        beat_residue <= beat_residue & ~clear[BEAT_WIDTH*b +: BEAT_WIDTH];
       end
+    end
+
+    assign residue[BEAT_WIDTH*b +: BEAT_WIDTH] = beat_residue;
+  end
+
+  // Update the count
+  always_ff @(posedge return_clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (load) begin
+      count <= staged_count;
+    end else if (drop) begin
+      count <= '0;
+    end else begin
+      count <= count_left;
     end
   end
 
   // Register the grant return
-  always_ff @(posedge clk) begin
+  always_ff @(posedge return_clk) begin
     if (!rst_n) begin
       gnt_valid <= 1'b0;
       gnt_data <= '0;
     end else begin
       gnt_valid <= key_valid & phase_return;
       gnt_data <= won;
+    end
+  end
+
+  // Advance the age at the retire
+  always_ff @(posedge age_clk) begin
+    if (!rst_n) begin
+      age <= '0;
+    end else if (load | drop) begin
+      age <= '0;
+    end else begin
+      age <= age_next;
     end
   end
 

@@ -13,7 +13,7 @@ module mcs_lane
   output logic req_ready,
   output logic gnt_valid,
   output logic [BEAT_WIDTH-1:0] gnt_data,
-  input  logic phase_return,
+  input  logic [BEATS-1:0] phase_grant,
   input  logic phase_retire,
   input  logic [BEAT_WIDTH-1:0] won,
   input  logic [OUTPUTS-1:0] clear,
@@ -23,9 +23,15 @@ module mcs_lane
   output logic [AGE_WIDTH-1:0] age
 );
 
-  logic head_clk;
+  logic active;
+  logic phase_return;
+  logic [BEATS-1:0] residue_enable;
+  logic [BEATS-1:0] residue_clk;
+  logic return_enable;
+  logic return_clk;
+  logic age_enable;
+  logic age_clk;
   logic ingress_clk;
-  logic head_enable;
   logic ingress_enable;
   logic staged_valid;
   logic [OUTPUTS-1:0] staged_mask;
@@ -39,15 +45,38 @@ module mcs_lane
   assign drop = phase_retire & pending;
   assign load = phase_retire & ~pending & empty & staged_valid;
 
-  // Gate the head registers
-  // The key's valid flag holds the gate open to the end of the slot's return, after the residue may have emptied.
-  assign head_enable = ~rst_n | key_valid | staged_valid;
+  // Gate the head registers by phase
+  // The key's valid flag holds the gates open to the end of the slot's return, after the residue may have emptied.
+  assign active = key_valid | staged_valid;
+  assign phase_return = |phase_grant;
 
-  mcs_clock_gate u_head_gate (
+  for (genvar b = 0; b < BEATS; b++) begin : g_residue
+    assign residue_enable[b] = ~rst_n | (active & (phase_grant[b] | phase_retire));
+
+    mcs_clock_gate u_residue_gate (
+      .clk(sclk),
+      .enable(residue_enable[b]),
+      .test_enable(scan_en),
+      .gated_clk(residue_clk[b])
+    );
+  end
+
+  assign return_enable = ~rst_n | (active & (phase_return | phase_retire));
+
+  mcs_clock_gate u_return_gate (
     .clk(sclk),
-    .enable(head_enable),
+    .enable(return_enable),
     .test_enable(scan_en),
-    .gated_clk(head_clk)
+    .gated_clk(return_clk)
+  );
+
+  assign age_enable = ~rst_n | (active & phase_retire);
+
+  mcs_clock_gate u_age_gate (
+    .clk(sclk),
+    .enable(age_enable),
+    .test_enable(scan_en),
+    .gated_clk(age_clk)
   );
 
   // Gate the ingress registers
@@ -65,6 +94,7 @@ module mcs_lane
     .sclk(sclk),
     .clk(ingress_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req_valid(req_valid),
     .req_first(req_first),
     .req_restart(req_restart),
@@ -80,10 +110,11 @@ module mcs_lane
   );
 
   mcs_grant_decode u_decode (
-    .clk(head_clk),
+    .residue_clk(residue_clk),
+    .return_clk(return_clk),
+    .age_clk(age_clk),
     .rst_n(rst_n),
     .phase_return(phase_return),
-    .phase_retire(phase_retire),
     .key_valid(key_valid),
     .won(won),
     .clear(clear),

@@ -6,6 +6,7 @@ module mcs_link_ingress
   input  logic sclk,
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic req_valid,
   input  logic req_first,
   input  logic req_restart,
@@ -27,6 +28,8 @@ module mcs_link_ingress
   logic complete;
   logic [1:0] beat;
   logic [BEATS-1:0] section_write;
+  logic [BEATS-1:0] section_enable;
+  logic [BEATS-1:0] section_clk;
   logic [BEATS-1:0] section_pending;
   logic [BEAT_WIDTH-1:0] section_data;
   logic [COUNT_WIDTH-1:0] section_count;
@@ -71,17 +74,29 @@ module mcs_link_ingress
     end
   end
 
-  // Write the staged mask
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      staged_mask <= '0;
-    end else begin
-      for (int b = 0; b < BEATS; b++) begin
-        if (section_write[b]) begin
-          staged_mask[BEAT_WIDTH*b +: BEAT_WIDTH] <= req_data;
-        end
+  // Write the staged mask by section
+  // A section's gate opens only in the cycle that its beat is taken, so its data input needs no multiplexer.
+  for (genvar b = 0; b < BEATS; b++) begin : g_section
+    logic [BEAT_WIDTH-1:0] section_mask;
+
+    assign section_enable[b] = ~rst_n | section_write[b];
+
+    mcs_clock_gate u_section_gate (
+      .clk(sclk),
+      .enable(section_enable[b]),
+      .test_enable(scan_en),
+      .gated_clk(section_clk[b])
+    );
+
+    always_ff @(posedge section_clk[b]) begin
+      if (!rst_n) begin
+        section_mask <= '0;
+      end else begin
+        section_mask <= req_data;
       end
     end
+
+    assign staged_mask[BEAT_WIDTH*b +: BEAT_WIDTH] = section_mask;
   end
 
   // Count the section written last cycle

@@ -5,6 +5,7 @@ module mcs_loop_port
 (
   input  logic sclk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [7:1] phase,
   input  logic [OUTPUTS-1:0] root_valid,
   input  logic [OUTPUTS-1:0][WEIGHT_WIDTH-1:0] root_weight,
@@ -21,6 +22,8 @@ module mcs_loop_port
   localparam int HALF = OUTPUTS / 2;
   localparam int BUS_WIDTH = BEAT_WIDTH * (WEIGHT_WIDTH + 2);
 
+  logic winner_enable;
+  logic [BEATS-1:0] winner_clk;
   logic [OUTPUTS-1:0] winner_valid;
   logic [OUTPUTS-1:BEAT_WIDTH][WEIGHT_WIDTH-1:0] winner_weight;
   logic [OUTPUTS-1:BEAT_WIDTH] winner_wrapped;
@@ -36,19 +39,50 @@ module mcs_loop_port
   logic [BEAT_WIDTH-1:0][INDEX_WIDTH-1:0] grant_index;
   logic [LANES-1:0][BEAT_WIDTH-1:0] lane_hit;
 
-  // Register the winners at the end of phase 1
+  // Register the winners at the end of phase 1, a gate for each beat
   // Beat 0 keeps no weight or wrap bit here, because its loop wires load from the roots.
-  always_ff @(posedge sclk) begin
-    if (!rst_n) begin
-      winner_valid <= '0;
-      winner_weight <= '0;
-      winner_wrapped <= '0;
-      winner_index <= '0;
-    end else if (phase[1]) begin
-      winner_valid <= root_valid;
-      winner_weight <= root_weight[OUTPUTS-1:BEAT_WIDTH];
-      winner_wrapped <= root_wrapped[OUTPUTS-1:BEAT_WIDTH];
-      winner_index <= root_index;
+  assign winner_enable = ~rst_n | phase[1];
+
+  for (genvar b = 0; b < BEATS; b++) begin : g_winner
+    logic [BEAT_WIDTH-1:0] beat_valid_q;
+    logic [BEAT_WIDTH-1:0][INDEX_WIDTH-1:0] beat_index_q;
+
+    mcs_clock_gate u_winner_gate (
+      .clk(sclk),
+      .enable(winner_enable),
+      .test_enable(scan_en),
+      .gated_clk(winner_clk[b])
+    );
+
+    always_ff @(posedge winner_clk[b]) begin
+      if (!rst_n) begin
+        beat_valid_q <= '0;
+        beat_index_q <= '0;
+      end else begin
+        beat_valid_q <= root_valid[BEAT_WIDTH*b +: BEAT_WIDTH];
+        beat_index_q <= root_index[BEAT_WIDTH*b +: BEAT_WIDTH];
+      end
+    end
+
+    assign winner_valid[BEAT_WIDTH*b +: BEAT_WIDTH] = beat_valid_q;
+    assign winner_index[BEAT_WIDTH*b +: BEAT_WIDTH] = beat_index_q;
+
+    if (b > 0) begin : g_key
+      logic [BEAT_WIDTH-1:0][WEIGHT_WIDTH-1:0] beat_weight_q;
+      logic [BEAT_WIDTH-1:0] beat_wrapped_q;
+
+      always_ff @(posedge winner_clk[b]) begin
+        if (!rst_n) begin
+          beat_weight_q <= '0;
+          beat_wrapped_q <= '0;
+        end else begin
+          beat_weight_q <= root_weight[BEAT_WIDTH*b +: BEAT_WIDTH];
+          beat_wrapped_q <= root_wrapped[BEAT_WIDTH*b +: BEAT_WIDTH];
+        end
+      end
+
+      assign winner_weight[BEAT_WIDTH*b +: BEAT_WIDTH] = beat_weight_q;
+      assign winner_wrapped[BEAT_WIDTH*b +: BEAT_WIDTH] = beat_wrapped_q;
     end
   end
 

@@ -27,7 +27,6 @@ module mcs_tile
 
   logic [7:1] phase;
   logic [7:1] phase_next;
-  logic phase_return;
   logic restart;
   logic [LANES-1:0][OUTPUTS-1:0] residue;
   logic [LANES-1:0][COUNT_WIDTH-1:0] count;
@@ -62,8 +61,6 @@ module mcs_tile
     end
   end
 
-  assign phase_return = |phase[6:3];
-
   // Hold gnt_restart through the first slot
   always_ff @(posedge sclk) begin
     if (!rst_n) begin
@@ -88,7 +85,7 @@ module mcs_tile
       .req_ready(req_ready[i]),
       .gnt_valid(gnt_valid[i]),
       .gnt_data(gnt_data[BEAT_WIDTH*i +: BEAT_WIDTH]),
-      .phase_return(phase_return),
+      .phase_grant(phase[6:3]),
       .phase_retire(phase[7]),
       .won(won[i]),
       .clear(clear[i]),
@@ -102,6 +99,7 @@ module mcs_tile
   mcs_weight_unit u_weight (
     .sclk(sclk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .slot_start(slot_start),
     .slot_offset(slot_offset),
     .tile_id(tile_id),
@@ -127,6 +125,7 @@ module mcs_tile
   mcs_loop_port u_loop (
     .sclk(sclk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .phase(phase),
     .root_valid(root_valid),
     .root_weight(root_weight),

@@ -5,6 +5,7 @@ module mcs_weight_unit
 (
   input  logic sclk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic slot_start,
   input  logic [5:0] slot_offset,
   input  logic [2:0] tile_id,
@@ -23,6 +24,8 @@ module mcs_weight_unit
   logic [LANES-1:0][SUM_WIDTH-1:0] sum;
   logic [LANES-1:0][WEIGHT_WIDTH-1:0] weight_next;
   logic [LANES-1:0] wrapped_next;
+  logic key_enable;
+  logic key_clk;
   logic offset_tile;
   logic [LANES-1:1] offset_lane;
 
@@ -47,13 +50,23 @@ module mcs_weight_unit
 
   end
 
-  // Register the keys in phase 0
-  always_ff @(posedge sclk) begin
+  // Gate the keys to phase 0
+  assign key_enable = ~rst_n | slot_start;
+
+  mcs_clock_gate u_key_gate (
+    .clk(sclk),
+    .enable(key_enable),
+    .test_enable(scan_en),
+    .gated_clk(key_clk)
+  );
+
+  // Register the keys
+  always_ff @(posedge key_clk) begin
     if (!rst_n) begin
       weight <= '0;
       wrapped <= '0;
       key_valid <= '0;
-    end else if (slot_start) begin
+    end else begin
       weight <= weight_next;
       wrapped <= wrapped_next;
       for (int i = 0; i < LANES; i++) begin
@@ -87,10 +100,10 @@ module mcs_weight_unit
         assign offset_between = |offset_lane[b:a+1];
         assign order_next = weight_above | (weight_equal & ~(offset_tile & offset_between));
 
-        always_ff @(posedge sclk) begin
+        always_ff @(posedge key_clk) begin
           if (!rst_n) begin
             order <= 1'b0;
-          end else if (slot_start) begin
+          end else begin
             order <= order_next;
           end
         end
