@@ -13,12 +13,15 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Price clock wires as M5, where the tree's trunks will run
 set_wire_rc -clock -layer M5
 
-# Build the tree from LVT buffers
+# Build the tree from LVT buffers, through the clock gates
 # Skew is bounded because the tile's port registers are held to 30 ps of
 # the mean clock arrival, which the top's own tree then balances against.
+# Leaves aim at 60 ps of slew at SS, about 43 ps at the typical corner where
+# the limit is 60 ps. The default aim of 37.5 ps sized most gates as x5 to x8
+# cells for 16 registers each, and the gates then drew a seventh of the tile.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 30
+  -max_skew 30 -max_slew 60
 set_propagated_clock [all_clocks]
 
 # Read the constraints again so that port delays follow the tree
