@@ -29,17 +29,19 @@ flat-timing: flat-timing-$(1)-$(2)
 endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
-# The tile timed alone in its own modes, for its worst paths beside the flat ones
+# The tile timed alone in its own modes, for its worst paths beside the flat ones.
+# TILE_SDC_OVERRIDE replaces the mode's constraints and TILE_TIMING_DIR the reports' folder, for a run on a fault.
 TILE_CHECK_MODES := func shift
+TILE_TIMING_DIR ?= $(CHECKS_DIR)/tile
 define tile_session
 .PHONY: tile-timing-$(1)-$(2)
 tile-timing-$(1)-$(2): $(BUILD)/mcs_tile/final/mcs_tile.v $(CHECKS_DIR)/spef/mcs_tile.spef constraints/mcs_tile_$(1).sdc
-	@mkdir -p $(CHECKS_DIR)/tile
-	@LEVEL=mcs_tile MODE=$(1) CORNER=$(2) OUT_DIR=$(CHECKS_DIR)/tile/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+	@mkdir -p $(TILE_TIMING_DIR)
+	@LEVEL=mcs_tile MODE=$(1) CORNER=$(2) OUT_DIR=$(TILE_TIMING_DIR)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
 	  TILE_NETLIST=$(BUILD)/mcs_tile/final/mcs_tile.v TILE_SPEF=$(CHECKS_DIR)/spef/mcs_tile.spef \
-	  SDC=constraints/mcs_tile_$(1).sdc \
-	  sta -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/flat_timing.tcl > $(CHECKS_DIR)/tile/$(1)_$(2).log 2>&1; \
-	  status=$$$$?; grep '^flat timing:' $(CHECKS_DIR)/tile/$(1)_$(2).log | tail -3; exit $$$$status
+	  SDC=$(or $(TILE_SDC_OVERRIDE),constraints/mcs_tile_$(1).sdc) \
+	  sta -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/flat_timing.tcl > $(TILE_TIMING_DIR)/$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep '^flat timing:' $(TILE_TIMING_DIR)/$(1)_$(2).log | tail -3; exit $$$$status
 tile-timing: tile-timing-$(1)-$(2)
 endef
 $(foreach mode,$(TILE_CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call tile_session,$(mode),$(corner)))))
@@ -112,8 +114,11 @@ fault-tile-floorplan: $(BUILD)/mcs_tile/final/mcs_tile.def
 	python3 tests/faults/link_pin_south.py $(BUILD)/mcs_tile/final/mcs_tile.def $(CHECK_FAULT_DIR)/mcs_tile_pin_south.def
 	$(call expect_failure,tile_floorplan,python3 flow/checks/check_tile_floorplan.py --def $(CHECK_FAULT_DIR)/mcs_tile_pin_south.def)
 
-# Flat timing: 60 ps more hold uncertainty than the specification's, at FF in func
+# Flat timing: 60 ps more hold uncertainty than the specification's, at FF in func,
+# and the tile's clock gate enables cut from timing
 fault-flat-timing:
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory flat-timing-func-FF \
 	  FLAT_SDC=tests/faults/flat_hold_margin.sdc FLAT_DIR=$(CHECK_FAULT_DIR)/flat)
+	$(call expect_failure,flat_timing_gates,$(MAKE) --no-print-directory tile-timing-func-SS \
+	  TILE_SDC_OVERRIDE=tests/faults/flat_gate_untimed.sdc TILE_TIMING_DIR=$(CHECK_FAULT_DIR)/tile)
 

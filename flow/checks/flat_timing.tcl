@@ -140,6 +140,30 @@ if {[catch {
     error "no hold path to the tiles' registers"
   }
   set tile_hold [format %.1f [get_property $path slack]]
+
+  # Time the enable of every clock gate
+  # A gate whose enable has no path would gate its registers untimed, so it fails here.
+  set enables {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend enables [get_pins [get_full_name $gate]/ENA]
+  }
+  if {[llength $enables] == 0} {
+    error "no clock gate found"
+  }
+  set untimed {}
+  foreach pin $enables {
+    if {[llength [find_timing_paths -path_delay max -to $pin]] == 0
+        || [llength [find_timing_paths -path_delay min -to $pin]] == 0} {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  if {[llength $untimed] > 0} {
+    error "[llength $untimed] clock gate enables have no timed path: [lrange $untimed 0 4]"
+  }
+  set gate_setup [format %.1f [get_property [find_timing_paths -path_delay max -to $enables] slack]]
+  set gate_hold [format %.1f [get_property [find_timing_paths -path_delay min -to $enables] slack]]
+  report_checks -path_delay max -to $enables -group_path_count 3 -fields {slew cap} -digits 1 > $out_dir/gates.rpt
+  report_checks -path_delay min -to $enables -group_path_count 3 -fields {slew cap} -digits 1 >> $out_dir/gates.rpt
 } error]} {
   puts "flat timing: ERROR $error"
   puts "flat timing: FAIL $mode $corner"
@@ -148,10 +172,14 @@ if {[catch {
 
 set summary [format "%-12s %-3s setup WNS %8s TNS %10s  hold WNS %8s TNS %10s  tile registers' hold %8s ps" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $tile_hold]
+set gate_summary [format "%-12s %-3s %d clock gate enables, setup %8s ps, hold %8s ps" \
+  $mode $corner [llength $enables] $gate_setup $gate_hold]
 set channel [open $out_dir/summary.rpt w]
 puts $channel $summary
+puts $channel $gate_summary
 close $channel
 puts "flat timing: $summary"
+puts "flat timing: $gate_summary"
 
 if {$setup_wns < 0 || $hold_wns < 0} {
   puts "flat timing: FAIL $mode $corner, negative slack (paths in $out_dir)"
