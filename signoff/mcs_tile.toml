@@ -64,3 +64,8 @@ top = "mcs_gating_tb"
 files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_gating_tb.sv"]
 defines = ["GATING_TILE"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
+
+# Power at the sustained workload, a quarter below release 1.0's 3.92 mW
+[[goal]]
+figure = "power_mw"
+max = 2.94

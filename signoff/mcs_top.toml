@@ -68,3 +68,8 @@ reason = "the slave takes no wait states and always responds OKAY, as the interf
 top = "mcs_gating_tb"
 files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_gating_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
+
+# Power at the sustained workload, a quarter below release 1.0's 35.4 mW
+[[goal]]
+figure = "power_mw"
+max = 26.5
