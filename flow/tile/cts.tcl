@@ -13,6 +13,12 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Price clock wires as M5, where the tree's trunks will run
 set_wire_rc -clock -layer M5
 
+# Keep the clock gates small
+# Each gate drives a cluster of 16 to 176 registers, which an x2 to x4 cell
+# reaches at the leaf slew below. Larger and SLVT gates only add power, which
+# every gate draws in every cycle at its clock pin.
+set_dont_use {ICGx5* ICGx6p67DC* ICGx8DC* ICGx*_ASAP7_75t_SL}
+
 # Build the tree from LVT buffers, through the clock gates
 # Skew is bounded because the tile's port registers are held to 30 ps of
 # the mean clock arrival, which the top's own tree then balances against.
