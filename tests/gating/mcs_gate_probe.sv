@@ -20,7 +20,7 @@ module mcs_gate_probe #(
     if (CELL) begin
       gate = gate_of($sformatf("%m"));
       if (gate < 0)
-        fail($sformatf("clock gate %m has no lane number"));
+        fail($sformatf("clock gate %m is none of the tile's gates"));
       else
         gate_probes[gate]++;
     end else begin

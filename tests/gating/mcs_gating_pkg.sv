@@ -3,7 +3,21 @@
 package mcs_gating_pkg;
 
   localparam int MAX_TILES = 8;
-  localparam int MAX_GATES = 16 * MAX_TILES;
+
+  // Gates of a lane, then the tile's own gates
+  localparam int LANE_GATES = 11;
+  localparam int TILE_GATES = 8 * LANE_GATES + 5;
+  localparam int MAX_GATES = TILE_GATES * MAX_TILES;
+
+  typedef enum int {
+    GATE_RESIDUE,
+    GATE_RETURN,
+    GATE_AGE,
+    GATE_INGRESS,
+    GATE_SECTION,
+    GATE_WINNER,
+    GATE_KEY
+  } gate_kind_t;
 
   // Run state, written by the testbench
   int error_count = 0;
@@ -57,23 +71,120 @@ package mcs_gating_pkg;
     return tile < 0 ? 0 : tile;
   endfunction
 
-  // Gate 16t + 2i is the head gate of lane i of tile t, and 16t + 2i + 1 its ingress gate
+  // Number the gates of tile t from 93t
+  // Lane i holds 11i to 11i + 10: the residue gates of beats 0 to 3, the return, age and ingress gates,
+  // and the section gates of beats 0 to 3. The winner gates of beats 0 to 3 and the key gate follow at 88.
   function automatic int gate_of(string path);
     int tile = tile_of(path);
     int lane = number_after(path, "g_lane[");
-    bit ingress = contains(path, "u_ingress_gate");
-    if (lane < 0 || lane > 7 || tile > 7)
+    int beat = -1;
+    int slot;
+    if (tile > MAX_TILES - 1)
       return -1;
-    if (!ingress && !contains(path, "u_head_gate"))
+
+    // Find the tile's own gates
+    if (contains(path, "u_key_gate"))
+      return TILE_GATES * tile + 92;
+    if (contains(path, "u_winner_gate")) begin
+      beat = number_after(path, "g_winner[");
+      if (beat < 0 || beat > 3)
+        return -1;
+      return TILE_GATES * tile + 88 + beat;
+    end
+
+    // Find the lane's gates
+    if (lane < 0 || lane > 7)
       return -1;
-    return 16 * tile + 2 * lane + int'(ingress);
+    if (contains(path, "u_residue_gate")) begin
+      beat = number_after(path, "g_residue[");
+      slot = beat;
+    end else if (contains(path, "u_section_gate")) begin
+      beat = number_after(path, "g_section[");
+      slot = 7 + beat;
+    end else begin
+      beat = 0;
+      if (contains(path, "u_return_gate"))
+        slot = 4;
+      else if (contains(path, "u_age_gate"))
+        slot = 5;
+      else if (contains(path, "u_ingress_gate"))
+        slot = 6;
+      else
+        return -1;
+    end
+    if (beat < 0 || beat > 3)
+      return -1;
+    return TILE_GATES * tile + LANE_GATES * lane + slot;
+  endfunction
+
+  function automatic int gate_tile(int gate);
+    return gate / TILE_GATES;
+  endfunction
+
+  // Lane of the block, or -1 for a gate of the whole tile
+  function automatic int gate_lane(int gate);
+    int slot = gate % TILE_GATES;
+    if (slot >= 8 * LANE_GATES)
+      return -1;
+    return 8 * gate_tile(gate) + slot / LANE_GATES;
+  endfunction
+
+  function automatic gate_kind_t gate_kind(int gate);
+    int slot = gate % TILE_GATES;
+    if (slot == 92)
+      return GATE_KEY;
+    if (slot >= 88)
+      return GATE_WINNER;
+    slot = slot % LANE_GATES;
+    if (slot < 4)
+      return GATE_RESIDUE;
+    if (slot == 4)
+      return GATE_RETURN;
+    if (slot == 5)
+      return GATE_AGE;
+    if (slot == 6)
+      return GATE_INGRESS;
+    return GATE_SECTION;
+  endfunction
+
+  // Beat of a residue, section or winner gate
+  function automatic int gate_beat(int gate);
+    int slot = gate % TILE_GATES;
+    if (slot >= 88)
+      return slot - 88;
+    slot = slot % LANE_GATES;
+    if (slot < 4)
+      return slot;
+    if (slot > 6)
+      return slot - 7;
+    return 0;
+  endfunction
+
+  function automatic string kind_label(gate_kind_t kind);
+    case (kind)
+      GATE_RESIDUE: return "residue";
+      GATE_RETURN:  return "return";
+      GATE_AGE:     return "age";
+      GATE_INGRESS: return "ingress";
+      GATE_SECTION: return "section";
+      GATE_WINNER:  return "winner";
+      default:      return "key";
+    endcase
   endfunction
 
   function automatic string gate_name(int gate);
-    string kind = "head";
-    if (gate % 2)
-      kind = "ingress";
-    return $sformatf("tile %0d lane %0d %s gate", gate / 16, (gate % 16) / 2, kind);
+    int tile = gate_tile(gate);
+    int lane = gate_lane(gate) % 8;
+    int beat = gate_beat(gate);
+    case (gate_kind(gate))
+      GATE_RESIDUE: return $sformatf("tile %0d lane %0d residue gate %0d", tile, lane, beat);
+      GATE_RETURN:  return $sformatf("tile %0d lane %0d return gate", tile, lane);
+      GATE_AGE:     return $sformatf("tile %0d lane %0d age gate", tile, lane);
+      GATE_INGRESS: return $sformatf("tile %0d lane %0d ingress gate", tile, lane);
+      GATE_SECTION: return $sformatf("tile %0d lane %0d section gate %0d", tile, lane, beat);
+      GATE_WINNER:  return $sformatf("tile %0d winner gate %0d", tile, beat);
+      default:      return $sformatf("tile %0d key gate", tile);
+    endcase
   endfunction
 
 endpackage

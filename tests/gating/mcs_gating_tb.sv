@@ -13,11 +13,14 @@ module mcs_gating_tb;
   localparam int TILES = 8;
 `endif
   localparam int LANE_COUNT = 8 * TILES;
-  localparam int GATES = 16 * TILES;
+  localparam int GATES = TILE_GATES * TILES;
 
   // An idle lane's gates are held to be shut from three slots after its last activity, which
-  // covers the key register that keeps the head gate open to the end of the last return.
+  // covers the key register that keeps the lane's gates open to the end of the last return.
   localparam int QUIET_EDGES = 24;
+
+  // Length of the scan_en window, more than a slot
+  localparam int SCAN_CYCLES = 10;
 
   // Minimum length of rst_n
   localparam int RESET_CYCLES = 16;
@@ -146,6 +149,7 @@ module mcs_gating_tb;
   bind mcs_loop_port mcs_winner_probe u_winner_probe (
     .sclk(sclk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .held({winner_valid, winner_weight, winner_wrapped, winner_index}),
     .offered({root_valid, root_weight[OUTPUTS-1:BEAT_WIDTH], root_wrapped[OUTPUTS-1:BEAT_WIDTH],
               root_index})
@@ -217,10 +221,22 @@ module mcs_gating_tb;
   longint cells_sent;
   longint cells_retired;
 
+  // Lane state of the cycle that the next edge ends
+  // A lane is active while it holds a complete cell, and to the end of the slot in which its last
+  // cell retires, because the key's valid flag holds until the next phase 0. take_beat is the beat
+  // position taken at that edge, or -1.
+  bit lane_active[LANE_COUNT];
+  bit retired_in_slot[LANE_COUNT];
+  int take_beat[LANE_COUNT];
+
   // Gate checks
   int unsigned gate_seen[GATES];
   longint open_checks[GATES];
   longint shut_checks[GATES];
+  longint phase_open_checks[GATES];
+  longint phase_shut_checks[GATES];
+  longint busy_shut_checks[GATES];
+  longint scan_checks[GATES];
   bit hierarchy;
 
   // Count rising edges for the messages
@@ -244,23 +260,84 @@ module mcs_gating_tb;
     return 1'b1;
   endfunction
 
+  // Give the edges that a gate must pass in the cycle just ended: 1, 0, or -1 where it may do either
+  function automatic int gate_expected(int gate);
+    int lane = gate_lane(gate);
+    int beat = gate_beat(gate);
+    bit active = lane >= 0 && lane_active[lane];
+    case (gate_kind(gate))
+      GATE_RESIDUE: return int'(active && (phase == beat + 3 || phase == 7));
+      GATE_RETURN:  return int'(active && phase >= 3);
+      GATE_AGE:     return int'(active && phase == 7);
+      GATE_SECTION: return int'(take_beat[lane] == beat);
+      GATE_WINNER:  return int'(phase == 1);
+      GATE_KEY:     return int'(phase == 0);
+      // The staged flag is not followed exactly, so a busy lane's ingress gate may do either.
+      default:      return req_valid[lane] ? 1 : active ? -1 : 0;
+    endcase
+  endfunction
+
+  function automatic string lane_state(int gate);
+    int lane = gate_lane(gate);
+    if (lane < 0)
+      return "";
+    if (gate_kind(gate) == GATE_SECTION)
+      return take_beat[lane] < 0 ? ", no beat taken" : $sformatf(", beat %0d taken", take_beat[lane]);
+    return lane_active[lane] ? ", lane active" : ", lane idle";
+  endfunction
+
   // Judge the gated clocks at the edge just passed
   function automatic void check_gates();
     for (int gate = 0; gate < GATES; gate++) begin
       int unsigned passed = gate_edges[gate] - gate_seen[gate];
-      int tile = gate / 16;
-      int lane = gate / 2;
+      int tile = gate_tile(gate);
+      int lane = gate_lane(gate);
       gate_seen[gate] = gate_edges[gate];
+
+      // Open in reset
       if (reset_edges >= 2 || switched_check[tile]) begin
         open_checks[gate]++;
         if (passed != 1)
           fail($sformatf("%s passed %0d clock edges in a cycle while its tile is in reset",
                          gate_name(gate), passed));
-      end else if (reset_edges == 0 && quiet_edges[lane] >= QUIET_EDGES) begin
+        continue;
+      end
+      if (reset_edges != 0 || switched_hold[tile])
+        continue;
+
+      // Open with scan_en
+      if (scan_en) begin
+        scan_checks[gate]++;
+        if (passed != 1)
+          fail($sformatf("%s passed %0d clock edges in a cycle with scan_en high", gate_name(gate),
+                         passed));
+        continue;
+      end
+
+      // Shut on an idle lane
+      if (lane >= 0 && quiet_edges[lane] >= QUIET_EDGES) begin
         shut_checks[gate]++;
         if (passed != 0)
           fail($sformatf("%s passed a clock edge %0d cycles into an idle stretch of its lane",
                          gate_name(gate), quiet_edges[lane]));
+      end
+
+      // Open exactly in the gate's phases and lane state
+      if (phase >= 0) begin
+        int expected = gate_expected(gate);
+        if (expected == 1) begin
+          phase_open_checks[gate]++;
+          if (passed != 1)
+            fail($sformatf("%s passed %0d clock edges in phase %0d where it must open%s",
+                           gate_name(gate), passed, phase, lane_state(gate)));
+        end else if (expected == 0) begin
+          phase_shut_checks[gate]++;
+          if (lane < 0 || lane_active[lane] || take_beat[lane] >= 0)
+            busy_shut_checks[gate]++;
+          if (passed != 0)
+            fail($sformatf("%s passed %0d clock edges in phase %0d where it must stay shut%s",
+                           gate_name(gate), passed, phase, lane_state(gate)));
+        end
       end
     end
   endfunction
@@ -287,6 +364,7 @@ module mcs_gating_tb;
       flight_sole[lane][0] = flight_sole[lane][1];
       flight_returns[lane][0] = flight_returns[lane][1];
       flight_count[lane]--;
+      retired_in_slot[lane] = 1'b1;
       cells_retired++;
     end
   endfunction
@@ -321,6 +399,9 @@ module mcs_gating_tb;
     end
 `endif
     cycle_phase = phase;
+    if (phase == 0)
+      for (int lane = 0; lane < LANE_COUNT; lane++)
+        retired_in_slot[lane] = 1'b0;
 
     // Collect grant returns
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
@@ -335,13 +416,18 @@ module mcs_gating_tb;
         rx_run[lane] = 0;
       end
     end
+
+    // Note the lanes that hold a cell in the coming cycle
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      lane_active[lane] = flight_count[lane] > 0 || retired_in_slot[lane];
   endfunction
 
   // Drive the inputs of the next cycle
   function automatic void drive();
 `ifdef GATING_TILE
     // Stand in for the top: slot marker, offset and a grant of every winner
-    slot_start = !rst_n || phase == 0;
+    // slot_start varies in reset, as the top drives it to a tile in its switched reset.
+    slot_start = rst_n ? phase == 0 : reset_edges % 8 == 0;
     slot_offset = 6'(slot_index < 0 ? 0 : slot_index);
     down_won = (phase >= 3 && phase <= 6) ? up_valid_before : '0;
     up_valid_before = up_valid;
@@ -355,11 +441,13 @@ module mcs_gating_tb;
         tx_sole[lane] = send_sole[lane].pop_front();
         tx_beat[lane] = 0;
       end
+      take_beat[lane] = -1;
       if (tx_active[lane] && !traffic_hold) begin
         req_valid[lane] = 1'b1;
         req_first[lane] = tx_beat[lane] == 0;
         req_data[16 * lane +: 16] = tx_mask[lane][16 * tx_beat[lane] +: 16];
         if (req_ready[lane]) begin
+          take_beat[lane] = tx_beat[lane];
           tx_beat[lane]++;
           if (tx_beat[lane] == 4) begin
             tx_active[lane] = 1'b0;
@@ -437,6 +525,9 @@ module mcs_gating_tb;
       tx_active[lane] = 1'b0;
       flight_count[lane] = 0;
       rx_run[lane] = 0;
+      lane_active[lane] = 1'b0;
+      retired_in_slot[lane] = 1'b0;
+      take_beat[lane] = -1;
     end
   endfunction
 
@@ -568,6 +659,30 @@ module mcs_gating_tb;
     end
   endtask
 
+  // One sparse cell on every lane, so that every lane's gates see a cell
+  task automatic every_lane_round();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      mask_t mask = {rand32(), rand32()} & {rand32(), rand32()} & {rand32(), rand32()};
+      if (mask == '0 || rand_below(2) == 0)
+        mask = mask_t'(1) << rand_below(OUTPUTS);
+      send_queue[lane].push_back(mask);
+      send_sole[lane].push_back(1'b0);
+    end
+    wait_drained();
+    slots(2);
+  endtask
+
+  // Raise scan_en on idle lanes
+  // Extra edges on the age and key registers of a busy lane would change the schedule, so the window
+  // is placed where every lane is idle.
+  task automatic scan_window();
+    wait_drained();
+    scan_en = 1'b1;
+    cycles(SCAN_CYCLES);
+    scan_en = 1'b0;
+    slots(1);
+  endtask
+
   // Enrolment of the probes
   function automatic void check_probes();
     for (int gate = 0; gate < MAX_GATES; gate++)
@@ -585,13 +700,19 @@ module mcs_gating_tb;
     end
   endfunction
 
-  // Every gate must have been judged in both states
+  // Every gate must have been judged in every state
   function automatic void check_coverage();
     for (int gate = 0; gate < GATES; gate++) begin
       if (open_checks[gate] == 0)
         fail($sformatf("%s was never checked in reset", gate_name(gate)));
-      if (shut_checks[gate] == 0)
+      if (gate_lane(gate) >= 0 && shut_checks[gate] == 0)
         fail($sformatf("%s was never checked on an idle lane", gate_name(gate)));
+      if (phase_open_checks[gate] == 0)
+        fail($sformatf("%s was never required to open outside reset", gate_name(gate)));
+      if (gate_kind(gate) != GATE_INGRESS && busy_shut_checks[gate] == 0)
+        fail($sformatf("%s was never required to stay shut on a busy lane", gate_name(gate)));
+      if (scan_checks[gate] == 0)
+        fail($sformatf("%s was never checked with scan_en high", gate_name(gate)));
     end
     if (hierarchy) begin
       for (int tile = 0; tile < TILES; tile++) begin
@@ -602,15 +723,28 @@ module mcs_gating_tb;
                  winner_edges_checked[tile], winner_root_moves[tile]);
       end
     end
-    begin
+
+    // Sum the checks by kind of gate
+    for (int kind = GATE_RESIDUE; kind <= GATE_KEY; kind++) begin
+      int count = 0;
+      longint reset_total = 0;
+      longint idle_total = 0;
       longint open_total = 0;
       longint shut_total = 0;
+      longint scan_total = 0;
       for (int gate = 0; gate < GATES; gate++) begin
-        open_total += open_checks[gate];
-        shut_total += shut_checks[gate];
+        if (int'(gate_kind(gate)) == kind) begin
+          count++;
+          reset_total += open_checks[gate];
+          idle_total += shut_checks[gate];
+          open_total += phase_open_checks[gate];
+          shut_total += phase_shut_checks[gate];
+          scan_total += scan_checks[gate];
+        end
       end
-      $display("%0d clock gates: %0d gate-edges checked open in reset, %0d checked shut on idle lanes",
-               GATES, open_total, shut_total);
+      $display("%0d %s gates: gate-edges checked %0d in reset, %0d on idle lanes, %0d open and %0d shut by phase, %0d with scan_en",
+               count, kind_label(gate_kind_t'(kind)), reset_total, idle_total, open_total, shut_total,
+               scan_total);
     end
   endfunction
 
@@ -650,11 +784,18 @@ module mcs_gating_tb;
       flight_count[lane] = 0;
       rx_run[lane] = 0;
       quiet_edges[lane] = 0;
+      lane_active[lane] = 1'b0;
+      retired_in_slot[lane] = 1'b0;
+      take_beat[lane] = -1;
     end
     for (int gate = 0; gate < GATES; gate++) begin
       gate_seen[gate] = gate_edges[gate];
       open_checks[gate] = 0;
       shut_checks[gate] = 0;
+      phase_open_checks[gate] = 0;
+      phase_shut_checks[gate] = 0;
+      busy_shut_checks[gate] = 0;
+      scan_checks[gate] = 0;
     end
 
     rst_n = 1'b1;
@@ -693,10 +834,18 @@ module mcs_gating_tb;
     slots(5);
     $display("edge %0d: idle stretch done", edge_number);
 
+    // Shift with every lane idle
+    scan_window();
+    $display("edge %0d: scan_en window done", edge_number);
+
     // Give each output at most one request
     for (int round = 0; round < 6; round++)
       sole_round();
     $display("edge %0d: single-request rounds done", edge_number);
+
+    // Send a cell on every lane
+    every_lane_round();
+    $display("edge %0d: a cell on every lane done", edge_number);
 
     // Run contended traffic and reset in the middle of it
     load_traffic(4);

@@ -8,12 +8,14 @@ module mcs_winner_probe
 ) (
   input wire sclk,
   input wire rst_n,
+  input wire scan_en,
   input wire [WIDTH-1:0] held,
   input wire [WIDTH-1:0] offered
 );
 
   int tile = -1;
   bit edge_rst_n;
+  bit edge_scan_en;
   int edge_phase = -1;
   bit primed;
   logic [WIDTH-1:0] held_before;
@@ -26,15 +28,17 @@ module mcs_winner_probe
 
   // Sample what the edge acts on
   // The reset and the phase are taken at the rising edge, before the edge's own updates, and the
-  // registers at the falling edge, after the gated clocks have settled.
+  // registers at the falling edge, after the gated clocks have settled. A scan shift clocks the
+  // winner registers at every edge, so those edges are not judged.
   always @(posedge sclk) begin
     edge_rst_n <= rst_n;
+    edge_scan_en <= scan_en;
     edge_phase <= cycle_phase;
   end
 
   // Compare across each edge
   always @(negedge sclk) begin
-    if (primed && edge_rst_n && edge_phase >= 0) begin
+    if (primed && edge_rst_n && !edge_scan_en && edge_phase >= 0) begin
       winner_edges_checked[tile]++;
       if (edge_phase == 1) begin
         if (held != offered_before)
