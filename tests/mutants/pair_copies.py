@@ -43,66 +43,57 @@ SELECT = """
   endfunction
 """
 
-LANE_ENABLE = SELECT + """
-  logic head_test_enable;
-
-  always_comb begin
-    head_enable = ~rst_n | key_valid | staged_valid;
-    head_test_enable = scan_en;
-
-    // tile 5 and 104: '~rst_n | key_valid' stuck at 1 in lanes 1 and 4
-    if ((mutant == 5 && in_tile(0) && LANE == 1) || (mutant == 104 && in_tile(0) && LANE == 4))
-      head_enable = 1'b1 | staged_valid;
-
-    // tile 93: staged_valid stuck at 1 in lane 2
-    if (mutant == 93 && in_tile(0) && LANE == 2)
-      head_enable = ~rst_n | key_valid | 1'b1;
-
-    // tile 7: test enable stuck at 1 at the SE pin of lane 4's head gate
-    if (mutant == 7 && in_tile(0) && LANE == 4)
-      head_test_enable = 1'b1;
-
-    // top 12: '~rst_n' stuck at 0 in tile 3 lane 2
-    if (mutant == 12 && in_tile(3) && LANE == 2)
-      head_enable = 1'b0 | key_valid | staged_valid;
-
-    // control 1: lane 1's head gate never opens
-    if (mutant == 1 && in_tile(0) && LANE == 1)
-      head_enable = 1'b0;
-  end
+LANE_MUTANTS = SELECT + """
+  logic mutant_return_enable;
 """
 
-WINNER_ENABLE = SELECT + """
-  logic winner_load;
-  logic winner_valid_load;
+RESIDUE_ENABLE = """    logic beat_enable;
 
-  always_comb begin
-    winner_load = phase[1];
-    winner_valid_load = phase[1];
+    always_comb begin
+      beat_enable = ~rst_n | (active & (phase_grant[b] | phase_retire));
 
-    // tile 90: phase[1] stuck at 1 as winner_valid's load enable
-    if (mutant == 90 && in_tile(0))
-      winner_valid_load = 1'b1;
+      // tile 1: 'active & (phase_grant[b] | phase_retire)' stuck at 1 in lane 1
+      if (mutant == 1 && in_tile(0) && LANE == 1)
+        beat_enable = 1'b1;
 
-    // top 98: phase[1] inverted there, in tile 4
-    if (mutant == 98 && in_tile(4))
-      winner_valid_load = ~phase[1];
+      // top 2: '~rst_n' stuck at 1 in tile 1 lane 3
+      if (mutant == 2 && in_tile(1) && LANE == 3)
+        beat_enable = 1'b1;
 
-    // control 91: every winner register loads in every cycle
-    if (mutant == 91 && in_tile(0)) begin
-      winner_load = 1'b1;
-      winner_valid_load = 1'b1;
+      // top 23: active stuck at 1 in tile 0 lane 3
+      if (mutant == 23 && in_tile(0) && LANE == 3)
+        beat_enable = ~rst_n | phase_grant[b] | phase_retire;
+
+      // top 107: rst_n stuck at 0 under '~rst_n' in tile 7 lane 7, which holds the gate open
+      if (mutant == 107 && in_tile(7) && LANE == 7)
+        beat_enable = 1'b1;
     end
+
+    assign residue_enable[b] = beat_enable;
+"""
+
+RETURN_ENABLE = """  always_comb begin
+    mutant_return_enable = ~rst_n | (active & (phase_return | phase_retire));
+
+    // control 900: lane 1's return gate shut in phase 7, so gnt_valid stays high
+    if (mutant == 900 && in_tile(0) && LANE == 1)
+      mutant_return_enable = ~rst_n | (active & phase_return);
   end
 
-  always_ff @(posedge sclk) begin
-    if (!rst_n)
-      winner_valid <= '0;
-    else if (winner_valid_load)
-      winner_valid <= root_valid;
-  end
+  assign return_enable = mutant_return_enable;
+"""
 
-  // Arrange the winners by beat
+SECTION_ENABLE = """    logic write_enable;
+
+    always_comb begin
+      write_enable = ~rst_n | section_write[b];
+
+      // tile 100: '~rst_n' stuck at 0 in lane 3
+      if (mutant == 100 && in_tile(0) && LANE == 3)
+        write_enable = section_write[b];
+    end
+
+    assign section_enable[b] = write_enable;
 """
 
 
@@ -112,22 +103,22 @@ def mutate(name, text):
         text = replace_once(text, "module mcs_lane_mutant\n  import mcs_pkg::*;\n(\n",
                             "module mcs_lane_mutant\n  import mcs_pkg::*;\n#(parameter int LANE = 0)\n(\n"
                             "  input  logic [2:0] tile_id,\n", where)
-        text = replace_once(text, "  assign head_enable = ~rst_n | key_valid | staged_valid;\n", LANE_ENABLE, where)
-        text = replace_once(text, "    .enable(head_enable),\n    .test_enable(scan_en),\n",
-                            "    .enable(head_enable),\n    .test_enable(head_test_enable),\n", where)
-    elif name == "mcs_loop_port.sv":
-        text = replace_once(text, "module mcs_loop_port_mutant\n  import mcs_pkg::*;\n(\n",
-                            "module mcs_loop_port_mutant\n  import mcs_pkg::*;\n(\n"
+        text = replace_once(text, "  logic ingress_enable;\n", "  logic ingress_enable;\n" + LANE_MUTANTS, where)
+        text = replace_once(text, "    assign residue_enable[b] = ~rst_n | (active & (phase_grant[b] | phase_retire));\n",
+                            RESIDUE_ENABLE, where)
+        text = replace_once(text, "  assign return_enable = ~rst_n | (active & (phase_return | phase_retire));\n",
+                            RETURN_ENABLE, where)
+        text = replace_once(text, "  mcs_link_ingress_mutant u_ingress (\n",
+                            "  mcs_link_ingress_mutant #(.LANE(LANE)) u_ingress (\n    .tile_id(tile_id),\n", where)
+    elif name == "mcs_link_ingress.sv":
+        text = replace_once(text, "module mcs_link_ingress_mutant\n  import mcs_pkg::*;\n(\n",
+                            "module mcs_link_ingress_mutant\n  import mcs_pkg::*;\n#(parameter int LANE = 0)\n(\n"
                             "  input  logic [2:0] tile_id,\n", where)
-        text = replace_once(text, "      winner_valid <= '0;\n", "", where)
-        text = replace_once(text, "    end else if (phase[1]) begin\n      winner_valid <= root_valid;\n",
-                            "    end else if (winner_load) begin\n", where)
-        text = replace_once(text, "  // Arrange the winners by beat\n", WINNER_ENABLE, where)
+        text = replace_once(text, "  logic [BEATS-1:0] section_clk;\n", "  logic [BEATS-1:0] section_clk;\n" + SELECT, where)
+        text = replace_once(text, "    assign section_enable[b] = ~rst_n | section_write[b];\n", SECTION_ENABLE, where)
     elif name == "mcs_tile.sv":
         text = replace_once(text, "    mcs_lane_mutant u_lane (\n",
                             "    mcs_lane_mutant #(.LANE(i)) u_lane (\n      .tile_id(tile_id),\n", where)
-        text = replace_once(text, "  mcs_loop_port_mutant u_loop (\n",
-                            "  mcs_loop_port_mutant u_loop (\n    .tile_id(tile_id),\n", where)
     return text
 
 

@@ -28,19 +28,12 @@ random_run = re.sub(r"\s*\+verilator\+seed\+\d+", "", random_run)
 
 # Groups: label, plusargs, testbench judges the mutant, expected outcome of every run
 groups = [("no mutant", "+pair_mutant=0", False, "same")]
-for number in (5, 7, 90, 93, 104):
-    groups.append((f"tile {number}", f"+pair_mutant={number}", False, "same"))
-    groups.append((f"tile {number} in every tile", f"+pair_mutant={number} +pair_tile=-1", False, "same"))
+for level, number in (("tile", 1), ("tile", 100), ("top", 2), ("top", 23), ("top", 107)):
+    groups.append((f"{level} {number}", f"+pair_mutant={number}", False, "same"))
+    groups.append((f"{level} {number} in every tile", f"+pair_mutant={number} +pair_tile=-1", False, "same"))
 groups += [
-    ("top 98", "+pair_mutant=98", False, "same"),
-    ("top 98 in every tile", "+pair_mutant=98 +pair_tile=-1", False, "same"),
-    ("top 12", "+pair_mutant=12", False, None),
-    ("top 12 in every tile", "+pair_mutant=12 +pair_tile=-1", False, None),
-    ("top 12 judged", "+pair_mutant=12 +pair_drive_mutant", True, None),
-    ("control 1", "+pair_mutant=1", False, "differ"),
-    ("control 91", "+pair_mutant=91", False, "differ"),
-    ("control 1 judged", "+pair_mutant=1 +pair_drive_mutant", True, "fail"),
-    ("control 91 judged", "+pair_mutant=91 +pair_drive_mutant", True, "fail"),
+    ("control 900", "+pair_mutant=900", False, "differ"),
+    ("control 900 judged", "+pair_mutant=900 +pair_drive_mutant", True, "fail"),
 ]
 
 jobs = []
@@ -49,7 +42,7 @@ for label, extra, judged, expected in groups:
         for start, prefix in starts.items():
             jobs.append((label, judged, expected, f"r{index + 1}_{start}", f"{prefix} {run} {extra}"))
 for label, extra, expected in (("random starts, no mutant judged", "+pair_mutant=0", "pass"),
-                               ("random starts, top 12 judged", "+pair_mutant=12", None)):
+                               ("random starts, tile 100 judged", "+pair_mutant=100", "pass")):
     for seed in range(1, args.random_starts + 1):
         jobs.append((label, True, expected, f"seed{seed}",
                      f"{random_run} +verilator+seed+{seed} {extra} +pair_drive_mutant"))
