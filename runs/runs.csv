@@ -18,3 +18,9 @@ r15,top (trial: grant count as full adders),sign-off slack and rtl only,0.0207,0
 r14,tile and top,mutant survivors side by side,,,,,,,,r14_release_mutants.rst
 r16,tile,release 1.0 (clean build and release bars),0.0759,0,0.0098,,0,2217,16048,r16_release.rst
 r16,top,release 1.0 (clean build and release bars),0.0370,0,0.0140,,0,2098,18605,r16_release.rst
+r17,tile,final (93 clock gates; sign-off slack and power only),0.1008,0,0.0104,0,,2129,14139,r17_clock_gating.rst
+r17,top,final on the r17 tile (sign-off slack and clocks only),0.0312,0,0.0105,,,,,r17_clock_gating.rst
+r18,tile,final (leaf slew aim 60 ps; the flow's slack and sign-off power),0.0583,0,0.0102,0,,2132,14324,r17_clock_gating.rst
+r18,top,final on the r18 tile (sign-off slack and clocks only),0.0433,0,0.0149,,,,,r17_clock_gating.rst
+r19,tile,sign-off (gates of x4 or less),0.0949,0,0.0101,0,0,2101,14205,r17_clock_gating.rst
+r19,top,sign-off on the r19 tile,0.0401,0,0.0108,0,0,2016,17762,r17_clock_gating.rst
