@@ -2,7 +2,7 @@ Muskingum-MCS integration notes
 ===============================
 
 Muskingum-MCS is delivered as one hard block, ``mcs_top``, a strip
-724.464 um wide and 87.75 um tall that lies between the link layer (north)
+711.504 um wide and 86.13 um tall that lies between the link layer (north)
 and the crossbar array (south). It contains eight instances of the hardened
 tile ``mcs_tile`` in one row, four on each side of a center that holds the
 merge, the AHB-Lite registers and the crossbar selects. The top and tiles 0
@@ -28,21 +28,21 @@ Positions are in um from the block's south-west corner.
    * - item
      - size or position
    * - block ``mcs_top``
-     - 724.464 x 87.75 (63,571.7 um2), aspect 8.26:1
+     - 711.504 x 86.13 (61,281.8 um2), aspect 8.26:1
    * - tile ``mcs_tile``
-     - 73.872 x 59.94, with a core of 71.712 x 57.78 inside a 1.08 um margin
+     - 72.198 x 58.32, with a core of 70.038 x 56.16 inside a 1.08 um margin
    * - spine band (always on)
      - y 0.27 to 25.38, along the whole strip
    * - tile row
-     - y 25.38 to 85.32
+     - y 25.38 to 83.70
    * - north strip (always on)
-     - y 85.32 to 87.48, above the tiles
+     - y 83.70 to 85.86, above the tiles
    * - center
-     - x 332.208 to 392.256 (60.048 wide), full height
+     - x 325.350 to 385.776 (60.426 wide), full height
    * - channel between tiles
-     - 10.368 wide
+     - 10.314 wide
    * - end of the strip
-     - 5.616 from each short edge to tile 0 and to tile 7
+     - 5.616 from the west edge to tile 0, 5.994 from tile 7 to the east edge
 
 .. list-table::
    :header-rows: 1
@@ -57,31 +57,31 @@ Positions are in um from the block's south-west corner.
      - ``VDD``
    * - ``u_tile1``
      - 8 to 15
-     - 89.856
+     - 88.128
      - ``VDD``
    * - ``u_tile2``
      - 16 to 23
-     - 174.096
+     - 170.640
      - ``VDD``
    * - ``u_tile3``
      - 24 to 31
-     - 258.336
+     - 253.152
      - ``VDD``
    * - ``u_tile4``
      - 32 to 39
-     - 392.256
+     - 385.776
      - ``VDD_SW``
    * - ``u_tile5``
      - 40 to 47
-     - 476.496
+     - 468.288
      - ``VDD_SW``
    * - ``u_tile6``
      - 48 to 55
-     - 560.736
+     - 550.800
      - ``VDD_SW``
    * - ``u_tile7``
      - 56 to 63
-     - 644.976
+     - 633.312
      - ``VDD_SW``
 
 Every tile is placed in R0 at y 25.38. Place the block itself in R0 (N),
@@ -108,22 +108,22 @@ Every signal pin is on M5 at the die edge, 0.024 um wide. The link pins are
      - ``req_valid``, ``req_first``, ``req_restart``, ``req_data``,
        ``req_ready``, ``gnt_valid``, ``gnt_restart``, ``gnt_data``
      - north, above each tile, lane 0 at the west end
-     - 6.672 to 717.792
+     - 6.576 to 704.544
      - 2,432
    * - crossbar selects
      - ``xbar_valid``, ``xbar_half``, ``xbar_sel[223:0]``
      - south edge of the center
-     - 334.224 to 390.096
+     - 327.360 to 382.896
      - 226
    * - AHB-Lite
      - ``HSEL``, ``HADDR[11:0]``, ``HTRANS[1:0]``, ``HWRITE``,
        ``HSIZE[2:0]``, ``HWDATA[31:0]``, ``HREADY``, ``HRDATA[31:0]``,
        ``HREADYOUT``, ``HRESP``
      - north edge of the center
-     - 361.008 to 390.096
+     - 354.000 to 382.896
      - 86
    * - clock and reset
-     - ``sclk`` (x 360.720), ``rst_n`` (x 360.432)
+     - ``sclk`` (x 353.712), ``rst_n`` (x 353.424)
      - north edge of the center
      -
      - 2
@@ -131,7 +131,7 @@ Every signal pin is on M5 at the die edge, 0.024 um wide. The link pins are
      - ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``, ``scan_mode``,
        ``scan_clamp``
      - north edge of the center
-     - 334.224 to 360.144
+     - 327.360 to 353.136
      - 75
 
 Each link port lies directly above the tile pin of its lane, so the ports
@@ -181,10 +181,10 @@ Bumps and supply
 ----------------
 
 The block carries its own bump plan, written from the floorplan by
-``flow/top/write_bumps.tcl``. There are 30 bumps at 50 um pitch in two rows
-of 15, 50 um apart about the strip's center line (y 43.875). The south row
-(S0 to S14) lies at y 18.875 over the spine band, and the north row (N0 to
-N14) at y 68.875 over the tiles.
+``flow/top/write_bumps.tcl``. There are 28 bumps at 50 um pitch in two rows
+of 14, 50 um apart about the strip's center line (y 43.065). The south row
+(S0 to S13) lies at y 18.065 over the spine band, and the north row (N0 to
+N13) at y 68.065 over the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -194,67 +194,63 @@ N14) at y 68.875 over the tiles.
      - south row S\ *k*
      - north row N\ *k*
    * - 0
-     - 12.232
+     - 30.752
      - ``VDD``
      - ``VSS``
    * - 1
-     - 62.232
+     - 80.752
      - ``VSS``
      - ``VDD``
    * - 2
-     - 112.232
+     - 130.752
      - ``VDD``
      - ``VSS``
    * - 3
-     - 162.232
+     - 180.752
      - ``VSS``
      - ``VDD``
    * - 4
-     - 212.232
+     - 230.752
      - ``VDD``
      - ``VSS``
    * - 5
-     - 262.232
+     - 280.752
      - ``VSS``
      - ``VDD``
    * - 6
-     - 312.232
+     - 330.752
      - ``VDD``
      - ``VSS``
    * - 7
-     - 362.232
+     - 380.752
      - ``VSS``
      - ``VDD``
    * - 8
-     - 412.232
+     - 430.752
      - ``VDD``
      - ``VDD_SW`` (``u_tile4``)
    * - 9
-     - 462.232
+     - 480.752
      - ``VSS``
-     - ``VSS``
-   * - 10
-     - 512.232
-     - ``VDD``
      - ``VDD_SW`` (``u_tile5``)
-   * - 11
-     - 562.232
-     - ``VSS``
-     - ``VSS``
-   * - 12
-     - 612.232
+   * - 10
+     - 530.752
      - ``VDD``
+     - ``VSS``
+   * - 11
+     - 580.752
+     - ``VSS``
      - ``VDD_SW`` (``u_tile6``)
+   * - 12
+     - 630.752
+     - ``VDD``
+     - ``VSS``
    * - 13
-     - 662.232
+     - 680.752
      - ``VSS``
      - ``VDD_SW`` (``u_tile7``)
-   * - 14
-     - 712.232
-     - ``VDD``
-     - ``VSS``
 
-This gives 12 ``VDD``, 4 ``VDD_SW`` and 14 ``VSS`` bumps. Over tiles 4 to 7
+This gives 11 ``VDD``, 4 ``VDD_SW`` and 13 ``VSS`` bumps. Over tiles 4 to 7
 the north-row bump nearest each tile's center is ``VDD_SW``, so every
 switched tile has a bump of its own, and the other north-row bumps there are
 ``VSS``. ``VDD_SW`` has its own mesh on M7 to M9 over tiles 4 to 7.
@@ -267,21 +263,21 @@ switched tile has a bump of its own, and the other north-row bumps there are
      - ``VDD_SW`` bump
      - drop of tile and top at 1.25 times the workload's power (estimate)
    * - ``u_tile4``
-     - 429.19
-     - N8 at 412.232
-     - 0.90%
+     - 421.88
+     - N8 at 430.752
+     - 0.49%
    * - ``u_tile5``
-     - 513.43
-     - N10 at 512.232
-     - 0.95%
+     - 504.39
+     - N9 at 480.752
+     - 0.57%
    * - ``u_tile6``
-     - 597.67
-     - N12 at 612.232
-     - 1.16%
+     - 586.90
+     - N11 at 580.752
+     - 0.48%
    * - ``u_tile7``
-     - 681.91
-     - N13 at 662.232
-     - 1.47%
+     - 669.41
+     - N13 at 680.752
+     - 0.51%
 
 The IR analysis assumes a landing pad 16 um square centered on each bump,
 which contacts every M9 strap of the bump's own net that lies wholly under
@@ -306,24 +302,24 @@ cells, so any drop in the package or on the board is not part of it.
      - top's drop at the workload's power (limit 1.9%)
      - tile and top at 1.25 times that power (limit 3%, estimate)
    * - ``VDD``
-     - 0.74%
-     - 1.14%
+     - 0.56%
+     - 0.88%
    * - ``VDD_SW``
-     - 1.00% (``u_tile7``)
-     - 1.47% (``u_tile7``)
+     - 0.31% (``u_tile5``)
+     - 0.57% (``u_tile5``)
    * - ``VSS``
-     - 0.91%
-     - 1.33%
+     - 0.60%
+     - 0.92%
 
 The package and the board must provide:
 
-* the 30 bumps at the positions above, with the contact described above
+* the 28 bumps at the positions above, with the contact described above
 * ``VDD`` and ``VDD_SW`` at 0.70 V, the supply of the UPF's ``ON`` state and
   of the IR analysis, and ``VSS`` at 0 V
 * ``VDD_SW`` on a package net of its own, switched off the chip by the board
   regulator, with ``VSS`` shared
-* about 19.8 mW on ``VDD`` and 15.7 mW on ``VDD_SW`` at the workload
-  (estimate), which is about 28 mA and 22 mA at 0.70 V, and 5.6 mA for
+* about 10.1 mW on ``VDD`` and 6.1 mW on ``VDD_SW`` at the workload
+  (estimate), which is about 14 mA and 9 mA at 0.70 V, and 2.2 mA for
   each switched tile
 
 Power sequences
@@ -455,45 +451,45 @@ view) to clock the block's registers together with yours.
      - source
    * - top view, ``sclk`` to the registers, early to late, at 20 ps of
        slew at the pin
-     - 343.4 to 376.8
-     - 261.3 to 288.5
-     - 214.2 to 238.1
+     - 326.0 to 368.0
+     - 246.7 to 280.0
+     - 201.5 to 229.9
      - ``mcs_top_*.lib``
    * - mean arrival at the top's registers
-     - 366.3
-     - 278.3
-     - 228.1
+     - 353.9
+     - 268.4
+     - 219.9
      - sign-off
    * - arrival at the top's 1,202 registers
-     - 362.7 to 373.8
+     - 349.1 to 361.4
      -
-     - 222.3 to 231.7
+     - 214.1 to 221.0
      - clock skew report
    * - tile view, own tree, early to late, at 20 ps of slew
-     - 139.4 to 156.2
-     - 104.6 to 117.9
-     - 84.1 to 95.9
+     - 121.0 to 147.4
+     - 89.9 to 110.1
+     - 71.7 to 88.8
      - ``mcs_tile_*.lib``
    * - worst tile-to-center skew (budget 30)
-     - 10.6 (``u_tile4``)
+     - 11.5 (``u_tile0``)
      -
-     - 9.8 (``u_tile4``)
+     - 6.6 (``u_tile0``)
      - clock skew report
    * - worst port register from the mean (budget 30)
-     - 4.3
+     - 6.8
      -
-     - 4.7
+     - 4.3
      - clock skew report
    * - minimum period in the view, top and tile
-     - 1222.5, 1190.0
-     - 885.4, 804.8
-     - 700.6, 597.6
+     - 1222.6, 1172.9
+     - 867.1, 794.6
+     - 683.6, 589.8
      - Liberty views
 
 The early and late figures of the views include the 5% derate of the
 constraints. At the slew that the top's tree gives the tile pins (about
-16 ps at SS and 10 ps at FF), the tile's own tree adds about 146.7 ps at SS
-and 88.2 ps at FF, midway between early and late. The clock skew reports
+20 ps at SS and 12 ps at FF), the tile's own tree adds about 134.3 ps at SS
+and 79.1 ps at FF, midway between early and late. The clock skew reports
 are ``build/mcs_top/final/clock_skew_SS.rpt`` and ``clock_skew_FF.rpt``,
 written by ``flow/top/clock_skew.tcl``. The block was closed with a setup
 uncertainty of 35 ps and a hold uncertainty of 10 ps on ``sclk``, and with
@@ -617,7 +613,7 @@ your side.
 
 The timing views are written with ``scan_en``, ``scan_mode`` and
 ``scan_clamp`` left free, so one view serves every mode. The setup times of
-these three inputs in the top's view (up to 1.45 ns at SS) exceed the
+these three inputs in the top's view (up to 1.54 ns at SS) exceed the
 functional period, and ``scan_mode`` and
 ``scan_clamp`` reach the link outputs of lanes 32 to 63 and
 ``scan_out[31:16]`` through combinational arcs of the clamps. Hold all
@@ -636,36 +632,36 @@ block's insertion delay.
      - FF, 0.77 V, 0 C
      - figure
    * - link outputs
-     - 510.6 to 766.0
-     - 296.1 to 441.4
+     - 509.4 to 771.5
+     - 293.2 to 434.4
      - clock to output
    * - ``xbar_*``
-     - 497.4 to 554.1
-     - 290.5 to 319.2
+     - 479.8 to 569.2
+     - 282.1 to 319.7
      - clock to output
    * - AHB-Lite outputs
-     - 526.1 to 845.3
-     - 306.9 to 467.2
+     - 511.8 to 784.9
+     - 296.0 to 439.5
      - clock to output
    * - ``scan_out``
-     - 531.6 to 895.7
-     - 312.8 to 520.0
+     - 506.5 to 859.7
+     - 293.8 to 495.6
      - clock to output
    * - link inputs
-     - 163.1, 258.2
-     - 37.5, 176.8
+     - 153.4, 261.6
+     - 31.2, 172.1
      - worst setup, worst hold
    * - AHB-Lite inputs
-     - 224.7, 203.7
-     - 96.8, 158.5
+     - 212.3, 218.1
+     - 86.3, 159.3
      - worst setup, worst hold
    * - ``scan_in``
-     - 185.2, 248.8
-     - 55.4, 175.8
+     - 157.9, 209.6
+     - 44.5, 153.0
      - worst setup, worst hold
    * - ``rst_n``
-     - 251.9
-     - 90.5
+     - 345.9
+     - 136.2
      - worst setup
 
 Scan
@@ -735,8 +731,8 @@ Corners and delivered views
 
 The voltages and temperatures are those of the Liberty headers, equal for
 the tile and the top. Both levels are timed in every mode at all three
-corners with extracted parasitics, and both are signed off in release 1.0
-(run r16).
+corners with extracted parasitics, and both are signed off in release 1.1
+(run r20).
 
 ``make handoff-all`` writes the views and the IR results into
 ``build/handoff`` from the final layouts and the sign-off runs, without
@@ -793,7 +789,7 @@ currents stand in ``build/signoff/mcs_top/ir`` and
 Figures that rest on an estimate
 --------------------------------
 
-* Power at the workload, 35.43 mW in all, and the rail currents derived
+* Power at the workload, 16.16 mW in all, and the rail currents derived
   from it, rest on the activity of the sustained workload run
   (``+test=workload``) at the typical corner.
 * The IR drop at 1.25 times the workload's power rests on drop scaling
