@@ -24,3 +24,5 @@ r18,tile,final (leaf slew aim 60 ps; the flow's slack and sign-off power),0.0583
 r18,top,final on the r18 tile (sign-off slack and clocks only),0.0433,0,0.0149,,,,,r17_clock_gating.rst
 r19,tile,sign-off (gates of x4 or less),0.0949,0,0.0101,0,0,2101,14205,r17_clock_gating.rst
 r19,top,sign-off on the r19 tile,0.0401,0,0.0108,0,0,2016,17762,r17_clock_gating.rst
+r20,tile,release 1.1 (clean build and release bars),0.0949,0,0.0101,,0,2101,14205,r20_release.rst
+r20,top,release 1.1 (clean build and release bars),0.0401,0,0.0108,,0,2016,17762,r20_release.rst
