@@ -1,6 +1,48 @@
 DRC draws of the release GDS
 ============================
 
+Release 1.1
+-----------
+
+The draws below read the GDS of release 1.1 (run r20; tile GDS digest
+``bb71c8eb...``, top ``b7b7c058...``). The first row of each level is the
+release run's own draw in the clean build. The other draws ran in this
+checkout's build of the commit before, whose GDS of both levels has the same
+digests. The smaller tile has the same 48 windows, and the shorter top 648.
+
+.. code-block:: text
+
+   tile (48 windows)
+   default: 36 of 48 windows, 36 not read before, 36 in all (75.0%), 0 violations, 14794 stock markers
+   seed 2:  36 of 48 windows, 8 not read before, 44 in all (91.7%), 0 violations, 15565 stock markers
+   seed 3:  36 of 48 windows, 3 not read before, 47 in all (97.9%), 0 violations, 15236 stock markers
+   seed 4:  36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 15286 stock markers
+   seed 5:  36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 15698 stock markers
+   seed 6:  36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 15549 stock markers
+   seed 7:  36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 14808 stock markers
+   seed 8:  36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 14944 stock markers
+   seed 9:  36 of 48 windows, 1 not read before, 48 in all (100.0%), 0 violations, 15091 stock markers
+
+   top (648 windows)
+   default: 130 of 648 windows, 130 not read before, 130 in all (20.1%), 0 violations, 149314 stock markers
+   seed 2:  130 of 648 windows, 60 not read before, 190 in all (29.3%), 0 violations, 146754 stock markers
+   seed 3:  130 of 648 windows, 33 not read before, 223 in all (34.4%), 0 violations, 144335 stock markers
+   seed 4:  130 of 648 windows, 44 not read before, 267 in all (41.2%), 0 violations, 143166 stock markers
+   seed 5:  130 of 648 windows, 21 not read before, 288 in all (44.4%), 0 violations, 142645 stock markers
+   seed 6:  130 of 648 windows, 25 not read before, 313 in all (48.3%), 0 violations, 141955 stock markers
+   seed 7:  130 of 648 windows, 17 not read before, 330 in all (50.9%), 0 violations, 146463 stock markers
+   seed 8:  130 of 648 windows, 13 not read before, 343 in all (52.9%), 0 violations, 143377 stock markers
+   seed 9:  130 of 648 windows, 14 not read before, 357 in all (55.1%), 0 violations, 143021 stock markers
+   seed 10: 130 of 648 windows, 9 not read before, 366 in all (56.5%), 0 violations, 146078 stock markers
+
+Every window of the tile was read, in 9 draws, and 366 of the top's 648
+(56.5%) in 10 draws, with no violation in any draw. Each new draw of the top
+read fewer new windows (9 in the tenth), and the other 282 windows of the
+top's 1.1 GDS have not been read by the deck.
+
+Release 1.0
+-----------
+
 Sign-off's ``drc`` check cuts the die into windows of about 10 um and runs
 the deck on a sample of them: 36 of the tile's 48 windows and 132 of the
 top's 657 in each run. ``--seed N`` draws another sample. Every draw below
