@@ -7,9 +7,10 @@ CHECKS_THREADS ?= 4
 
 .PHONY: spef-checks
 
-# Extract one level: level name
+# Extract one level: level name, its layout folder
+TOP_DIR ?= $(BUILD)/mcs_top
 define checks_spef
-$(CHECKS_DIR)/spef/$(1).spef: $(BUILD)/$(1)/final/$(1).odb flow/checks/write_spef.tcl
+$(CHECKS_DIR)/spef/$(1).spef: $(2)/final/$(1).odb flow/checks/write_spef.tcl
 	@mkdir -p $$(@D)
 	@echo "laypnr: parasitics of $(1)"
 	@IN_DB=$$< OUT_SPEF=$$@.part THREADS=$(CHECKS_THREADS) \
@@ -17,7 +18,7 @@ $(CHECKS_DIR)/spef/$(1).spef: $(BUILD)/$(1)/final/$(1).odb flow/checks/write_spe
 	  || { tail -20 $(CHECKS_DIR)/spef/$(1).log; exit 1; }
 	@mv $$@.part $$@
 endef
-$(eval $(call checks_spef,mcs_tile))
-$(eval $(call checks_spef,mcs_top))
+$(eval $(call checks_spef,mcs_tile,$(BUILD)/mcs_tile))
+$(eval $(call checks_spef,mcs_top,$(TOP_DIR)))
 
 spef-checks: $(CHECKS_DIR)/spef/mcs_tile.spef $(CHECKS_DIR)/spef/mcs_top.spef

@@ -21,6 +21,9 @@ CLAMP_BENCH := tests/xprop/mcs_clamp_tb.sv
 TILE_OFF := tests/xprop/mcs_tile_off.sv
 
 # Four states throughout; the cells run untimed from their kit models
+# Chain lengths that differ from the testbench's own, as +chain_length_PORT=N
+SCAN_PLUSARGS ?=
+
 POPPY_NETLIST_FLAGS := --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1
 
 NETLIST_SIM_CHECKS := scan-sim-all-on scan-sim-sw-off reset-sim-rtl reset-sim-netlist clamp-sim clamp-structure
@@ -88,12 +91,12 @@ $(TOP_SW_OFF): $(TOP_FINAL_NETLIST)
 # Scan shift through every chain, all tiles on
 scan-sim-all-on: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 	$(call netlist_sim_run,$@,SCAN,pass,$(POPPY) sim $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
-	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) +scan_clamp=0)
+	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) $(SCAN_PLUSARGS) +scan_clamp=0)
 
 # Scan shift with scan_clamp at 1 and tiles 4 to 7 unknown
 scan-sim-sw-off: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_SW_OFF)
 	$(call netlist_sim_run,$@,SCAN,pass,$(POPPY) sim $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_SW_OFF) $(TILE_OFF) \
-	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) +scan_clamp=1)
+	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) $(SCAN_PLUSARGS) +scan_clamp=1)
 
 # Reset from an unknown state, RTL and final netlists
 reset-sim-rtl: $(CELL_MODELS) $(NETLIST_SIM_RTL)
@@ -127,13 +130,13 @@ fault-scan-top: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 	@mkdir -p $(FAULT_DIR)
 	python3 tests/faults/reconnect_scan_in.py $(TOP_FINAL_NETLIST) $(FAULT_DIR)/mcs_top_scan.v
 	$(call netlist_sim_run,$@,SCAN,fail,$(POPPY) sim $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(FAULT_DIR)/mcs_top_scan.v \
-	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) +scan_clamp=0)
+	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) $(SCAN_PLUSARGS) +scan_clamp=0)
 
 fault-scan-tile: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_SW_OFF)
 	@mkdir -p $(FAULT_DIR)
 	python3 tests/faults/reconnect_scan_in.py $(TILE_FINAL_NETLIST) $(FAULT_DIR)/mcs_tile_scan.v
 	$(call netlist_sim_run,$@,SCAN,fail,$(POPPY) sim $(CELL_MODELS) $(FAULT_DIR)/mcs_tile_scan.v $(TOP_SW_OFF) $(TILE_OFF) \
-	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) +scan_clamp=1)
+	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) $(SCAN_PLUSARGS) +scan_clamp=1)
 
 fault-reset-rtl: $(CELL_MODELS) $(NETLIST_SIM_RTL)
 	python3 tests/faults/drop_register_reset.py rtl $(FAULT_DIR)/rtl_select mcs_select

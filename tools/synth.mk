@@ -131,6 +131,8 @@ equiv-place-tile: $(PLACE_NETLIST) | $(SS_LIBS)
 # FINAL_TOP_NETLIST can name another netlist, such as a damaged copy for a fault run.
 FINAL_TOP_NETLIST ?= $(BUILD)/mcs_top/final/mcs_top.v
 FINAL_TOP_EQ ?= $(BUILD)/mcs_top/eqcheck_final
+FINAL_TOP_SYNTH ?= $(TOP_SYNTH)
+FINAL_TOP_RTL = $(sort $(wildcard $(FINAL_TOP_SYNTH)/rtl/*.sv))
 
 .PHONY: equiv-final equiv-final-tile equiv-final-top
 equiv-final: equiv-final-tile equiv-final-top
@@ -139,14 +141,14 @@ equiv-final-tile: $(BUILD)/mcs_tile/final/mcs_tile.v
 	@$(MAKE) --no-print-directory equiv-place-tile PLACE_NETLIST=$(BUILD)/mcs_tile/final/mcs_tile.v \
 	  PLACE_EQ=$(BUILD)/mcs_tile/eqcheck_final
 
-equiv-final-top: $(FINAL_TOP_NETLIST) $(TOP_SYNTH)/mcs_top.v | $(SS_LIBS)
+equiv-final-top: $(FINAL_TOP_NETLIST) $(FINAL_TOP_SYNTH)/mcs_top.v | $(SS_LIBS)
 	@echo "eqcheck: final mcs_top ($(FINAL_TOP_NETLIST)) against the RTL"
 	@rm -rf $(FINAL_TOP_EQ)
 	@mkdir -p $(FINAL_TOP_EQ)/in
 	@perl -0777 -pe '$(SCAN_OUT_TO_WIRE)' $(FINAL_TOP_NETLIST) > $(FINAL_TOP_EQ)/in/mcs_top.v
 	$(GATESYN) ref --top mcs_top --blackbox mcs_tile $(addprefix --lib ,$(SS_LIBS)) --threads 4 \
 	  --remove-port scan_out --findings $(FINAL_TOP_EQ)/in/findings.txt -o $(FINAL_TOP_EQ)/in/ref.v \
-	  $(filter %_pkg.sv,$(TOP_RTL)) $(filter-out %_pkg.sv,$(TOP_RTL))
+	  $(filter %_pkg.sv,$(FINAL_TOP_RTL)) $(filter-out %_pkg.sv,$(FINAL_TOP_RTL))
 	@sed "s|@LIBERTY@|$(shell for lib in $(SS_LIBS); do printf "'%s', " $$(realpath $$lib); done)|; s|, \]|]|" \
 	  tools/eqcheck_final_top.yaml > $(FINAL_TOP_EQ)/job.yaml
 	@set -o pipefail; cd $$(realpath $(FINAL_TOP_EQ)) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
@@ -164,7 +166,8 @@ fault-equiv-top: $(BUILD)/mcs_top/synth/mcs_top.v
 
 # The same for the final top's proof, on a copy of the final netlist
 .PHONY: fault-equiv-final-top
-fault-equiv-final-top: $(BUILD)/mcs_top/final/mcs_top.v
+FINAL_TOP_GOOD ?= $(BUILD)/mcs_top/final/mcs_top.v
+fault-equiv-final-top: $(FINAL_TOP_GOOD)
 	@mkdir -p $(TOP_EQ_FAULT_DIR)
 	python3 tests/faults/swap_gate_in_netlist.py $< $(TOP_EQ_FAULT_DIR)/mcs_top_final_swapped_gate.v
 	$(call expect_failure,equiv_final_top,$(MAKE) --no-print-directory equiv-final-top \
