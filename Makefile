@@ -34,6 +34,8 @@ include tools/netlist_sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/mutants.mk
+include mk/eco1.mk
+include tools/eco1.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels

@@ -7,6 +7,9 @@ CHECKS_THREADS ?= 4
 CHECK_MODES := func func_sw_off shift
 CHECK_CORNERS := SS FF
 FLAT_DIR ?= $(CHECKS_DIR)/flat
+# The top's layout and sign-off folders; the ECO's checks name its own
+TOP_DIR ?= $(BUILD)/mcs_top
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/mcs_top
 
 .PHONY: checks flat-timing slvt-share check-channels ir-sum
 
@@ -16,11 +19,11 @@ checks: flat-timing tile-timing worst-paths slvt-share check-channels ir-sum
 # FLAT_SDC replaces the mode's constraints and FLAT_DIR the reports' folder, for a run on a fault.
 define flat_session
 .PHONY: flat-timing-$(1)-$(2)
-flat-timing-$(1)-$(2): $(BUILD)/mcs_top/final/mcs_top.v $(BUILD)/mcs_tile/final/mcs_tile.v \
+flat-timing-$(1)-$(2): $(TOP_DIR)/final/mcs_top.v $(BUILD)/mcs_tile/final/mcs_tile.v \
     $(CHECKS_DIR)/spef/mcs_top.spef $(CHECKS_DIR)/spef/mcs_tile.spef constraints/mcs_top_$(1).sdc
 	@mkdir -p $(FLAT_DIR)
 	@MODE=$(1) CORNER=$(2) OUT_DIR=$(FLAT_DIR)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
-	  TOP_NETLIST=$(BUILD)/mcs_top/final/mcs_top.v TILE_NETLIST=$(BUILD)/mcs_tile/final/mcs_tile.v \
+	  TOP_NETLIST=$(TOP_DIR)/final/mcs_top.v TILE_NETLIST=$(BUILD)/mcs_tile/final/mcs_tile.v \
 	  TOP_SPEF=$(CHECKS_DIR)/spef/mcs_top.spef TILE_SPEF=$(CHECKS_DIR)/spef/mcs_tile.spef \
 	  SDC=$(or $(FLAT_SDC),constraints/mcs_top_$(1).sdc) \
 	  sta -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
@@ -52,19 +55,19 @@ worst-paths:
 	python3 flow/checks/worst_paths.py $(FLAT_DIR) $(CHECKS_DIR)/tile | tee $(CHECKS_DIR)/worst_paths.txt
 
 # SLVT share of each level, hardened tiles counted at their own level
-slvt-share: $(BUILD)/mcs_tile/final/mcs_tile.def $(BUILD)/mcs_top/final/mcs_top.def
+slvt-share: $(BUILD)/mcs_tile/final/mcs_tile.def $(TOP_DIR)/final/mcs_top.def
 	python3 flow/checks/slvt_share.py --macro mcs_tile \
-	  --level mcs_tile $(BUILD)/mcs_tile/final/mcs_tile.def --level mcs_top $(BUILD)/mcs_top/final/mcs_top.def
+	  --level mcs_tile $(BUILD)/mcs_tile/final/mcs_tile.def --level mcs_top $(TOP_DIR)/final/mcs_top.def
 
 # Channels between the tiles at the top
-check-channels: $(BUILD)/mcs_top/final/mcs_top.def $(BUILD)/mcs_tile/views/mcs_tile.lef
-	python3 flow/checks/check_channels.py --def $(BUILD)/mcs_top/final/mcs_top.def \
+check-channels: $(TOP_DIR)/final/mcs_top.def $(BUILD)/mcs_tile/views/mcs_tile.lef
+	python3 flow/checks/check_channels.py --def $(TOP_DIR)/final/mcs_top.def \
 	  --lef $(BUILD)/mcs_tile/views/mcs_tile.lef --tile-def $(BUILD)/mcs_tile/final/mcs_tile.def
 
 # Static IR drop of both levels added up, from sign-off's results
 ir-sum:
-	python3 flow/checks/ir_sum.py --tile $(BUILD)/signoff/mcs_tile --top $(BUILD)/signoff/mcs_top \
-	  --top-def $(BUILD)/mcs_top/final/mcs_top.def --lef $(BUILD)/mcs_tile/views/mcs_tile.lef
+	python3 flow/checks/ir_sum.py --tile $(BUILD)/signoff/mcs_tile --top $(TOP_SIGNOFF_DIR) \
+	  --top-def $(TOP_DIR)/final/mcs_top.def --lef $(BUILD)/mcs_tile/views/mcs_tile.lef
 
 # Each check of the project's own on a bad input, which it must reject. A fault that a
 # check passes, or a check that cannot run on the good input, fails this target.
@@ -95,18 +98,18 @@ fault-ir-sum:
 	  --top-def $(IR_CASES)/mcs_top.def --lef $(IR_CASES)/mcs_tile.lef)
 
 # Channels: one tile moved 2 um east widens its west channel past the limit
-fault-channels: $(BUILD)/mcs_top/final/mcs_top.def $(BUILD)/mcs_tile/views/mcs_tile.lef
+fault-channels: $(TOP_DIR)/final/mcs_top.def $(BUILD)/mcs_tile/views/mcs_tile.lef
 	@mkdir -p $(CHECK_FAULT_DIR)
-	python3 tests/faults/tile_shift_east.py $(BUILD)/mcs_top/final/mcs_top.def $(CHECK_FAULT_DIR)/mcs_top_shifted.def u_tile2 2.0
+	python3 tests/faults/tile_shift_east.py $(TOP_DIR)/final/mcs_top.def $(CHECK_FAULT_DIR)/mcs_top_shifted.def u_tile2 2.0
 	$(call expect_failure,channels,python3 flow/checks/check_channels.py --def $(CHECK_FAULT_DIR)/mcs_top_shifted.def \
 	  --lef $(BUILD)/mcs_tile/views/mcs_tile.lef --tile-def $(BUILD)/mcs_tile/final/mcs_tile.def)
 
 # SLVT share: the tile's RVT logic cells turned SLVT
-fault-slvt: $(BUILD)/mcs_tile/final/mcs_tile.def $(BUILD)/mcs_top/final/mcs_top.def
+fault-slvt: $(BUILD)/mcs_tile/final/mcs_tile.def $(TOP_DIR)/final/mcs_top.def
 	@mkdir -p $(CHECK_FAULT_DIR)
 	python3 tests/faults/slvt_swap.py $(BUILD)/mcs_tile/final/mcs_tile.def $(CHECK_FAULT_DIR)/mcs_tile_slvt.def
 	$(call expect_failure,slvt,python3 flow/checks/slvt_share.py --macro mcs_tile \
-	  --level mcs_tile $(CHECK_FAULT_DIR)/mcs_tile_slvt.def --level mcs_top $(BUILD)/mcs_top/final/mcs_top.def)
+	  --level mcs_tile $(CHECK_FAULT_DIR)/mcs_tile_slvt.def --level mcs_top $(TOP_DIR)/final/mcs_top.def)
 
 # Tile floorplan: one link pin moved to the south edge
 fault-tile-floorplan: $(BUILD)/mcs_tile/final/mcs_tile.def

@@ -118,6 +118,7 @@ module mcs_scan_tb;
     // List the chains that this run shifts
     for (int port = 0; port < CHAINS; port++) begin
       length[port] = (port < 32) ? TILE_CHAIN_LENGTH : TOP_CHAIN_LENGTH;
+      void'($value$plusargs($sformatf("chain_length_%0d=%%d", port), length[port]));
       clamped[port] = scan_clamp && (port >= 16) && (port < 32);
       tested[port] = !clamped[port];
       lfsr[port] = 32'h9e37_79b9 ^ (32'(port + 1) * 32'h0101_0f0f);
