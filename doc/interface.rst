@@ -183,6 +183,15 @@ give output ``32h+k``: bit 6 is set when the output was granted in slot s,
 and bits 5:0 are the granted input. An output that was not granted has the
 select all zeros. ``xbar_sel`` is all zeros while ``xbar_valid`` is low.
 
+From release 1.2, an output whose bit is set in the output drop mask
+(``OUT_DROP_LO`` and ``OUT_DROP_HI``) has its select all zeros as well, in
+both beats, as if it had not been granted. Nothing else changes for a dropped
+output: it is requested and granted by the scheduling rule, the grant goes
+back to the lane in its return, the bit is cleared from the residue, and
+``GRANT_COUNT`` counts it, so the utilization of a dropped output is that of
+any other output. The selects of slot s use the mask that the
+registers hold in phase 0 of slot s, so both beats of one slot use one value.
+
 The first slot after a reset starts in the first cycle after the synchronized
 reset ends inside the block, 3 cycles after ``rst_n`` rises (the synchronizer
 and the reset registers), so the first ``xbar_valid`` is seen 8 cycles later,
@@ -274,6 +283,18 @@ registers are ignored.
      - RO
      - 0
      - granted output-slots since reset or the last clear, 32 bits, wraps
+   * - 0x018
+     - ``OUT_DROP_LO``
+     - RW
+     - 0
+     - bit k drops output k (outputs 0 to 31) from the crossbar selects;
+       release 1.2 on
+   * - 0x01C
+     - ``OUT_DROP_HI``
+     - RW
+     - 0
+     - bit k drops output 32 + k (outputs 32 to 63) from the crossbar
+       selects; release 1.2 on
 
 Register timing:
 
@@ -292,6 +313,18 @@ Register timing:
   clamped or passed as a whole. A slot uses the values that the register holds
   in its phase 0, so a write whose data phase is in phase 7 applies at that
   boundary, and writes in any phase of a slot are equivalent.
+* ``OUT_DROP_LO`` and ``OUT_DROP_HI`` follow the same rule at the same
+  boundary: a slot's selects use the values that the registers hold in its
+  phase 0. A write whose data phase is in phase p of slot s (p from 0 to 6)
+  first applies to the selects of slot s+1, which go out in phases 0 and 1 of
+  slot s+2. A write whose data phase is in phase 7 of slot s applies from
+  slot s+1 as well. A read returns the value written, from the cycle after the
+  data phase, before the mask is applied. The registers are reset only by
+  ``rst_n``. ``SW_RESET``, ``CLAMP`` and ``SCHED_EN`` leave them unchanged.
+  Every write writes the whole word, as for every register, so a byte or
+  halfword store to ``OUT_DROP_LO`` or ``OUT_DROP_HI`` also writes whatever
+  the other byte lanes of ``HWDATA`` carry. Write these registers with word
+  stores only.
 
 Outcomes where requests meet
 ----------------------------
@@ -320,6 +353,21 @@ Outcomes where requests meet
      - the value in the data phase's cycle
    * - ``COUNT_CLEAR`` with a counter advance
      - the clear wins
+   * - ``OUT_DROP_LO`` or ``OUT_DROP_HI`` written in mid-slot
+     - applied from the next slot's selects; both beats of the current
+       slot's selects use the old mask
+   * - ``OUT_DROP_LO`` and ``OUT_DROP_HI`` written back to back
+     - each applies at the slot boundary that ends its data phase's slot.
+       Two writes in one slot apply together. A write in phase 7 of slot s
+       and the other in phase 0 of slot s+1 apply one slot apart.
+   * - an output drop write in the slot of a ``CLAMP`` or ``SW_RESET`` change
+     - both apply at the same boundary, to the same slot
+   * - a dropped output while tiles 4 to 7 are clamped
+     - the output is still granted to inputs 0 to 31 and its select stays
+       all zeros; the drop mask does not depend on ``CLAMP`` or ``SW_RESET``
+   * - ``rst_n`` in mid-slot
+     - both registers and the applied mask return to 0. The first slot after
+       the reset uses no drop, and it grants no output in any case.
 
 Resets
 ------

@@ -611,3 +611,196 @@ first. A single feed point at the pad's center, 5 um from the nearest M8
 crossing, read about 6 mV more on each ``VDD_SW`` bump (run r10).
 
 SLVT cells are limited to 35% of the cells at each level.
+
+ECO 1: output drop mask
+-----------------------
+
+Release 1.2 adds an output drop mask to the signed-off release 1.1 as a
+functional ECO. A failed egress line card, or an output of the crossbar taken
+out of service, keeps its place in the matching: the output is requested,
+granted and cleared from the residue as before, so multicast cells that list it
+still retire, and only its crossbar select goes out as all zeros. The register
+view is in the interface document (``OUT_DROP_LO``, ``OUT_DROP_HI``). The tile,
+every port, pin and pin place, and the RTL, scripts and database of release 1.1
+stay as they are. The change is a patch to a copy of the RTL, and a scripted
+stage edits the routed 1.1 top database.
+
+RTL change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - module
+     - registers
+     - change
+   * - ``mcs_ahb_regs``
+     - ``out_drop_lo_q[31:0]``, ``out_drop_hi_q[31:0]``
+     - written from ``HWDATA`` in a write's data phase to word 6 or 7, read
+       back on ``HRDATA``, reset 0; each half behind its own clock gate,
+       open for a write to it or reset
+   * - ``mcs_select``
+     - ``drop_applied[63:0]``
+     - loaded from the two registers at the end of phase 0 of every slot that
+       follows a complete slot, reset 0, behind one clock gate that opens in
+       that phase 0 or in reset; an output whose bit is set has all seven
+       bits of its select cleared, as an output without a grant
+   * - ``mcs_top``
+     - none
+     - carries ``out_drop`` from the registers to the select, and ``scan_en``
+       to the new gates
+
+The selects of slot s are assembled in two cycles: outputs 0 to 31 in phase 7
+of slot s and outputs 32 to 63 in phase 0 of slot s+1. The applied mask is
+loaded at the end of phase 0, so it holds one value over both cycles, and that
+value is what the registers held in phase 0 of slot s. This is the rule of
+``CTRL`` and ``PWR_CTRL``, whose applied registers load at the end of phase 7
+from the value that the next slot's phase 0 will see. A write in any phase of
+slot s therefore first applies to the selects of slot s+1. The first slot
+after reset sees no load, since ``xbar_valid`` is low in its phase 0, and uses
+the reset value 0, which is also what the registers hold then. A mask of 0
+leaves every select as in release 1.1.
+
+Estimated size
+~~~~~~~~~~~~~~
+
+The ECO carries whole fan-in cones, not only the difference, so the count
+follows from the patched netlist's cones of the changed registers and outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - cells added
+     - estimate
+   * - cones of the 224 select registers and the 32 ``HRDATA`` outputs, and
+       of the new registers and gates (patched synthesis)
+     - 717
+   * - new flip-flops
+     - 128
+   * - new clock gates and a leaf buffer for the gate of 64
+     - 4
+   * - input buffers of ``HWDATA[31:2]``, which nothing read before
+     - 30
+   * - buffers for start nets that gain more than four loads, and slew
+       repair of the new nets
+     - 10
+   * - hold buffers on the 64 ``HWDATA`` paths into the drop registers,
+       about 3 a path as on release 1.1's ``HWDATA[1:0]`` paths, and on
+       the scan links of the new flip-flops
+     - 200
+   * - setup repair of the new cones (about 10%)
+     - 70
+   * - total
+     - about 1,160
+
+The old cones of the same registers and outputs die and are swept, about 430
+cells with their repair buffers, so the top grows by about 730 cells. The
+sign-off goal is at most twice the estimate, 2,300 cells added.
+
+Placement
+~~~~~~~~~
+
+The new logic sits in the center column between the AHB-Lite pins on the
+north edge (x 357 to 381 um) and the select registers on the south edge
+(x 328 to 380 um, y 0.5 to 17 um). Each new cell is first put at the mean of
+the pins that it connects, which puts the drop registers and the read path by
+the AHB-Lite registers in the north of the center, the applied mask and the
+select cones by the select registers in the south, and the mask's 64 wires
+across the center between them. Legalization then moves only new cells, with
+every start cell locked, into the free sites that the removed fill leaves.
+No start cell moves.
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+Only nets whose pins change lose their wires: the new nets, the D nets of the
+select registers and the inputs of the ``HRDATA`` port buffers, the outputs of
+registers and ports that now feed a new cone (such as ``u_control.phase``,
+``u_center`` grant registers, ``u_select`` index registers, the AHB-Lite
+address and control registers, ``HWDATA``), the clock nets that the new gates
+join, the ``scan_en`` nets that they use, and the two scan links that the new
+flip-flops are stitched into. The trunk and its tap nets are never joined, so
+they keep their wires. Repair may buffer and size only new cells and the nets
+that the patch loaded. Every other start cell and net is held.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - kept
+     - exceptions and their reasons
+   * - ports, pins, pin order, outline
+     - none
+   * - placement
+     - the old cones' cells, which the ECO sweeps; no start cell moves. The
+       fill is taken out and placed again after the new cells, as in every
+       final stage.
+   * - clock tree
+     - the three new gates, the two buffers of the 64-flip-flop gate and
+       the 128 new sinks. The tree net that the gates join
+       (``clknet_0_clock_registers_center_east``) gains three loads and is
+       routed again, which moves its leaves' arrival by a few picoseconds.
+   * - power grid layers V7, M8, V8, M9
+     - none. M7 holds grid straps as well as signal wires, so it is not in
+       the kept layers, but the stage changes only signal nets.
+   * - scan chains
+     - the top chain on port 34, which takes the 128 new flip-flops between
+       two of its links
+
+New paths and budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - setup budget at SS
+     - hold at FF
+   * - ``HWDATA`` pin, 560 ps outside, to the drop registers
+     - 0.59 ns inside
+     - 0 ps minimum input delay against the center leaves' late clock, so
+       each path gets about three hold buffers on its new nets
+   * - drop registers to the applied mask
+     - 1.12 ns
+     - the applied mask's clock is one buffer later than the drop
+       registers', so hold is timed and repaired on the new nets
+   * - applied mask to the select registers
+     - 1.12 ns less one buffer of clock lead
+     - as any register path
+   * - drop registers to ``HRDATA``, 560 ps outside
+     - 0.59 ns inside
+     - 0 ps minimum output delay
+   * - address, write, phase and reset registers to the gate enables
+     - 1.12 ns less the gate's own clock lead
+     - clock gating hold at the gate
+
+0.59 ns is the period less the outside delay, the setup uncertainty and about
+37 ps of clock OCV, with 5% of data OCV off the rest, as for 1.12 ns above.
+The release targets hold for the ECO'd top: no setup margin below +25 ps and
+no hold margin below +5 ps in any mode at SS and FF, at the top and in flat
+timing.
+
+Clock gates and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Each gate is hung on the tree net that feeds the leaf buffers near its
+flip-flops, so it stands in for a leaf buffer and its gated clock arrives with
+the leaves. The trunk and its tap nets are not joined, because a gate there
+draws the tap net's new route out and makes every leaf behind it late (32 ps
+at FF in a trial). The two drop register gates drive their 32 flip-flops
+directly. The applied mask's gate drives 64, through two buffers of the
+leaves' kind in clusters of 32, so its flip-flops are clocked one buffer
+later than the leaves. The drop registers load only on a write, and the applied mask
+once in eight cycles. The test enable of each gate is ``scan_en``.
+
+The 128 new flip-flops are scan flip-flops of the always-on domain. Each
+module's group is stitched into the top chain whose link lies nearest to it,
+in nearest-neighbour order, so the top chain on port 34 grows from 300 to 428
+flip-flops, still shorter than a tile chain (559), and the shift takes as long
+as before.
