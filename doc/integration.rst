@@ -383,6 +383,36 @@ section Restart in each direction). The sequences and the reset behaviour
 are specified in the Muskingum-MCS interface, section Resets, and in the
 Muskingum-MCS specification, section Clamps and the switched domain.
 
+Taking an output out of service
+-------------------------------
+
+From release 1.2 an output of the crossbar, or the egress line card behind it,
+can be taken out of service while the fabric runs. Set its bit in
+``OUT_DROP_LO`` (0x018, outputs 0 to 31) or ``OUT_DROP_HI`` (0x01C, outputs 32
+to 63) with a word store. The scheduler keeps scheduling the output exactly as
+before, so every multicast cell that lists it is granted it, clears it from
+its residue and retires, and no input stalls behind it. The line card of each
+input sees the grant in its return as usual. Only the crossbar select of that
+output goes out as all zeros in both beats, so the crossbar connects no input
+to it and no copy reaches it. The cells that the output would have carried
+are lost to it, as they are to any failed port.
+
+A write in any phase of slot s takes effect with the selects of slot s+1,
+which the crossbar sees in phases 0 and 1 of slot s+2, at the same boundary as
+``CTRL`` and ``PWR_CTRL``. To bring the output back, clear its bit; its select
+carries the granted input again from the next slot's selects on. Writing both
+registers in one slot changes all 64 outputs at one boundary. The mask is
+independent of ``CLAMP`` and ``SW_RESET``: with tiles 4 to 7 off, a dropped
+output is still granted to inputs 0 to 31 and counted in ``GRANT_COUNT``. Only
+``rst_n`` clears the mask, so a 32-port system that never writes the registers
+behaves as release 1.1.
+
+With both registers 0, every port behaves cycle for cycle as in release 1.1.
+No port, pin or pin place changes, and the tile is the same. ``HWDATA[31:2]``,
+which release 1.1 did not read, now load an input buffer each and have setup
+and hold checks against ``sclk`` with the 560 ps AHB-Lite budget, as
+``HWDATA[1:0]`` had; the hand-off Liberty of the top carries these arcs.
+
 Power intent
 ------------
 

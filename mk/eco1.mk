@@ -71,3 +71,24 @@ eco1-checks: $(ECO1)/applied
 	done; \
 	if [ -n "$$failed" ]; then echo "eco1-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "eco1-checks: every own check of the ECO'd top passes"
+
+# Hand-off views of the ECO'd top in a folder of their own, and its abstract's pins
+# held to release 1.1's
+ECO1_HANDOFF := $(BUILD)/handoff_eco1
+ECO1_HANDOFF_VARS = HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_WORK=$(BUILD)/handoff-work_eco1 \
+  HANDOFF_TOP_FINAL=$(ECO1_TOP)/final HANDOFF_IR_TOP=$(BUILD)/signoff/mcs_top_eco1
+
+.PHONY: handoff-eco1 check-eco1-lef fault-eco1-lef
+handoff-eco1:
+	@$(MAKE) --no-print-directory handoff-all $(ECO1_HANDOFF_VARS)
+	@$(MAKE) --no-print-directory check-eco1-lef
+
+check-eco1-lef:
+	python3 flow/eco1/compare_lef_pins.py $(BUILD)/handoff/mcs_top/mcs_top.lef $(ECO1_HANDOFF)/mcs_top/mcs_top.lef
+
+# The pin comparison on a copy of the ECO'd abstract with one pin moved
+fault-eco1-lef:
+	@mkdir -p $(BUILD)/checks_eco1/faults
+	python3 tests/faults/move_lef_pin.py $(ECO1_HANDOFF)/mcs_top/mcs_top.lef $(BUILD)/checks_eco1/faults/mcs_top_moved.lef 'HWDATA[5]'
+	$(call expect_failure,eco1_lef,python3 flow/eco1/compare_lef_pins.py $(BUILD)/handoff/mcs_top/mcs_top.lef \
+	  $(BUILD)/checks_eco1/faults/mcs_top_moved.lef)

@@ -50,7 +50,7 @@ HANDOFF_IR_TOP ?= $(BUILD)/signoff/mcs_top
 HANDOFF_IR_DIR := $(HANDOFF_DIR)/ir
 HANDOFF_IR_WORK := $(HANDOFF_WORK)/ir
 HANDOFF_COMMAND_ir := python3 flow/handoff/ir_views.py --tile $(HANDOFF_IR_TILE) --top $(HANDOFF_IR_TOP) \
-  --top-def $(BUILD)/mcs_top/final/mcs_top.def --lef $(BUILD)/mcs_tile/views/mcs_tile.lef --out $(HANDOFF_IR_DIR)
+  --top-def $(HANDOFF_TOP_FINAL)/mcs_top.def --lef $(BUILD)/mcs_tile/views/mcs_tile.lef --out $(HANDOFF_IR_DIR)
 
 handoff-ir:
 	@for run in $(HANDOFF_IR_TILE) $(HANDOFF_IR_TOP); do \

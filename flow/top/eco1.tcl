@@ -90,17 +90,13 @@ foreach net [$block getNets] {
 }
 say "repair: $held_nets start nets held"
 
-# Size the gates for their flip-flops and repair the new nets' slew and load
+# Size the gates for their flip-flops and repair the new nets' slew and load, with the
+# test inputs free so that the scan enable nets that the new flip-flops load are repaired too
 size_clock_gates $new_insts
+read_constraints $::env(LAYOUT_SDC)
 repair_design
+read_constraints $::env(FUNC_SDC)
 legalize_new_cells
-set eco_insts {}
-foreach inst [$block getInsts] {
-  if {![info exists start_master([$inst getName])]} {
-    lappend eco_insts $inst
-  }
-}
-write_cell_places $eco_insts $stage_dir/eco1_cells.txt
 route_changes patch
 
 # Repair the new paths in rounds on extracted wires
@@ -156,6 +152,13 @@ foreach inst [$block getInsts] {
   }
 }
 say "change: $added cells added, [llength $swept] removed, $resized resized, $moved moved"
+set eco_insts {}
+foreach inst [$block getInsts] {
+  if {![info exists start_master([$inst getName])]} {
+    lappend eco_insts $inst
+  }
+}
+write_cell_places $eco_insts $stage_dir/eco1_cells.txt
 
 extract_for_timing
 foreach sdc [list $::env(FUNC_SDC) $::env(LAYOUT_SDC) $::env(SHIFT_SDC)] {

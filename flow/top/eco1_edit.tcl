@@ -182,6 +182,10 @@ proc create_patch_cells {cells} {
     if {$inst eq "NULL"} {
       error "cannot create $name"
     }
+    # The synthesized flip-flop has no scan pins: its scan enable joins scan_en later
+    if {$kind eq "register"} {
+      set ::pending_pin($inst,SE) scan_enable
+    }
     foreach {pin leaf} $connections {
       if {$leaf in {clock scan_enable}} {
         set ::pending_pin($inst,$pin) $leaf

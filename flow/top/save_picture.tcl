@@ -17,6 +17,16 @@ if {[info exists picture_layout_read]} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
+  # Highlight the cells named in a list, one name a line first
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    set list [open $::env(PICTURE_HIGHLIGHT)]
+    foreach line [split [read $list] "\n"] {
+      if {[llength $line] > 0} {
+        select -type Inst -name [lindex $line 0] -highlight 0
+      }
+    }
+    close $list
+  }
   if {[info exists ::env(PICTURE_AREA)]} {
     save_image -area $::env(PICTURE_AREA) -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
   } else {

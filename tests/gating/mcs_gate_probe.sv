@@ -17,7 +17,10 @@ module mcs_gate_probe #(
   // The probe is bound both to the kit cell and to its wrapper. Only the cell stands in every build,
   // because a flattened netlist keeps the cell instances and drops the wrapper.
   initial begin
-    if (CELL) begin
+    if (outside_tiles($sformatf("%m"))) begin
+      if (CELL)
+        top_gate_probes++;
+    end else if (CELL) begin
       gate = gate_of($sformatf("%m"));
       if (gate < 0)
         fail($sformatf("clock gate %m is none of the tile's gates"));

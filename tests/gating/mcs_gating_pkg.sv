@@ -29,6 +29,7 @@ package mcs_gating_pkg;
   int unsigned gate_edges[MAX_GATES] = '{default: 0};
   int gate_probes[MAX_GATES] = '{default: 0};
   int wrapper_probes = 0;
+  int top_gate_probes = 0;
 
   // Winner register check, one probe per loop port
   int winner_probes[MAX_TILES] = '{default: 0};
@@ -69,6 +70,11 @@ package mcs_gating_pkg;
   function automatic int tile_of(string path);
     int tile = number_after(path, "u_tile");
     return tile < 0 ? 0 : tile;
+  endfunction
+
+  // Tell the top's own gates, which the design's testbench judges by their registers' outcome
+  function automatic bit outside_tiles(string path);
+    return !contains(path, "u_tile") && (contains(path, "u_ahb_regs") || contains(path, "u_select"));
   endfunction
 
   // Number the gates of tile t from 93t

@@ -28,6 +28,12 @@ module mcs_gating_tb;
   localparam longint EDGE_LIMIT = 20000;
   localparam int DRAIN_SLOTS = 400;
 
+  // Restart cases by what the line card holds: no cell, one cell, a staged cell, a partial cell
+  localparam int RESTART_KINDS = 4;
+  localparam int DOMAINS = TILES > 1 ? 2 : 1;
+  localparam int RESTART_MIN_SLOTS = 32;
+  localparam int RESTART_SLOTS = 300;
+
   localparam logic [11:0] ADDR_PWR_CTRL = 12'h008;
 
   typedef logic [OUTPUTS-1:0] mask_t;
@@ -220,6 +226,22 @@ module mcs_gating_tb;
   int quiet_edges[LANE_COUNT];
   longint cells_sent;
   longint cells_retired;
+  longint cells_dropped;
+
+  // Line card restarts
+  // restart_pending follows the lane's pending flag in the cycle being judged. The line card forgets
+  // its cells at once, while the bench keeps them until the drop, because the returns of the slot of
+  // the drop still belong to the dropped head cell.
+  bit restart_enable;
+  bit gap_traffic;
+  int restart_hold[LANE_COUNT];
+  bit restart_pending[LANE_COUNT];
+  int junk_beats[LANE_COUNT];
+  int restart_cases[DOMAINS][RESTART_KINDS][8];
+  int restart_tile_kinds[TILES][RESTART_KINDS];
+  longint restarts;
+  longint ready_low_checks;
+  longint ready_high_checks;
 
   // Lane state of the cycle that the next edge ends
   // A lane is active while it holds a complete cell, and to the end of the slot in which its last
@@ -237,6 +259,8 @@ module mcs_gating_tb;
   longint phase_shut_checks[GATES];
   longint busy_shut_checks[GATES];
   longint scan_checks[GATES];
+  longint restart_checks[GATES];
+  longint pending_checks[GATES];
   bit hierarchy;
 
   // Count rising edges for the messages
@@ -250,7 +274,8 @@ module mcs_gating_tb;
 
   function automatic bit lane_busy(int lane);
     return tx_active[lane] || flight_count[lane] > 0 || send_queue[lane].size() > 0 ||
-           rx_run[lane] > 0 || req_valid[lane];
+           rx_run[lane] > 0 || req_valid[lane] || req_restart[lane] || restart_hold[lane] > 0 ||
+           restart_pending[lane] || junk_beats[lane] > 0;
   endfunction
 
   function automatic bit all_idle();
@@ -273,7 +298,8 @@ module mcs_gating_tb;
       GATE_WINNER:  return int'(phase == 1);
       GATE_KEY:     return int'(phase == 0);
       // The staged flag is not followed exactly, so a busy lane's ingress gate may do either.
-      default:      return req_valid[lane] ? 1 : active ? -1 : 0;
+      // A restart and its pending flag hold the gate open to the drop.
+      default:      return req_valid[lane] || req_restart[lane] || restart_pending[lane] ? 1 : active ? -1 : 0;
     endcase
   endfunction
 
@@ -283,6 +309,10 @@ module mcs_gating_tb;
       return "";
     if (gate_kind(gate) == GATE_SECTION)
       return take_beat[lane] < 0 ? ", no beat taken" : $sformatf(", beat %0d taken", take_beat[lane]);
+    if (gate_kind(gate) == GATE_INGRESS && req_restart[lane])
+      return ", req_restart high";
+    if (gate_kind(gate) == GATE_INGRESS && restart_pending[lane])
+      return ", restart pending";
     return lane_active[lane] ? ", lane active" : ", lane idle";
   endfunction
 
@@ -327,6 +357,10 @@ module mcs_gating_tb;
         int expected = gate_expected(gate);
         if (expected == 1) begin
           phase_open_checks[gate]++;
+          if (gate_kind(gate) == GATE_INGRESS && req_restart[lane])
+            restart_checks[gate]++;
+          else if (gate_kind(gate) == GATE_INGRESS && restart_pending[lane] && !req_valid[lane])
+            pending_checks[gate]++;
           if (passed != 1)
             fail($sformatf("%s passed %0d clock edges in phase %0d where it must open%s",
                            gate_name(gate), passed, phase, lane_state(gate)));
@@ -369,14 +403,59 @@ module mcs_gating_tb;
     end
   endfunction
 
+  // Forget the lane's cells at the drop, and let its line card come back with stray beats and new cells
+  function automatic void drop_cells(int lane);
+    cells_dropped += flight_count[lane];
+    flight_count[lane] = 0;
+    if (restart_enable) begin
+      junk_beats[lane] = rand_below(4);
+      for (int k = rand_below(3); k > 0; k--) begin
+        send_queue[lane].push_back(rand_mask());
+        send_sole[lane].push_back(1'b0);
+      end
+    end
+  endfunction
+
+  // Follow each lane's pending flag to the drop at the end of phase 7
+  // Called before the phase advances, so phase is still that of the cycle just ended.
+  function automatic void follow_restarts(ref bit dropped[LANE_COUNT]);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      dropped[lane] = restart_pending[lane] && phase == 7;
+      restart_pending[lane] = (restart_pending[lane] && phase != 7) || req_restart[lane];
+      if (dropped[lane])
+        drop_cells(lane);
+    end
+  endfunction
+
+  // Hold req_ready low while a restart is pending, and high in the cycle after the drop
+  function automatic void check_restart_ready(bit dropped[LANE_COUNT]);
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      int tile = lane / 8;
+      if (tile_in_reset(tile) || switched_check[tile])
+        continue;
+      if (restart_pending[lane]) begin
+        ready_low_checks++;
+        if (req_ready[lane])
+          fail($sformatf("lane %0d: req_ready high in phase %0d while a restart is pending", lane, phase));
+      end else if (dropped[lane]) begin
+        ready_high_checks++;
+        if (!req_ready[lane])
+          fail($sformatf("lane %0d: req_ready low in the cycle after the restart's drop", lane));
+      end
+    end
+  endfunction
+
   // Read the outputs after the edge
   function automatic void observe();
+    bit dropped[LANE_COUNT];
+
     if (!rst_n)
       reset_edges++;
     else
       reset_edges = 0;
 
     check_gates();
+    follow_restarts(dropped);
 
     // Follow the slot phase
 `ifdef GATING_TILE
@@ -417,9 +496,43 @@ module mcs_gating_tb;
       end
     end
 
+    check_restart_ready(dropped);
+
     // Note the lanes that hold a cell in the coming cycle
     for (int lane = 0; lane < LANE_COUNT; lane++)
       lane_active[lane] = flight_count[lane] > 0 || retired_in_slot[lane];
+  endfunction
+
+  // Kind of restart case by what the line card holds
+  function automatic int restart_kind(int lane);
+    if (tx_active[lane] && tx_beat[lane] > 0)
+      return 3;
+    return flight_count[lane];
+  endfunction
+
+  // Raise restarts where a case is still open, and now and then elsewhere
+  // The line card forgets its cells and holds req_restart for one or two cycles.
+  function automatic void choose_restarts();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      int tile = lane / 8;
+      int domain = tile >= 4 ? 1 : 0;
+      int kind;
+      bit open_case;
+      if (restart_hold[lane] > 0 || restart_pending[lane] || junk_beats[lane] > 0 || phase < 0 ||
+          tile_in_reset(tile) || switched_check[tile])
+        continue;
+      kind = restart_kind(lane);
+      open_case = restart_cases[domain][kind][phase] == 0 || restart_tile_kinds[tile][kind] == 0;
+      if (open_case ? rand_below(8) == 0 : rand_below(256) == 0) begin
+        restart_hold[lane] = 1 + rand_below(2);
+        restart_cases[domain][kind][phase]++;
+        restart_tile_kinds[tile][kind]++;
+        restarts++;
+        send_queue[lane].delete();
+        send_sole[lane].delete();
+        tx_active[lane] = 1'b0;
+      end
+    end
   endfunction
 
   // Drive the inputs of the next cycle
@@ -433,16 +546,38 @@ module mcs_gating_tb;
     up_valid_before = up_valid;
 `endif
 
+    if (restart_enable)
+      choose_restarts();
+
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      if (!tx_active[lane] && !traffic_hold && rst_n && !gnt_restart[lane] &&
-          send_queue[lane].size() > 0 && flight_count[lane] < 2) begin
+      bit restarting;
+      req_restart[lane] = restart_hold[lane] > 0;
+      if (restart_hold[lane] > 0)
+        restart_hold[lane]--;
+      restarting = req_restart[lane] || restart_pending[lane];
+
+      // Keep the line cards busy while restarts run
+      if (restart_enable && !restarting && !tx_active[lane] && send_queue[lane].size() == 0 &&
+          rand_below(16) == 0) begin
+        send_queue[lane].push_back(rand_mask());
+        send_sole[lane].push_back(1'b0);
+      end
+
+      if (!tx_active[lane] && !traffic_hold && rst_n && !gnt_restart[lane] && !restarting &&
+          junk_beats[lane] == 0 && send_queue[lane].size() > 0 && flight_count[lane] < 2) begin
         tx_active[lane] = 1'b1;
         tx_mask[lane] = send_queue[lane].pop_front();
         tx_sole[lane] = send_sole[lane].pop_front();
         tx_beat[lane] = 0;
       end
       take_beat[lane] = -1;
-      if (tx_active[lane] && !traffic_hold) begin
+      if (junk_beats[lane] > 0 && !restarting && !traffic_hold) begin
+        req_valid[lane] = 1'b1;
+        req_first[lane] = 1'b0;
+        req_data[16 * lane +: 16] = 16'(rand32());
+        if (req_ready[lane])
+          junk_beats[lane]--;
+      end else if (tx_active[lane] && !traffic_hold && !(gap_traffic && rand_below(4) == 0)) begin
         req_valid[lane] = 1'b1;
         req_first[lane] = tx_beat[lane] == 0;
         req_data[16 * lane +: 16] = tx_mask[lane][16 * tx_beat[lane] +: 16];
@@ -475,7 +610,8 @@ module mcs_gating_tb;
   endfunction
 
   task automatic finish_run();
-    $display("edge %0d: %0d cells sent, %0d retired", edge_number, cells_sent, cells_retired);
+    $display("edge %0d: %0d cells sent, %0d retired, %0d dropped by restarts", edge_number, cells_sent,
+             cells_retired, cells_dropped);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -528,6 +664,9 @@ module mcs_gating_tb;
       lane_active[lane] = 1'b0;
       retired_in_slot[lane] = 1'b0;
       take_beat[lane] = -1;
+      restart_hold[lane] = 0;
+      restart_pending[lane] = 1'b0;
+      junk_beats[lane] = 0;
     end
   endfunction
 
@@ -672,6 +811,64 @@ module mcs_gating_tb;
     slots(2);
   endtask
 
+  function automatic bit restart_covered();
+    for (int domain = 0; domain < DOMAINS; domain++)
+      for (int kind = 0; kind < RESTART_KINDS; kind++)
+        for (int slot_phase = 0; slot_phase < 8; slot_phase++)
+          if (restart_cases[domain][kind][slot_phase] == 0)
+            return 1'b0;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int kind = 0; kind < RESTART_KINDS; kind++)
+        if (restart_tile_kinds[tile][kind] == 0)
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string restart_label(int domain, int kind);
+    string where = DOMAINS == 1 ? "the tile" : domain == 1 ? "switched tiles" : "always-on tiles";
+    case (kind)
+      0:       return $sformatf("%s with no cell", where);
+      1:       return $sformatf("%s with one cell", where);
+      2:       return $sformatf("%s with a staged cell", where);
+      default: return $sformatf("%s with a partial cell", where);
+    endcase
+  endfunction
+
+  // Restart line cards in mid-traffic, in every phase and with every kind of cell held
+  // Pauses inside cells and stray beats after each drop give partial cells in every phase.
+  task automatic restart_round();
+    int waited = 0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      for (int k = 0; k < 2; k++) begin
+        send_queue[lane].push_back(rand_mask());
+        send_sole[lane].push_back(1'b0);
+      end
+    end
+    gap_traffic = 1'b1;
+    restart_enable = 1'b1;
+    while ((waited < RESTART_MIN_SLOTS || !restart_covered()) && waited < RESTART_SLOTS) begin
+      slots(1);
+      waited++;
+    end
+    restart_enable = 1'b0;
+
+    // Name every case left open
+    for (int domain = 0; domain < DOMAINS; domain++)
+      for (int kind = 0; kind < RESTART_KINDS; kind++)
+        for (int slot_phase = 0; slot_phase < 8; slot_phase++)
+          if (restart_cases[domain][kind][slot_phase] == 0)
+            fail($sformatf("no restart on %s in phase %0d within %0d slots", restart_label(domain, kind),
+                           slot_phase, RESTART_SLOTS));
+    for (int tile = 0; tile < TILES; tile++)
+      for (int kind = 0; kind < RESTART_KINDS; kind++)
+        if (restart_tile_kinds[tile][kind] == 0)
+          fail($sformatf("tile %0d: no restart of kind %0d within %0d slots", tile, kind, RESTART_SLOTS));
+
+    wait_drained();
+    gap_traffic = 1'b0;
+    slots(2);
+  endtask
+
   // Raise scan_en on idle lanes
   // Extra edges on the age and key registers of a busy lane would change the schedule, so the window
   // is placed where every lane is idle.
@@ -688,6 +885,8 @@ module mcs_gating_tb;
     for (int gate = 0; gate < MAX_GATES; gate++)
       if (gate_probes[gate] != (gate < GATES ? 1 : 0))
         fail($sformatf("%s has %0d probes", gate_name(gate), gate_probes[gate]));
+    if (top_gate_probes > 0)
+      $display("NOTE %0d clock gates of the top's own registers are not judged here", top_gate_probes);
     hierarchy = wrapper_probes > 0;
     if (hierarchy) begin
       if (wrapper_probes != GATES)
@@ -721,6 +920,25 @@ module mcs_gating_tb;
                          tile));
         $display("tile %0d: winner registers checked at %0d edges, roots moved at %0d of them", tile,
                  winner_edges_checked[tile], winner_root_moves[tile]);
+      end
+    end
+
+    // Sum the restart checks
+    begin
+      longint restart_total = 0;
+      longint pending_total = 0;
+      for (int gate = 0; gate < GATES; gate++) begin
+        restart_total += restart_checks[gate];
+        pending_total += pending_checks[gate];
+      end
+      $display("%0d restarts: ingress gate-edges checked open %0d with req_restart high and %0d more with only the restart pending, req_ready checked low %0d and high %0d times",
+               restarts, restart_total, pending_total, ready_low_checks, ready_high_checks);
+      for (int tile = 0; tile < TILES; tile++) begin
+        longint tile_total = 0;
+        for (int lane = 8 * tile; lane < 8 * tile + 8; lane++)
+          tile_total += restart_checks[TILE_GATES * tile + LANE_GATES * (lane % 8) + 6];
+        if (tile_total == 0)
+          fail($sformatf("tile %0d: no ingress gate was judged in a cycle with req_restart high", tile));
       end
     end
 
@@ -773,7 +991,20 @@ module mcs_gating_tb;
     traffic_hold = 1'b1;
     cells_sent = 0;
     cells_retired = 0;
+    cells_dropped = 0;
     hierarchy = 1'b0;
+    restart_enable = 1'b0;
+    gap_traffic = 1'b0;
+    restarts = 0;
+    ready_low_checks = 0;
+    ready_high_checks = 0;
+    for (int domain = 0; domain < DOMAINS; domain++)
+      for (int kind = 0; kind < RESTART_KINDS; kind++)
+        for (int slot_phase = 0; slot_phase < 8; slot_phase++)
+          restart_cases[domain][kind][slot_phase] = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int kind = 0; kind < RESTART_KINDS; kind++)
+        restart_tile_kinds[tile][kind] = 0;
     for (int tile = 0; tile < TILES; tile++) begin
       switched_hold[tile] = 1'b0;
       switched_check[tile] = 1'b0;
@@ -787,6 +1018,9 @@ module mcs_gating_tb;
       lane_active[lane] = 1'b0;
       retired_in_slot[lane] = 1'b0;
       take_beat[lane] = -1;
+      restart_hold[lane] = 0;
+      restart_pending[lane] = 1'b0;
+      junk_beats[lane] = 0;
     end
     for (int gate = 0; gate < GATES; gate++) begin
       gate_seen[gate] = gate_edges[gate];
@@ -796,6 +1030,8 @@ module mcs_gating_tb;
       phase_shut_checks[gate] = 0;
       busy_shut_checks[gate] = 0;
       scan_checks[gate] = 0;
+      restart_checks[gate] = 0;
+      pending_checks[gate] = 0;
     end
 
     rst_n = 1'b1;
@@ -855,6 +1091,10 @@ module mcs_gating_tb;
     load_traffic(2);
     wait_drained();
     $display("edge %0d: contended traffic drained", edge_number);
+
+    // Restart line cards under traffic
+    restart_round();
+    $display("edge %0d: %0d line card restarts done, %0d cells dropped", edge_number, restarts, cells_dropped);
 
 `ifndef GATING_TILE
     // Reset the switched tiles alone
