@@ -3,7 +3,7 @@
 ECO1_SYNTH := $(ECO1_TOP)/synth
 ECO1_FINAL := $(addprefix $(ECO1_TOP)/final/mcs_top,.odb .def .v)
 
-.PHONY: synth-eco1 eco1-top final-eco1 gds-eco1
+.PHONY: synth-eco1 eco1-top final-eco1 gds-eco1 image-eco1
 
 # Synthesize the patched top as the top of release 1.1 was, with the tile's view
 $(ECO1_SYNTH)/inputs.sha256: $(ECO1)/applied tools/synth.tcl $(wildcard constraints/*.sdc) $(TILE_VIEW) FORCE
@@ -55,3 +55,19 @@ $(ECO1_TOP)/final/mcs_top.gds: $(ECO1_TOP)/final/gds.sha256
 	  -rd top=mcs_top -rd out_file=$(@:.gds=.part.gds) > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@mv $(@:.gds=.part.gds) $@
 	@cat $(@D)/gds.time
+
+# Draw the ECO'd top with openroad, once whole and once over the center with the ECO's cells highlighted
+image-eco1: $(ECO1_TOP)/final/mcs_top.png $(ECO1_TOP)/final/mcs_top_eco1_cells.png
+
+$(ECO1_TOP)/final/mcs_top.png: $(ECO1_TOP)/final/mcs_top.def $(TOP_FLOW)/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) TILE_LEF=$(TOP_TILE_LEF) \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="M4 M6 M7" PICTURE_DENSITY=0 \
+	  taskset -c $(TOP_PNR_CPUS) $(TOP_PICTURE) -no_splash -threads $(TOP_PNR_THREADS) -exit \
+	  $(TOP_FLOW)/save_picture.tcl > $(@D)/picture.log 2>&1
+
+$(ECO1_TOP)/final/mcs_top_eco1_cells.png: $(ECO1_TOP)/final/mcs_top.def $(TOP_FLOW)/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_DIR) TILE_LEF=$(TOP_TILE_LEF) \
+	  PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_LAYERS="" PICTURE_DENSITY=0 \
+	  PICTURE_AREA="300 0 410 86.13" PICTURE_HIGHLIGHT=$(ECO1_TOP)/eco/eco1_cells.txt \
+	  taskset -c $(TOP_PNR_CPUS) $(TOP_PICTURE) -no_splash -threads $(TOP_PNR_THREADS) -exit \
+	  $(TOP_FLOW)/save_picture.tcl > $(@D)/picture_cells.log 2>&1
