@@ -52,7 +52,7 @@ $(foreach mode,$(TILE_CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(ca
 # The three worst paths of every session, flat and tile, in one table
 .PHONY: tile-timing worst-paths
 worst-paths:
-	python3 flow/checks/worst_paths.py $(FLAT_DIR) $(CHECKS_DIR)/tile | tee $(CHECKS_DIR)/worst_paths.txt
+	set -o pipefail; python3 flow/checks/worst_paths.py $(FLAT_DIR) $(TILE_TIMING_DIR) | tee $(CHECKS_DIR)/worst_paths.txt
 
 # SLVT share of each level, hardened tiles counted at their own level
 slvt-share: $(BUILD)/mcs_tile/final/mcs_tile.def $(TOP_DIR)/final/mcs_top.def

@@ -52,7 +52,9 @@ update-eco1-frozen: $(ECO1_TOP)/eco/mcs_top.odb
 	cp $(ECO1_TOP)/eco/frozen_except.toml signoff/mcs_top_eco1.frozen.toml
 
 # The project's own checks on the ECO'd top, run by the checks' own rules on its folders
+# The tile is release 1.1's, so its own timing is read from release 1.1's checks
 ECO1_CHECK_VARS = TOP_DIR=$(ECO1_TOP) TOP_SIGNOFF_DIR=$(BUILD)/signoff/mcs_top_eco1 CHECKS_DIR=$(BUILD)/checks_eco1 \
+  TILE_TIMING_DIR=$(BUILD)/checks/tile \
   FINAL_TOP_NETLIST=$(ECO1_TOP)/final/mcs_top.v FINAL_TOP_GOOD=$(ECO1_TOP)/final/mcs_top.v \
   FINAL_TOP_EQ=$(ECO1_TOP)/eqcheck_final FINAL_TOP_SYNTH=$(ECO1_TOP)/synth TOP_EQ_FAULT_DIR=$(BUILD)/checks_eco1/faults \
   TOP_FINAL_NETLIST=$(ECO1_TOP)/final/mcs_top.v NETLIST_SIM=$(BUILD)/netlist_sim_eco1 \
