@@ -233,13 +233,16 @@ def draw_map(path, points, die, boxes, width, binning, worst):
     return scale, height
 
 
-def level_views(level, folder, out, inputs):
+def level_views(level, folder, out, inputs, layout_path=None):
     nets = LEVELS[level]
     run = read_run(folder, nets)
     inputs.append(os.path.join(folder, "report.json"))
 
-    # Find the layout that sign-off read, and hold it to the same content
+    # Find the layout that sign-off read, and hold it to the same content. A run with a frozen
+    # layout also reads its start, so the layout asked for is taken where there are several.
     layouts = [path for path in run["inputs"] if path.endswith(f"{level}.def")]
+    if len(layouts) > 1 and layout_path is not None:
+        layouts = [path for path in layouts if os.path.normpath(path) == os.path.normpath(layout_path)]
     if len(layouts) != 1:
         raise ViewError(f"{folder}/report.json names no single layout of {level}")
     layout = layouts[0]
@@ -353,10 +356,10 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     try:
-        for level, folder in (("mcs_tile", options.tile), ("mcs_top", options.top)):
+        for level, folder, layout in (("mcs_tile", options.tile, None), ("mcs_top", options.top, options.top_def)):
             if not os.path.isdir(folder):
                 raise ViewError(f"{folder} is missing, so {level} has no sign-off run to read")
-            level_views(level, folder, work, inputs)
+            level_views(level, folder, work, inputs, layout)
     except (OSError, ValueError, ViewError) as error:
         shutil.rmtree(work, ignore_errors=True)
         print(f"ir views: FAIL, {error}", flush=True)
