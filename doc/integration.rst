@@ -761,8 +761,13 @@ Corners and delivered views
 
 The voltages and temperatures are those of the Liberty headers, equal for
 the tile and the top. Both levels are timed in every mode at all three
-corners with extracted parasitics, and both are signed off in release 1.1
-(run r20).
+corners with extracted parasitics. Release 1.2 (run r22) signs off the tile,
+the release 1.1 top and the top with ECO 1.
+
+From release 1.2 the top to integrate is the one with ECO 1. ``make
+handoff-eco1`` writes its views into ``build/handoff_eco1`` in the same form
+as below, with its own manifest, and checks that its abstract equals release
+1.1's in size and every pin. The tile's views are the same in both folders.
 
 ``make handoff-all`` writes the views and the IR results into
 ``build/handoff`` from the final layouts and the sign-off runs, without
