@@ -1,6 +1,21 @@
 DRC draws of the release GDS
 ============================
 
+Release 1.2
+-----------
+
+The draws below read the GDS of the top with ECO 1 (run r22; digest
+``0595c0dd...``). The first row is the sign-off run's own draw; the others ran
+in this checkout's build, whose ECO'd GDS has the same digest as the clean
+build's. The tile is release 1.1's, whose 48 windows have all been read (below).
+
+.. code-block:: text
+
+   top with ECO 1 (648 windows)
+   default: 130 of 648 windows, 130 not read before, 130 in all (20.1%), 0 violations, 148906 stock markers
+   seed 2:  130 of 648 windows, 64 not read before, 194 in all (29.9%), 0 violations, 147199 stock markers
+   seed 3:  130 of 648 windows, 34 not read before, 228 in all (35.2%), 0 violations, 145152 stock markers
+
 Release 1.1
 -----------
 

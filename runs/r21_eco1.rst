@@ -174,7 +174,9 @@ Mutants
 At the release draw the design's own testbench (patched) catches 27 of 30
 and 19 of 20. The survivors are 2, 23 and 107 of release 1.1 (a residue gate
 held open) and 6, the test enable of a residue gate stuck at 0, which shows
-only in a shift. The clock gating testbench catches all four. The draw hit
+only in a shift. The clock gating testbench catches all four. In the
+release run (r22) sign-off set mutant 6 aside by its scan mode rule and drew
+another, which was caught, so the release counts 28 of 30. The draw hit
 two lines of the ECO's own modules (``clamp_next`` stuck at 1 and an
 ``index_q`` bit), both caught. Beyond the draw, the patched testbench was
 run on copies of the patched RTL with the applied mask taken straight from

@@ -27,3 +27,6 @@ r19,top,sign-off on the r19 tile,0.0401,0,0.0108,0,0,2016,17762,r17_clock_gating
 r20,tile,release 1.1 (clean build and release bars),0.0949,0,0.0101,,0,2101,14205,r20_release.rst
 r20,top,release 1.1 (clean build and release bars),0.0401,0,0.0108,,0,2016,17762,r20_release.rst
 r21,top,ECO 1 stage and sign-off in the working build,0.0410,0,0.0100,0,0,2102,18396,r21_eco1.rst
+r22,tile,release 1.2 (clean build and release bars),0.0949,0,0.0101,,0,2101,14205,r22_release.rst
+r22,top,release 1.2: the 1.1 top rebuilt (clean build and release bars),0.0401,0,0.0108,,0,2016,17762,r22_release.rst
+r22,top,release 1.2: the top with ECO 1 (clean build and release bars),0.0410,0,0.0100,,0,2102,18396,r22_release.rst
