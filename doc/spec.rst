@@ -679,8 +679,8 @@ follows from the patched netlist's cones of the changed registers and outputs.
      - 717
    * - new flip-flops
      - 128
-   * - new clock gates and a leaf buffer for the gate of 64
-     - 4
+   * - new clock gates, and the two leaf buffers of the gate of 64
+     - 5
    * - input buffers of ``HWDATA[31:2]``, which nothing read before
      - 30
    * - buffers for start nets that gain more than four loads, and slew
