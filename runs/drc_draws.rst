@@ -15,6 +15,7 @@ build's. The tile is release 1.1's, whose 48 windows have all been read (below).
    default: 130 of 648 windows, 130 not read before, 130 in all (20.1%), 0 violations, 148906 stock markers
    seed 2:  130 of 648 windows, 64 not read before, 194 in all (29.9%), 0 violations, 147199 stock markers
    seed 3:  130 of 648 windows, 34 not read before, 228 in all (35.2%), 0 violations, 145152 stock markers
+   seed 4:  130 of 648 windows, 44 not read before, 272 in all (42.0%), 0 violations, 144645 stock markers
 
 Release 1.1
 -----------

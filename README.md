@@ -113,9 +113,9 @@ Open:
   fuses the count and its accumulator into one carry-save tree. The
   project's own proofs of the synthesized top and of the final netlists
   cover them (run r15).
-* DRC on the release 1.2 GDS of the top with ECO 1 has read 228 of its 648
-  windows (35.2%) in 3 draws, with no violation in any draw
-  (`runs/drc_draws.rst`); the other 420 have not been read by the deck on
+* DRC on the release 1.2 GDS of the top with ECO 1 has read 272 of its 648
+  windows (42.0%) in 4 draws, with no violation in any draw
+  (`runs/drc_draws.rst`); the other 376 have not been read by the deck on
   this GDS. Release 1.1's tile GDS, which 1.2 keeps, had all 48 windows
   read.
 * The cell estimates of the plan (25,000 a tile, 19,000 at the top) are not
