@@ -56,7 +56,7 @@ update-eco1-frozen: $(ECO1_TOP)/eco/mcs_top.odb
 ECO1_CHECK_VARS = TOP_DIR=$(ECO1_TOP) TOP_SIGNOFF_DIR=$(BUILD)/signoff/mcs_top_eco1 CHECKS_DIR=$(BUILD)/checks_eco1 \
   TILE_TIMING_DIR=$(BUILD)/checks/tile \
   FINAL_TOP_NETLIST=$(ECO1_TOP)/final/mcs_top.v FINAL_TOP_GOOD=$(ECO1_TOP)/final/mcs_top.v \
-  FINAL_TOP_EQ=$(ECO1_TOP)/eqcheck_final FINAL_TOP_SYNTH=$(ECO1_TOP)/synth TOP_EQ_FAULT_DIR=$(BUILD)/checks_eco1/faults \
+  FINAL_TOP_EQ=$(ECO1_TOP)/equiv_final FINAL_TOP_SYNTH=$(ECO1_TOP)/synth TOP_EQ_FAULT_DIR=$(BUILD)/checks_eco1/faults \
   TOP_FINAL_NETLIST=$(ECO1_TOP)/final/mcs_top.v NETLIST_SIM=$(BUILD)/netlist_sim_eco1 \
   NETLIST_SIM_RTL="$(filter %/mcs_pkg.sv,$(ECO1_RTL)) $(filter-out %/mcs_pkg.sv,$(ECO1_RTL))"
 ECO1_CHECKS := check-eco1-frozen flat-timing worst-paths slvt-share check-channels ir-sum equiv-final-top netlist-sim \

@@ -52,7 +52,8 @@ so it does not apply in a clone; in this checkout they equal them. Excerpts
 of the release reports are in `runs/signoff_mcs_tile.txt`,
 `runs/signoff_mcs_top.txt` and `runs/signoff_mcs_top_eco1.txt`, the IR
 results in `runs/ir_results.txt`, and the figures below come from run r22.
-Later commits change only documents.
+Later commits change only documents, and the name of the folder that the
+ECO'd top's final-netlist proof writes into.
 
 ECO 1 (run r21): the specification's ECO 1 section gives the RTL change, the
 cell estimate (about 1,160 added), the placement, the rerouted nets, the
