@@ -17,9 +17,8 @@ help:
 	@echo "make final-top             the top to GDS, with the tile's views"
 	@echo "make handoff               hand-off views of both levels from their final layouts"
 	@echo "make ci                    the checks that run on every landing"
-	@echo "make signoff               every level and ECO 1 from a clean checkout, then sign-off, the own checks and the hand-offs"
-	@echo "make final-eco1            ECO 1 on the routed release 1.1 top, to GDS"
-	@echo "make release               sign-off of both levels with the release bars, after make signoff"
+	@echo "make signoff               every level from a clean checkout, sign-off at both grades, the own checks and the hand-offs"
+	@echo "make release               sign-off of both levels at both grades with the release bars, after make signoff"
 	@echo "make handoff-all           hand-off views, IR views and the manifest"
 	@echo "make checks                flat timing, SLVT share, channel widths and the IR sum"
 	@echo "make check-faults          each own check on a bad input, which it must reject"
@@ -35,18 +34,16 @@ include tools/netlist_sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/mutants.mk
-include mk/eco1.mk
-include tools/eco1.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels
 ci: ci-layout ci-early ci-function
 
 # The top's configuration includes the bump feed points that its floorplan writes
-ci-function: floorplan-top eco1-sources
+ci-function: floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
+	$(SIGNOFF) run signoff/mcs_top_900.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_900_function
 	$(SIGNOFF) run signoff/mcs_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/ci/tile_function
-	$(SIGNOFF) run signoff/mcs_top_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/eco1_function
 
 ci-layout: place-tile
 	python3 flow/checks/check_tile_floorplan.py --stage place --def $(BUILD)/mcs_tile/place/mcs_tile.def
@@ -57,9 +54,8 @@ ci-early: views-tile
 	$(MAKE) --no-print-directory floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml --early $(BUILD)/mcs_top/synth/mcs_top.v --out $(BUILD)/ci/top_early
 
-# Sign-off of every level, tile first, from a clean build, then the project's own checks
-# of the targets that sign-off does not measure, and each of those checks on its bad input.
-# ECO 1 follows on the release 1.1 top, with its own sign-off, checks and hand-off.
+# Sign-off of every level at both grades, tile first, from a clean build, then the project's own
+# checks of the targets that sign-off does not measure, and each of those checks on its bad input.
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # The hand-off views, the IR views and their manifest follow from the signed-off layouts.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -68,7 +64,7 @@ OWN_CHECKS := checks equiv-top equiv-final netlist-sim clock-skew-top check-pin-
 
 signoff:
 	@failed=""; \
-	for part in signoff-tile signoff-top $(OWN_CHECKS) handoff-all signoff-eco1 eco1-checks handoff-eco1 fault-eco1-lef; do \
+	for part in signoff-tile signoff-top signoff-tile-900 signoff-top-900 $(OWN_CHECKS) handoff-all check-abstract-pins fault-abstract-pins; do \
 	  echo "== make $$part"; \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
@@ -82,28 +78,30 @@ signoff-tile: views-tile gds-tile
 signoff-top: final-top floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-eco1: final-eco1 floorplan-top eco1-sources
-	$(SIGNOFF) run signoff/mcs_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# The same layouts at the 900 MHz grade
+signoff-tile-900: views-tile gds-tile
+	$(SIGNOFF) run signoff/mcs_tile_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The release bars on both levels and ECO 1, after make signoff, each into a folder of its own
+signoff-top-900: final-top floorplan-top
+	$(SIGNOFF) run signoff/mcs_top_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The release bars on both levels at both grades, after make signoff, each into a folder of its own
 .PHONY: release
 release:
 	@failed=""; \
-	for level in mcs_tile mcs_top mcs_top_eco1; do \
+	for level in mcs_tile mcs_top mcs_tile_900 mcs_top_900; do \
 	  echo "== signoff --release $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$${level}_release \
 	    || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make release: FAIL:$$failed"; exit 1; fi; \
-	echo "make release: both levels and ECO 1 pass the release bars"
+	echo "make release: both levels pass the release bars at both grades"
 
 clean:
 	rm -rf $(BUILD)/*
 
-# The README's layout picture: the routed top of the release, ECO 1 included, drawn by
-# image-eco1, cut to 1200 pixels and 256 colors with ImageMagick, and the center with the
-# ECO's cells highlighted. doc/layout_top.png and doc/eco1_cells.png are generated by this rule.
+# The README's layout picture: the routed top, drawn by image-top, cut to 1200 pixels and 256 colors
+# with ImageMagick. doc/layout_top.png is generated by this rule.
 .PHONY: picture
-picture: $(BUILD)/mcs_top_eco1/final/mcs_top.png $(BUILD)/mcs_top_eco1/final/mcs_top_eco1_cells.png
+picture: $(BUILD)/mcs_top/final/mcs_top.png
 	convert $< -resize 1200x -colors 256 -strip PNG8:doc/layout_top.png
-	convert $(BUILD)/mcs_top_eco1/final/mcs_top_eco1_cells.png -resize 900x -colors 256 -strip PNG8:doc/eco1_cells.png

@@ -44,18 +44,18 @@
     "data": [],
     "seconds": 15,
     "plusargs": [
-      "+test=workload",
-      "+test=sw_off",
+      "+test=workload +drop",
+      "+test=sw_off +drop",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=2 +drop",
+      "+test=random +seed=3 +drop",
       "+test=fair +seed=4",
-      "+test=resets +seed=5",
+      "+test=resets +seed=5 +drop",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=clamp +seed=7",
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+7 +drop",
+      "+test=clamp +seed=7 +drop",
       "+test=clamp +seed=9",
-      "+test=regs +seed=8"
+      "+test=regs +seed=8 +drop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,10 +3,11 @@
 # Take the top's 560 ps outside the block and about 40 ps of top wiring to the tile pin
 set link_budget 600
 
-# Leave the rest of the cycle to the hop, the pair node and the center merge
-set loop_out_budget 900
-
-# Set the inputs that come from registers of the top
-set loop_in_budget 600
-set control_budget 600
-set test_budget 600
+# Give the tile a fixed share of the loop beats and of the inputs from the top's registers, so that one
+# layout serves both grades. The rest of the period goes to the hop, the pair node and the center merge.
+set loop_out_share 350
+set loop_in_share 650
+set loop_out_budget [expr {$sclk_period - $loop_out_share}]
+set loop_in_budget [expr {$sclk_period - $loop_in_share}]
+set control_budget $loop_in_budget
+set test_budget $loop_in_budget

@@ -1,7 +1,7 @@
-# Muskingum-MCS tile, layout
+# Muskingum-MCS tile, layout at the 900 MHz grade
 
 set constraints_dir [file dirname [info script]]
-set sclk_period 1250
+set sclk_period 1111
 source [file join $constraints_dir sclk.sdc]
 
 # Leave scan_en free, so that the shift paths are timed at the functional clock and get hold repair.

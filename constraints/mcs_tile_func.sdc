@@ -1,12 +1,4 @@
-# Muskingum-MCS tile, functional mode
+# Muskingum-MCS tile, functional mode, 800 MHz grade
 
-set constraints_dir [file dirname [info script]]
 set sclk_period 1250
-source [file join $constraints_dir sclk.sdc]
-
-# Hold scan shift off
-set_case_analysis 0 [get_ports scan_en]
-
-source [file join $constraints_dir input_drivers.sdc]
-source [file join $constraints_dir mcs_tile_budgets.sdc]
-source [file join $constraints_dir mcs_tile_ports.sdc]
+source [file join [file dirname [info script]] mcs_tile_func_mode.sdc]

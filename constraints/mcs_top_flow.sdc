@@ -1,7 +1,7 @@
-# Muskingum-MCS top, layout
+# Muskingum-MCS top, layout at the 900 MHz grade
 
 set constraints_dir [file dirname [info script]]
-set sclk_period 1250
+set sclk_period 1111
 source [file join $constraints_dir sclk.sdc]
 
 # Leave scan_en and scan_mode free, so that the shift paths are timed at the functional clock and get

@@ -1,7 +1,7 @@
 # Muskingum-MCS top, timing views
 
 set constraints_dir [file dirname [info script]]
-set sclk_period 1250
+set sclk_period 1111
 source [file join $constraints_dir sclk.sdc]
 
 # Set no input drivers here. A driver on the clock port would add its delay to every arc of the view, and

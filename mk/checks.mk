@@ -4,7 +4,7 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
-CHECK_MODES := func func_sw_off shift
+CHECK_MODES := func func_sw_off shift func_900 func_sw_off_900
 CHECK_CORNERS := SS FF
 FLAT_DIR ?= $(CHECKS_DIR)/flat
 # The top's layout and sign-off folders; the ECO's checks name its own
@@ -34,7 +34,7 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call fl
 
 # The tile timed alone in its own modes, for its worst paths beside the flat ones.
 # TILE_SDC_OVERRIDE replaces the mode's constraints and TILE_TIMING_DIR the reports' folder, for a run on a fault.
-TILE_CHECK_MODES := func shift
+TILE_CHECK_MODES := func shift func_900
 TILE_TIMING_DIR ?= $(CHECKS_DIR)/tile
 define tile_session
 .PHONY: tile-timing-$(1)-$(2)

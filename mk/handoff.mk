@@ -83,3 +83,25 @@ handoff-all:
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-ir
 	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/MANIFEST.tsv
+
+# The block's abstract must equal release 1.2's in size and every pin, and the tile's link layer pins
+# must stay where release 1.2 put them. The references are pin tables that flow/handoff/compare_lef_pins.py
+# wrote from release 1.2's abstracts.
+ABSTRACT_REFERENCE := flow/handoff/reference
+TILE_LINK_PINS := 'req_*' 'gnt_*'
+
+.PHONY: check-abstract-pins fault-abstract-pins
+check-abstract-pins: $(HANDOFF_DIR)/mcs_top/mcs_top.lef $(HANDOFF_DIR)/mcs_tile/mcs_tile.lef
+	python3 flow/handoff/compare_lef_pins.py $(ABSTRACT_REFERENCE)/mcs_top_1.2_pins.tsv $(HANDOFF_DIR)/mcs_top/mcs_top.lef
+	python3 flow/handoff/compare_lef_pins.py $(ABSTRACT_REFERENCE)/mcs_tile_1.2_link_pins.tsv $(HANDOFF_DIR)/mcs_tile/mcs_tile.lef \
+	  --pins $(TILE_LINK_PINS)
+
+# The comparison on copies of both abstracts with one pin moved
+fault-abstract-pins: $(HANDOFF_DIR)/mcs_top/mcs_top.lef $(HANDOFF_DIR)/mcs_tile/mcs_tile.lef
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 tests/faults/move_lef_pin.py $(HANDOFF_DIR)/mcs_top/mcs_top.lef $(CHECK_FAULT_DIR)/mcs_top_moved.lef 'HWDATA[5]'
+	$(call expect_failure,abstract_pins_top,python3 flow/handoff/compare_lef_pins.py \
+	  $(ABSTRACT_REFERENCE)/mcs_top_1.2_pins.tsv $(CHECK_FAULT_DIR)/mcs_top_moved.lef)
+	python3 tests/faults/move_lef_pin.py $(HANDOFF_DIR)/mcs_tile/mcs_tile.lef $(CHECK_FAULT_DIR)/mcs_tile_moved.lef 'gnt_data[17]'
+	$(call expect_failure,abstract_pins_tile,python3 flow/handoff/compare_lef_pins.py \
+	  $(ABSTRACT_REFERENCE)/mcs_tile_1.2_link_pins.tsv $(CHECK_FAULT_DIR)/mcs_tile_moved.lef --pins $(TILE_LINK_PINS))

@@ -5,6 +5,7 @@ module mcs_ahb_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        HSEL,
   input  logic [11:0] HADDR,
   input  logic [1:0]  HTRANS,
@@ -21,7 +22,8 @@ module mcs_ahb_regs
   output logic        sched_en_next,
   output logic        clamp_next,
   output logic        sw_reset_next,
-  output logic        count_clear
+  output logic        count_clear,
+  output logic [63:0] out_drop
 );
 
   localparam logic [9:0] ADDR_ID          = 10'h000;
@@ -30,6 +32,8 @@ module mcs_ahb_regs
   localparam logic [9:0] ADDR_PWR_STATUS  = 10'h003;
   localparam logic [9:0] ADDR_SLOT_COUNT  = 10'h004;
   localparam logic [9:0] ADDR_GRANT_COUNT = 10'h005;
+  localparam logic [9:0] ADDR_OUT_DROP_LO = 10'h006;
+  localparam logic [9:0] ADDR_OUT_DROP_HI = 10'h007;
 
   localparam logic [31:0] ID_VALUE = {24'h4D4300, 8'(WEIGHT_WIDTH)};
 
@@ -41,6 +45,14 @@ module mcs_ahb_regs
   logic       sw_reset_q;
   logic       ctrl_write;
   logic       pwr_ctrl_write;
+  logic       drop_lo_write;
+  logic       drop_hi_write;
+  logic       drop_lo_enable;
+  logic       drop_hi_enable;
+  logic       drop_lo_clk;
+  logic       drop_hi_clk;
+  logic [31:0] out_drop_lo_q;
+  logic [31:0] out_drop_hi_q;
 
   // Register the address phase
   always_ff @(posedge clk) begin
@@ -58,6 +70,8 @@ module mcs_ahb_regs
   // Decode the data phase
   assign ctrl_write = access_q & write_q & (address_q == ADDR_CTRL);
   assign pwr_ctrl_write = access_q & write_q & (address_q == ADDR_PWR_CTRL);
+  assign drop_lo_write = access_q & write_q & (address_q == ADDR_OUT_DROP_LO);
+  assign drop_hi_write = access_q & write_q & (address_q == ADDR_OUT_DROP_HI);
 
   // Pass a write in phase 7 straight to the applied registers, so writes in every phase of a slot act alike
   assign sched_en_next = ctrl_write ? HWDATA[0] : sched_en_q;
@@ -77,6 +91,42 @@ module mcs_ahb_regs
     end
   end
 
+  // Gate the output drop mask, open for a write or reset
+  assign drop_lo_enable = ~rst_n | drop_lo_write;
+  assign drop_hi_enable = ~rst_n | drop_hi_write;
+
+  mcs_clock_gate u_drop_lo_gate (
+    .clk(clk),
+    .enable(drop_lo_enable),
+    .test_enable(scan_en),
+    .gated_clk(drop_lo_clk)
+  );
+
+  mcs_clock_gate u_drop_hi_gate (
+    .clk(clk),
+    .enable(drop_hi_enable),
+    .test_enable(scan_en),
+    .gated_clk(drop_hi_clk)
+  );
+
+  always_ff @(posedge drop_lo_clk) begin
+    if (!rst_n) begin
+      out_drop_lo_q <= 32'd0;
+    end else begin
+      out_drop_lo_q <= HWDATA;
+    end
+  end
+
+  always_ff @(posedge drop_hi_clk) begin
+    if (!rst_n) begin
+      out_drop_hi_q <= 32'd0;
+    end else begin
+      out_drop_hi_q <= HWDATA;
+    end
+  end
+
+  assign out_drop = {out_drop_hi_q, out_drop_lo_q};
+
   // Select the read data
   always_comb begin
     HRDATA = 32'd0;
@@ -88,6 +138,8 @@ module mcs_ahb_regs
         ADDR_PWR_STATUS:  HRDATA = {30'd0, sw_reset_applied, clamp_applied};
         ADDR_SLOT_COUNT:  HRDATA = slot_count;
         ADDR_GRANT_COUNT: HRDATA = grant_count;
+        ADDR_OUT_DROP_LO: HRDATA = out_drop_lo_q;
+        ADDR_OUT_DROP_HI: HRDATA = out_drop_hi_q;
         default:          HRDATA = 32'd0;
       endcase
     end

@@ -3,10 +3,12 @@
 module mcs_select (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             slot_end,
   input  logic [3:0][95:0] pair_index,
   input  logic [63:0]      grant_valid,
   input  logic [63:0][2:0] grant_tile,
+  input  logic [63:0]      out_drop,
   output logic             xbar_valid,
   output logic             xbar_half,
   output logic [223:0]     xbar_sel
@@ -16,6 +18,9 @@ module mcs_select (
   logic [31:0][2:0] index_q;
   logic             load_high;
   logic [223:0]     select;
+  logic [63:0]      drop_applied;
+  logic             applied_enable;
+  logic             applied_clk;
 
   // Take each output's index from the pair that won it, half 1 in the last phase
   always_comb begin
@@ -33,12 +38,33 @@ module mcs_select (
   // Follow a half 0 beat with half 1, so no beat goes out before a complete slot
   assign load_high = xbar_valid & ~xbar_half;
 
-  // Assemble the beat, all zeros for an output without a grant
+  // Take the drop mask at the end of phase 0, which holds the value of the slot's phase 0 over
+  // both beats of its selects. The first slot after reset sees no load and keeps the reset value 0.
+  assign applied_enable = ~rst_n | load_high;
+
+  mcs_clock_gate u_applied_gate (
+    .clk(clk),
+    .enable(applied_enable),
+    .test_enable(scan_en),
+    .gated_clk(applied_clk)
+  );
+
+  always_ff @(posedge applied_clk) begin
+    if (!rst_n) begin
+      drop_applied <= 64'd0;
+    end else begin
+      drop_applied <= out_drop;
+    end
+  end
+
+  // Assemble the beat, all zeros for an output without a grant or dropped
   always_comb begin
     for (int k = 0; k < 32; k++) begin
       logic       valid;
+      logic       drop;
       logic [2:0] tile;
-      valid = load_high ? grant_valid[32 + k] : grant_valid[k];
+      drop = load_high ? drop_applied[32 + k] : drop_applied[k];
+      valid = (load_high ? grant_valid[32 + k] : grant_valid[k]) & ~drop;
       tile = load_high ? grant_tile[32 + k] : grant_tile[k];
       select[7 * k +: 7] = valid ? {1'b1, tile, index_q[k]} : 7'd0;
     end

@@ -53,6 +53,7 @@ module mcs_top
   logic                            clamp_next;
   logic                            sw_reset_next;
   logic                            count_clear;
+  logic [63:0]                     out_drop;
   logic [7:4]                      clamp_en;
 
   logic [7:0][7:0]                 tile_req_valid;
@@ -114,6 +115,7 @@ module mcs_top
   mcs_ahb_regs u_ahb_regs (
     .clk              (sclk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
     .HSEL             (HSEL),
     .HADDR            (HADDR),
     .HTRANS           (HTRANS),
@@ -130,7 +132,8 @@ module mcs_top
     .sched_en_next    (sched_en_next),
     .clamp_next       (clamp_next),
     .sw_reset_next    (sw_reset_next),
-    .count_clear      (count_clear)
+    .count_clear      (count_clear),
+    .out_drop         (out_drop)
   );
 
   // Clamp enables of the switched tiles
@@ -587,10 +590,12 @@ module mcs_top
   mcs_select u_select (
     .clk         (sclk),
     .rst_n       (top_rst_n),
+    .scan_en     (scan_en),
     .slot_end    (slot_end),
     .pair_index  (pair_index),
     .grant_valid (grant_valid),
     .grant_tile  (grant_tile),
+    .out_drop    (out_drop),
     .xbar_valid  (xbar_valid),
     .xbar_half   (xbar_half),
     .xbar_sel    (xbar_sel)

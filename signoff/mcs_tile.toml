@@ -1,4 +1,4 @@
-# Muskingum-MCS tile
+# Muskingum-MCS tile at the 800 MHz grade
 include = "signoff/mcs_tile.limits.toml"
 design = "designs/mcs_tile.json"
 
@@ -15,7 +15,7 @@ sdc = ["constraints/mcs_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/mcs_tile_shift.sdc"]
 
-# Loop beats: the hop, the pair node and the center merge take the rest of the cycle at the top
+# Loop beats: the tile keeps its 350 ps, and the hop, the pair node and the center merge take the rest
 [[timing.port]]
 name = ["up_*"]
 modes = ["func"]
@@ -33,7 +33,7 @@ output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Won bits, slot, reset, tile number and scan, all from registers of the top
+# Won bits, slot, reset, tile number and scan, all from registers of the top, with the tile's 650 ps
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -1,4 +1,4 @@
-# Muskingum-MCS top
+# Muskingum-MCS top at the 800 MHz grade
 # The bump feed points are generated from the floorplan by flow/top/write_bumps.tcl
 include = ["signoff/mcs_top.limits.toml", "build/mcs_top/floorplan/mcs_top_bumps.toml"]
 design = "design.json"

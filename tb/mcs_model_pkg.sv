@@ -19,6 +19,8 @@ package mcs_model_pkg;
   localparam logic [11:0] ADDR_PWR_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_SLOT_COUNT = 12'h010;
   localparam logic [11:0] ADDR_GRANT_COUNT = 12'h014;
+  localparam logic [11:0] ADDR_OUT_DROP_LO = 12'h018;
+  localparam logic [11:0] ADDR_OUT_DROP_HI = 12'h01C;
   localparam logic [31:0] ID_VALUE = {24'h4D4300, 8'(WEIGHT_WIDTH)};
 
   typedef logic [63:0] mask_t;
@@ -101,6 +103,14 @@ package mcs_model_pkg;
     return any;
   endfunction
 
+  // Zero the selects of dropped outputs, as if not granted
+  function automatic void drop_selects(inout logic [6:0] select[64], input mask_t drop);
+    /* verilator unroll_disable */
+    for (int output_index = 0; output_index < 64; output_index++)
+      if (drop[output_index])
+        select[output_index] = '0;
+  endfunction
+
   // Select beat of one half: output 32h+k in bits 7k+6:7k
   function automatic logic [223:0] select_beat(input logic [6:0] select[64], input int half);
     logic [223:0] beat = '0;
@@ -170,6 +180,14 @@ package mcs_model_pkg;
     if (select[3] !== 7'h68) failures++;
     schedule(residue, age, count, 8'hFF, 1'b0, 7, grant, select);
     if (select[3] !== 7'h00 || grant[40] !== '0) failures++;
+
+    // Dropped outputs lose their selects and keep their grants
+    residue[10] = mask_t'(1) << 20;
+    count[10] = 1;
+    schedule(residue, age, count, 8'hFF, 1'b1, 7, grant, select);
+    drop_selects(select, (mask_t'(1) << 3) | (mask_t'(1) << 63));
+    if (select[3] !== 7'h00 || grant[40] !== mask_t'(1) << 3) failures++;
+    if (select[20] !== 7'h4A || grant[10] !== mask_t'(1) << 20) failures++;
 
     return failures;
   endfunction

@@ -43,12 +43,11 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $scan_growth) * $routed_growth / $target_utilization}]
 
-# Keep the planned proportion of the core, 65 um high to 80 um wide
-# Rows are fixed first, in pairs, and the width then takes up the rounding,
-# since a site column is a far finer step than a pair of rows.
-set aspect 0.8
-set rows [expr {2 * int(round(sqrt($core_area * $aspect) / $row_height / 2))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# Keep release 1.2's core of 208 rows of 1297 sites, which this sizing gave
+# then, so that the block's outline, channels and link pins stay as they are.
+# The sizing above is still reported against it.
+set rows 208
+set sites 1297
 
 # Keep four rows between core and die for the pins
 set margin [expr {4 * $row_height}]

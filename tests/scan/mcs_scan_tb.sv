@@ -4,7 +4,7 @@ module mcs_scan_tb;
 
   localparam int CHAINS = 36;
   localparam int TILE_CHAIN_LENGTH = 559;
-  localparam int TOP_CHAIN_LENGTH = 300;
+  localparam int TOP_CHAIN_LENGTH = 332;
   localparam int MARGIN = 64;
   localparam int FLUSH_CYCLES = TILE_CHAIN_LENGTH + MARGIN;
   localparam int PATTERN_CYCLES = 2 * TILE_CHAIN_LENGTH + 3 * MARGIN;

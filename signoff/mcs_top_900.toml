@@ -1,0 +1,70 @@
+# Muskingum-MCS top at the 900 MHz grade
+# The bump feed points are generated from the floorplan by flow/top/write_bumps.tcl
+include = ["signoff/mcs_top_900.limits.toml", "build/mcs_top/floorplan/mcs_top_bumps.toml"]
+design = "designs/mcs_top_900.json"
+
+[vars]
+tile_views = "build/mcs_tile/views"
+
+[files]
+synth = "build/mcs_top/synth/mcs_top.v"
+def = "build/mcs_top/final/mcs_top.def"
+gds = "build/mcs_top/final/mcs_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcs_top_func_900.sdc"]
+
+[[mode]]
+name = "func_sw_off"
+sdc = ["constraints/mcs_top_func_sw_off_900.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcs_top_shift.sdc"]
+
+# Hardened tile, eight copies
+[[macro]]
+name = "mcs_tile"
+lef = "$tile_views/mcs_tile.lef"
+gds = "build/mcs_tile/final/mcs_tile.gds"
+lib = { slow = "$tile_views/mcs_tile_SS.lib", typical = "$tile_views/mcs_tile_TT.lib", fast = "$tile_views/mcs_tile_FF.lib" }
+
+# Block reset: asserted asynchronously, released through mcs_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "func_sw_off"]
+reason = "outside pin, asserted asynchronously; it reaches only the clear pins of the two-stage reset synchronizer"
+
+# In test mode the synchronizer is bypassed and rst_n drives the reset registers directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, and rst_n is held inactive through the shift"
+
+# Scan flip-flops and chains come with the layout; the RTL's scan ports are tied or unread
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains"
+
+# AHB-Lite pins that the register map does not use, as the interface document states
+[[allow]]
+what = "unread_input"
+names = ["HADDR[0]", "HADDR[1]", "HSIZE", "HTRANS[0]", "HWDATA[2]", "HWDATA[3]", "HWDATA[4]", "HWDATA[5]", "HWDATA[6]", "HWDATA[7]", "HWDATA[8]", "HWDATA[9]", "HWDATA[10]", "HWDATA[11]", "HWDATA[12]", "HWDATA[13]", "HWDATA[14]", "HWDATA[15]", "HWDATA[16]", "HWDATA[17]", "HWDATA[18]", "HWDATA[19]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
+reason = "word access only: HSIZE and HADDR[1:0] are ignored, HTRANS[1] alone tells a transfer, and no writable register has bits above 1"
+
+# AHB-Lite responses that the slave never varies
+[[allow]]
+what = "constant_output"
+names = ["HREADYOUT", "HRESP"]
+reason = "the slave takes no wait states and always responds OKAY, as the interface document states"
+
+# Clock gates of every lane under the block and switched resets, and on the RTL the winner registers of every tile
+[[extra_bench]]
+top = "mcs_gating_tb"
+files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_gating_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
