@@ -19,8 +19,8 @@ HANDOFF_XBAR_PLAN := $(wildcard $(BUILD)/mcs_top/floorplan/mcs_top_xbar_pins.txt
 HANDOFF_SESSION := $(HANDOFF_FLOW)/session.tcl flow/common/kit.tcl
 HANDOFF_SDC_mcs_tile := $(filter-out constraints/mcs_top%,$(wildcard constraints/*.sdc))
 HANDOFF_SDC_mcs_top := $(filter-out constraints/mcs_tile%,$(wildcard constraints/*.sdc))
-HANDOFF_MODES_mcs_tile := func shift
-HANDOFF_MODES_mcs_top := func func_sw_off shift
+HANDOFF_MODES_mcs_tile := func func_900 shift
+HANDOFF_MODES_mcs_top := func func_sw_off func_900 func_sw_off_900 shift
 
 .PHONY: handoff FORCE
 

@@ -9,7 +9,7 @@ TOP_PICTURE ?= openroad
 
 TOP_PNR_DIR := $(BUILD)/mcs_top
 TOP_NETLIST ?= $(TOP_PNR_DIR)/synth/mcs_top.v
-TOP_FUNC_SDC ?= constraints/mcs_top_func.sdc
+TOP_FUNC_SDC ?= constraints/mcs_top_func_900.sdc
 TOP_LAYOUT_SDC ?= constraints/mcs_top_flow.sdc
 TOP_SHIFT_SDC ?= constraints/mcs_top_shift.sdc
 TOP_TILE_VIEWS ?= $(BUILD)/mcs_tile/views

@@ -53,7 +53,7 @@ if {$top eq "mcs_top"} {
     read_rtl -top $top $sources
 }
 
-read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
+read_sdc -read_dir /opt/signoff constraints/${top}_func_900.sdc
 
 # Keep the clock gates that the RTL instantiates
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
