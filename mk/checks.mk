@@ -64,9 +64,15 @@ check-channels: $(TOP_DIR)/final/mcs_top.def $(BUILD)/mcs_tile/views/mcs_tile.le
 	python3 flow/checks/check_channels.py --def $(TOP_DIR)/final/mcs_top.def \
 	  --lef $(BUILD)/mcs_tile/views/mcs_tile.lef --tile-def $(BUILD)/mcs_tile/final/mcs_tile.def
 
-# Static IR drop of both levels added up, from sign-off's results
+# Static IR drop of both levels added up, from sign-off's results at each grade. The 900 MHz
+# grade draws more power, so its sum binds.
+TILE_SIGNOFF_DIR ?= $(BUILD)/signoff/mcs_tile
+TILE_900_SIGNOFF_DIR ?= $(BUILD)/signoff/mcs_tile_900
+TOP_900_SIGNOFF_DIR ?= $(BUILD)/signoff/mcs_top_900
 ir-sum:
-	python3 flow/checks/ir_sum.py --tile $(BUILD)/signoff/mcs_tile --top $(TOP_SIGNOFF_DIR) \
+	python3 flow/checks/ir_sum.py --tile $(TILE_SIGNOFF_DIR) --top $(TOP_SIGNOFF_DIR) \
+	  --top-def $(TOP_DIR)/final/mcs_top.def --lef $(BUILD)/mcs_tile/views/mcs_tile.lef
+	python3 flow/checks/ir_sum.py --tile $(TILE_900_SIGNOFF_DIR) --top $(TOP_900_SIGNOFF_DIR) \
 	  --top-def $(TOP_DIR)/final/mcs_top.def --lef $(BUILD)/mcs_tile/views/mcs_tile.lef
 
 # Each check of the project's own on a bad input, which it must reject. A fault that a

@@ -44,9 +44,10 @@ fault-pin-order:
 	$(call expect_failure,pin_order_xbar,$(MAKE) --no-print-directory check-pin-order-docs \
 	  PIN_ORDER_TOP_DEF=$(PIN_ORDER_FAULT_DIR)/mcs_top_swapped.def PIN_ORDER_CHECK_DIR=$(PIN_ORDER_FAULT_DIR)/pin_order_xbar)
 
-# IR views of both levels from their sign-off runs, which are read and never run here
-HANDOFF_IR_TILE ?= $(BUILD)/signoff/mcs_tile
-HANDOFF_IR_TOP ?= $(BUILD)/signoff/mcs_top
+# IR views of both levels from their sign-off runs, which are read and never run here.
+# They come from the 900 MHz grade, whose power and drop are the higher.
+HANDOFF_IR_TILE ?= $(BUILD)/signoff/mcs_tile_900
+HANDOFF_IR_TOP ?= $(BUILD)/signoff/mcs_top_900
 HANDOFF_IR_DIR := $(HANDOFF_DIR)/ir
 HANDOFF_IR_WORK := $(HANDOFF_WORK)/ir
 HANDOFF_COMMAND_ir := python3 flow/handoff/ir_views.py --tile $(HANDOFF_IR_TILE) --top $(HANDOFF_IR_TOP) \

@@ -30,19 +30,3 @@ mcs_top,setup_slack_ns,0.040086
 mcs_top,synth_cells,8728
 mcs_top,timed_endpoints,15289
 mcs_top,wire_length_um,279513
-mcs_top_eco1,bench_grant_utilization_pct,100
-mcs_top_eco1,bench_min_input_share_pct,97.82
-mcs_top_eco1,bench_sw_off_grant_utilization_pct,100
-mcs_top_eco1,cell_area_um2,2102.3
-mcs_top_eco1,core_area_um2,60823.7
-mcs_top_eco1,die_area_um2,61281.8
-mcs_top_eco1,excepted_endpoints,12
-mcs_top_eco1,exceptions,11
-mcs_top_eco1,hold_slack_ns,0.010034
-mcs_top_eco1,max_delays_ns,1.25
-mcs_top_eco1,period_ns,1.25
-mcs_top_eco1,power_mw,16.2355
-mcs_top_eco1,setup_slack_ns,0.040989
-mcs_top_eco1,synth_cells,9228
-mcs_top_eco1,timed_endpoints,16066
-mcs_top_eco1,wire_length_um,293028

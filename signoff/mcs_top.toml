@@ -51,11 +51,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flip-flops for scan flip-flops and stitches the chains"
 
-# AHB-Lite pins that the register map does not use, as the interface document states
+# AHB-Lite pins that the register map does not use; every HWDATA bit is read by the drop mask
 [[allow]]
 what = "unread_input"
-names = ["HADDR[0]", "HADDR[1]", "HSIZE", "HTRANS[0]", "HWDATA[2]", "HWDATA[3]", "HWDATA[4]", "HWDATA[5]", "HWDATA[6]", "HWDATA[7]", "HWDATA[8]", "HWDATA[9]", "HWDATA[10]", "HWDATA[11]", "HWDATA[12]", "HWDATA[13]", "HWDATA[14]", "HWDATA[15]", "HWDATA[16]", "HWDATA[17]", "HWDATA[18]", "HWDATA[19]", "HWDATA[20]", "HWDATA[21]", "HWDATA[22]", "HWDATA[23]", "HWDATA[24]", "HWDATA[25]", "HWDATA[26]", "HWDATA[27]", "HWDATA[28]", "HWDATA[29]", "HWDATA[30]", "HWDATA[31]"]
-reason = "word access only: HSIZE and HADDR[1:0] are ignored, HTRANS[1] alone tells a transfer, and no writable register has bits above 1"
+names = ["HADDR[0]", "HADDR[1]", "HSIZE", "HTRANS[0]"]
+reason = "word access only: HSIZE and HADDR[1:0] are ignored, and HTRANS[1] alone tells a transfer"
 
 # AHB-Lite responses that the slave never varies
 [[allow]]
