@@ -571,6 +571,14 @@ hand-off copies for timing outside this project.
      - 1.25 ns
      - as ``func``, and the clamp enable registers of tiles 4 to 7 at 1
        (the ``QN`` pin of ``u_clamp_enable4`` to ``u_clamp_enable7`` at 0)
+   * - ``func`` at 900 MHz
+     - ``mcs_top_func_900.sdc``
+     - 1.111 ns
+     - as ``func``
+   * - ``func_sw_off`` at 900 MHz
+     - ``mcs_top_func_sw_off_900.sdc``
+     - 1.111 ns
+     - as ``func_sw_off``
    * - ``shift``
      - ``mcs_top_shift.sdc``
      - 10 ns
@@ -579,7 +587,7 @@ hand-off copies for timing outside this project.
 In every mode the setup uncertainty is 35 ps and the hold uncertainty
 10 ps, cells and nets are derated by 5% early and late, and every input is
 driven by a ``BUFx2_ASAP7_75t_R``. In the functional modes ``rst_n`` is
-bounded to one period (1.25 ns) from the port with no hold check, because
+bounded to one period (1.25 or 1.111 ns) from the port with no hold check, because
 it is asserted asynchronously. No scan capture mode is constrained.
 
 .. list-table:: Port budgets (outside delay)
@@ -749,7 +757,7 @@ Corners and delivered views
    * - SS
      - 0.63 V
      - 100 C
-     - setup at 800 MHz
+     - setup at 800 and 900 MHz
    * - TT
      - 0.70 V
      - 25 C
@@ -761,18 +769,16 @@ Corners and delivered views
 
 The voltages and temperatures are those of the Liberty headers, equal for
 the tile and the top. Both levels are timed in every mode at all three
-corners with extracted parasitics. Release 1.2 (run r22) signs off the tile,
-the release 1.1 top and the top with ECO 1.
-
-From release 1.2 the top to integrate is the one with ECO 1. ``make
-handoff-eco1`` writes its views into ``build/handoff_eco1`` in the same form
-as below, with its own manifest, and checks that its abstract equals release
-1.1's in size and every pin. The tile's views are the same in both folders.
+corners with extracted parasitics. Release 2.0 signs off one layout of each
+level at two speed grades, 800 MHz and 900 MHz, with the output drop mask in
+its RTL. The views below serve both grades, apart from the functional SDCs,
+of which each grade has its own (``_900`` for 900 MHz). The block's abstract
+equals release 1.2's in size and every pin (``make check-abstract-pins``).
 
 ``make handoff-all`` writes the views and the IR results into
 ``build/handoff`` from the final layouts and the sign-off runs, without
 rebuilding them. ``MANIFEST.tsv`` lists every file with its level, corner or
-mode, kind, size, SHA-256 digest and the command that wrote it, and records
+mode, grade, kind, size, SHA-256 digest and the command that wrote it, and records
 the commit and the digests of the layouts that it was written from.
 
 .. list-table::
@@ -793,7 +799,10 @@ the commit and the digests of the layouts that it was written from.
    * - ``mcs_top/mcs_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the top
    * - ``mcs_top/mcs_top_func.sdc``, ``_func_sw_off.sdc``, ``_shift.sdc``
-     - constraints of each mode
+     - constraints of each mode at 800 MHz, and of the shift mode at both
+       grades
+   * - ``mcs_top/mcs_top_func_900.sdc``, ``_func_sw_off_900.sdc``
+     - constraints of the functional modes at 900 MHz
    * - ``mcs_top/mcs_top.upf``
      - power intent
    * - ``mcs_top/mcs_top_link_pins.txt``, ``mcs_top_xbar_pins.txt``

@@ -25,7 +25,7 @@ Ports
      - meaning
    * - ``sclk``
      - in
-     - clock, 800 MHz in the functional modes, 100 MHz in scan shift
+     - clock, 800 or 900 MHz (the two speed grades) in the functional modes, 100 MHz in scan shift
    * - ``rst_n``
      - in
      - block reset, active low, asserted asynchronously, released through a

@@ -478,8 +478,10 @@ phase counter and the lane's own registers, and from three inputs of the tile:
 ``rst_n`` reaches every gate, ``slot_start`` the key gate, and ``req_valid``
 and ``req_restart`` the ingress gate and, through the beat decode, the section
 gates. These are timed as clock gating setup and hold checks on the gate cell
-in every mode at SS and FF, with the input delays of the tile's ports, 600 ps
-outside the tile.
+in every mode at SS and FF, with the input delays of the tile's ports: 600 ps
+outside the tile on ``req_valid`` and ``req_restart`` at both grades, and the
+period less 650 ps on ``rst_n`` and ``slot_start`` (600 ps at 800 MHz, 461 ps
+at 900 MHz).
 
 Scan
 ----
@@ -541,7 +543,11 @@ The outline comes from the placed area, not the synthesized one. Take the
 synthesized area with scan flip-flops, add the growth of repair and clock
 tree buffers, and divide by 0.54. The plan allowed 15% for the growth. The
 first routed tile grew by 8% (runs records), so the outline uses the
-measured growth and the routed tile lands at 54%.
+measured growth and the routed tile lands at 54%. From release 2.0 the core
+is fixed at what this gave for release 1.2, 208 rows of 1297 sites
+(70.038 by 56.160 um), so that the block's outline and the tiles' link pins
+stay as they are. The floorplan still reports the utilization that the
+sizing expects.
 
 Spine band tracks
 ~~~~~~~~~~~~~~~~~
@@ -571,12 +577,13 @@ Timing budgets
        register
      - 1.12 ns, about 0.92 estimated
    * - link input, 560 ps outside, to the tile's first register
-     - 0.65 ns inside
+     - 0.59 ns inside
    * - select register to ``xbar_`` pins, 690 ps outside
-     - 0.52 ns inside
+     - 0.46 ns inside
 
 1.12 ns is the period (1.25 ns) less the setup uncertainty (35 ps), about
-37 ps of clock OCV and 5% of data OCV.
+37 ps of clock OCV and 5% of data OCV. These are the 800 MHz budgets, and the
+Speed grades section gives both grades.
 
 Tile port budgets follow from the top's. A link input has 560 ps outside the
 block and about 40 ps from the top port to the tile pin, so the tile takes
@@ -612,21 +619,241 @@ crossing, read about 6 mV more on each ``VDD_SW`` bump (run r10).
 
 SLVT cells are limited to 35% of the cells at each level.
 
-ECO 1: output drop mask
------------------------
+Speed grades
+------------
 
-Release 1.2 adds an output drop mask to the signed-off release 1.1 as a
-functional ECO. A failed egress line card, or an output of the crossbar taken
-out of service, keeps its place in the matching: the output is requested,
-granted and cleared from the residue as before, so multicast cells that list it
-still retire, and only its crossbar select goes out as all zeros. The register
-view is in the interface document (``OUT_DROP_LO``, ``OUT_DROP_HI``). The tile,
-every port, pin and pin place, and the RTL, scripts and database of release 1.1
-stay as they are. The change is a patch to a copy of the RTL, and a scripted
-stage edits the routed 1.1 top database.
+One layout serves two speed grades. At 800 MHz a slot is 10 ns and a port
+carries 200 Gb/s, the line rate. At 900 MHz a slot is 8.89 ns and a port
+carries 225 Gb/s, a speedup of 1.125 over the line rate. The function, the
+slot pipeline and every port's cycle behaviour are the same at both grades.
+The layout is built against the 900 MHz constraints, and both grades are
+signed off on it, each with its own SDC of every functional mode
+(``constraints/LEVEL_func.sdc`` and ``LEVEL_func_900.sdc``, over one mode
+body). Scan shift runs at 100 MHz in both.
 
-RTL change
-~~~~~~~~~~
+Port budgets
+~~~~~~~~~~~~
+
+The delays outside the block stay as they are in ns, so the block's own share
+of every port path is 139 ps shorter at 900 MHz. A budget inside the block is
+the period less the outside delay, the setup uncertainty (35 ps) and about
+37 ps of clock OCV, with 5% of data OCV off the rest. At FF every minimum
+outside delay is 0, at the block's ports and at the tile's, so every port
+path must meet hold with the hold uncertainty (10 ps), early derating and the
+flip-flop's own hold time, at a slack of at least +5 ps at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 16 18
+
+   * - path
+     - outside
+     - inside at SS, 800 MHz
+     - inside at SS, 900 MHz
+     - hold at FF, both grades
+   * - link layer inputs and outputs
+     - 560 ps
+     - 0.59 ns
+     - 0.46 ns
+     - +5 ps
+   * - AHB-Lite inputs and outputs
+     - 560 ps
+     - 0.59 ns
+     - 0.46 ns
+     - +5 ps
+   * - crossbar selects
+     - 690 ps
+     - 0.46 ns
+     - 0.33 ns
+     - +5 ps
+   * - ``rst_n`` to the reset synchronizer
+     - 560 ps
+     - 0.59 ns
+     - 0.46 ns
+     - no hold check
+   * - register to register, the grant loop included
+     - none
+     - 1.12 ns
+     - 0.99 ns
+     - +5 ps
+
+The tile keeps fixed shares of the paths that cross its edge, so that its one
+layout serves both grades at the top. Its ``up_`` outputs keep 350 ps inside
+the tile and its inputs from the top's registers (``down_won``, slot, reset,
+tile number, scan) 650 ps, so their outside delays are the period less those
+shares: 900 and 600 ps at 800 MHz, 761 and 461 ps at 900 MHz. A link pin of
+the tile has 600 ps outside at both grades (560 ps outside the block and
+about 40 ps of top wiring), which leaves 650 ps inside at 800 MHz and 511 ps
+at 900 MHz. Because the shares are fixed, a path to an ``up_`` output or from
+a top-fed input has the same slack in the tile's sign-off at both grades, so
+the 800 MHz target of at least +25 ps binds those paths at 900 MHz as well.
+The scan inputs are in the top-fed group although they come from block ports,
+because only flat timing sees their whole path. They are timed in the
+functional modes too (``scan_en`` is held at 0 and the scan multiplexer's
+data arc stays timed), which is stricter than needed, and in the shift mode at
+100 MHz.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.2's layouts (the tile, the top with ECO 1, and both flat) were timed
+at 1.111 ns in the functional modes at SS and FF (run r23). Setup at SS fell
+by exactly the 139 ps of period, to -91.7 ps flat (1,043 failing endpoints)
+and -51.8 ps in the tile alone. Setup at FF fell by as much and still passed
+(+206.2 ps flat), and hold did not change, since it does not depend on the
+period. The failing endpoints by class,
+flat, all tiles on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 14 32
+
+   * - class
+     - endpoints
+     - worst, ps
+     - cell / wire, ps
+     - worst path
+   * - weight stage (age and count to ``order``)
+     - 200
+     - -51.8
+     - 1078 / 2
+     - 23 levels, 23 RVT and 1 LVT cells
+   * - tile tree (``order`` to the beat registers)
+     - 240
+     - -44.3
+     - 1066 / 4
+     - 19 levels, all RVT
+   * - hop to the pair nodes and the center
+     - 70
+     - -87.2
+     - 1063 / 33
+     - 25 levels, 12 of them buffers; 11 RVT, 16 LVT
+   * - pair merge
+     - 0
+     - 
+     - 
+     - the pair nodes' own paths pass
+   * - center merge (clamp enables to the beat registers)
+     - 46
+     - -79.4
+     - 1078 / 31
+     - 31 levels, 15 buffers; held constant with tiles 4 to 7 off
+   * - return of the won bits (``won`` to the residue)
+     - 331
+     - -91.7
+     - 1080 / 30
+     - 18 levels, 13 of them buffers (607 ps); 17 RVT, 3 LVT
+   * - residue clear (``gnt_data`` to the residue)
+     - 68
+     - -2.5
+     - 1013 / 9
+     - 20 levels, 19 RVT
+   * - ports (``HRDATA``, ``HWDATA`` to the control registers, ``rst_n``,
+       scan in the functional mode)
+     - 43
+     - -72.0
+     - 581 / 3
+     - 8 levels, all RVT
+   * - clock gate enables (``req_valid`` through the clamp to the section
+       gates of tiles 4 to 7)
+     - 6
+     - -9.5
+     - 
+     - 
+   * - other (the slot grant count, ``slot_offset``, the slot counter,
+       ``req_ready``)
+     - 39
+     - -88.6
+     - 
+     - the 32-bit grant count, 28 levels
+
+Wires are at most 33 ps of any failing path, and clock skew costs 17 to 34 ps,
+with the launching register clocked later than the capturing one. Cells
+dominate: 94.7% of the flat design was RVT, 5.2% LVT and 19 cells SLVT.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - class
+     - fix
+     - expected gain
+   * - weight stage, tile tree, residue clear
+     - synthesis and repair against 1.111 ns, which take LVT and larger
+       cells on these paths; SLVT only where LVT does not reach
+     - about 15% of 1.07 ns of cells, 150 ps
+   * - hop, return of the won bits, center merge
+     - the same, for the repeaters and gates of the hop, which are cells and
+       not wire. The hop's worst path already had 16 LVT cells of 27, so
+       threshold assignment gives it about 65 ps; the rest must come from
+       sizing the 12 to 13 repeaters of 50 ps each (600 ps of the path),
+       and the top's part of the return, about 650 ps, gives about 100 ps.
+       The hop's layers (M5 to M7) and the placement of the pair nodes and
+       the merge stay as in release 1.2 unless a class stays short.
+     - hop 65 ps by threshold, the rest by sizing; return about 100 ps
+   * - ports, the grant and slot counters
+     - the same; the grant count is off the loop and may take a faster adder
+       from synthesis
+     - 80 to 150 ps
+   * - clock gate enables
+     - LVT on the clamp and the beat decode
+     - 10 to 20 ps
+   * - any class still short
+     - useful skew at the loop's registers where the next stage has slack
+       (the launch is 17 to 34 ps late today), then RTL retiming that keeps
+       every port's cycle behaviour. No register may move across a clamp
+       (``mcs_clamp``) or the tile's edge, because a register between a
+       switched tile's pin and its clamp would go unknown with the tile off.
+     - 20 to 30 ps
+
+LVT is not limited and leaks about ten times less than SLVT, so threshold
+assignment starts with LVT. SLVT goes only where the paths need it and stays
+far below the specification's 35%. The outline, the tile positions and
+channels, the block's pins and pin orders, the tiles' link layer pins and the
+bump plan stay as in release 1.2. The tile's outline is fixed at release
+1.2's 208 rows of 1297 sites, which release 1.2 filled to 54.0%. Threshold
+swaps keep a cell's footprint, so they come first; sizing, repair and hold
+buffers add area, and each 1% of added cell area raises the utilization by
+about half a point, which the tile floorplan check bounds.
+
+Power, IR drop and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 drew 16.24 mW at the sustained workload (eight tiles of 1.52 mW
+and 4.04 mW in the top), of which leakage at TT was 0.03 mW. Dynamic power
+scales with the clock, to 18.27 mW at 900 MHz. Moving a tenth of the cells to
+LVT adds under 0.1 mW of leakage at TT, so the budget is about 18.4 mW against
+the grade's goal of 19.5 mW, and 1.72 mW for a tile against 1.83, a margin
+of only 6% in the tile. If the block does not fit, the top's 1,202 ungated
+flip-flops and their tree are the next lever, about 1.4 mW at 900 MHz of the
+top's own 4.5 mW. A tile that does not fit gets its LVT cells with setup
+slack to spare swapped back to RVT, which cuts internal power as well as
+leakage. Static IR drop follows the current, so release 1.2's drops scale by
+1.125. Its sums at 1.25 times its power were 0.87% on ``VDD``, 0.94% on
+``VSS`` and 0.57% on ``VDD_SW``, which gives about 1.0, 1.1 and 0.7% at 1.25
+times the 900 MHz power, against 3%. The shares are judged at the
+workload's own power, as sign-off measures them: about 0.16% in the tile
+(share 0.5%) and 0.6 to 0.7% at the top (share 1.9%). The sum adds the tile's
+drop to the top's worst drop over that tile and scales both by 1.25.
+
+Faster cells also shorten the short paths, so hold at FF is repaired with a
+10 ps target at both levels, as before, for at least +5 ps at sign-off. The
+scan shift paths are timed at 100 MHz and the clock gate enables in every
+mode at both grades.
+
+Output drop mask
+----------------
+
+A failed egress line card, or an output of the crossbar taken out of service,
+keeps its place in the matching: the output is requested, granted and cleared
+from the residue as before, so multicast cells that list it still retire, and
+only its crossbar select goes out as all zeros. The register view is in the
+interface document (``OUT_DROP_LO``, ``OUT_DROP_HI``). Release 1.2 added the
+mask as a functional ECO on the routed release 1.1 top (run r21). From release
+2.0 it is part of the RTL and goes through the normal flow.
 
 .. list-table::
    :header-rows: 1
@@ -634,12 +861,12 @@ RTL change
 
    * - module
      - registers
-     - change
+     - function
    * - ``mcs_ahb_regs``
      - ``out_drop_lo_q[31:0]``, ``out_drop_hi_q[31:0]``
      - written from ``HWDATA`` in a write's data phase to word 6 or 7, read
        back on ``HRDATA``, reset 0; each half behind its own clock gate,
-       open for a write to it or reset
+       open for a write to it or in reset
    * - ``mcs_select``
      - ``drop_applied[63:0]``
      - loaded from the two registers at the end of phase 0 of every slot that
@@ -659,148 +886,13 @@ value is what the registers held in phase 0 of slot s. This is the rule of
 from the value that the next slot's phase 0 will see. A write in any phase of
 slot s therefore first applies to the selects of slot s+1. The first slot
 after reset sees no load, since ``xbar_valid`` is low in its phase 0, and uses
-the reset value 0, which is also what the registers hold then. A mask of 0
-leaves every select as in release 1.1.
+the reset value 0, which is also what the registers held then. A mask of 0
+leaves every select as without the mask.
 
-Estimated size
-~~~~~~~~~~~~~~
+The ``HWDATA`` paths into the drop registers and the paths from them to
+``HRDATA`` have the AHB-Lite budget of the Speed grades section. The
+applied mask's 64 flip-flops and the two drop registers' 32 each sit behind
+their gates, whose test enable is ``scan_en``. The 128 flip-flops are scan
+flip-flops of the always-on domain and share the top's four chains with its
+other flip-flops, 332 on each chain, still shorter than a tile chain (559).
 
-The ECO carries whole fan-in cones, not only the difference, so the count
-follows from the patched netlist's cones of the changed registers and outputs.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20
-
-   * - cells added
-     - estimate
-   * - cones of the 224 select registers and the 32 ``HRDATA`` outputs, and
-       of the new registers and gates (patched synthesis)
-     - 717
-   * - new flip-flops
-     - 128
-   * - new clock gates, and the two leaf buffers of the gate of 64
-     - 5
-   * - input buffers of ``HWDATA[31:2]``, which nothing read before
-     - 30
-   * - buffers for start nets that gain more than four loads, and slew
-       repair of the new nets
-     - 10
-   * - hold buffers on the 64 ``HWDATA`` paths into the drop registers,
-       about 3 a path as on release 1.1's ``HWDATA[1:0]`` paths, and on
-       the scan links of the new flip-flops
-     - 200
-   * - setup repair of the new cones (about 10%)
-     - 70
-   * - total
-     - about 1,160
-
-The old cones of the same registers and outputs die and are swept, about 430
-cells with their repair buffers, so the top grows by about 730 cells. The
-sign-off goal is at most twice the estimate, 2,300 cells added.
-
-Placement
-~~~~~~~~~
-
-The new logic sits in the center column between the AHB-Lite pins on the
-north edge (x 357 to 381 um) and the select registers on the south edge
-(x 328 to 380 um, y 0.5 to 17 um). Each new cell is first put at the mean of
-the pins that it connects, which puts the drop registers and the read path by
-the AHB-Lite registers in the north of the center, the applied mask and the
-select cones by the select registers in the south, and the mask's 64 wires
-across the center between them. Legalization then moves only new cells, with
-every start cell locked, into the free sites that the removed fill leaves.
-No start cell moves.
-
-Rerouted nets
-~~~~~~~~~~~~~
-
-Only nets whose pins change lose their wires: the new nets, the D nets of the
-select registers and the inputs of the ``HRDATA`` port buffers, the outputs of
-registers and ports that now feed a new cone (such as ``u_control.phase``,
-``u_center`` grant registers, ``u_select`` index registers, the AHB-Lite
-address and control registers, ``HWDATA``), the clock nets that the new gates
-join, the ``scan_en`` nets that they use, and the two scan links that the new
-flip-flops are stitched into. The trunk and its tap nets are never joined, so
-they keep their wires. Repair may buffer and size only new cells and the nets
-that the patch loaded. Every other start cell and net is held.
-
-Frozen layout
-~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - kept
-     - exceptions and their reasons
-   * - ports, pins, pin order, outline
-     - none
-   * - placement
-     - the old cones' cells, which the ECO sweeps; no start cell moves. The
-       fill is taken out and placed again after the new cells, as in every
-       final stage.
-   * - clock tree
-     - the three new gates, the two buffers of the 64-flip-flop gate and
-       the 128 new sinks. The tree net that the gates join
-       (``clknet_0_clock_registers_center_east``) gains three loads and is
-       routed again, which moves its leaves' arrival by a few picoseconds.
-   * - power grid layers V7, M8, V8, M9
-     - none. M7 holds grid straps as well as signal wires, so it is not in
-       the kept layers, but the stage changes only signal nets.
-   * - scan chains
-     - the top chain on port 34, which takes the 128 new flip-flops between
-       two of its links
-
-New paths and budgets
-~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - path
-     - setup budget at SS
-     - hold at FF
-   * - ``HWDATA`` pin, 560 ps outside, to the drop registers
-     - 0.59 ns inside
-     - 0 ps minimum input delay against the center leaves' late clock, so
-       each path gets about three hold buffers on its new nets
-   * - drop registers to the applied mask
-     - 1.12 ns
-     - the applied mask's clock is one buffer later than the drop
-       registers', so hold is timed and repaired on the new nets
-   * - applied mask to the select registers
-     - 1.12 ns less one buffer of clock lead
-     - as any register path
-   * - drop registers to ``HRDATA``, 560 ps outside
-     - 0.59 ns inside
-     - 0 ps minimum output delay
-   * - address, write, phase and reset registers to the gate enables
-     - 1.12 ns less the gate's own clock lead
-     - clock gating hold at the gate
-
-0.59 ns is the period less the outside delay, the setup uncertainty and about
-37 ps of clock OCV, with 5% of data OCV off the rest, as for 1.12 ns above.
-The release targets hold for the ECO'd top: no setup margin below +25 ps and
-no hold margin below +5 ps in any mode at SS and FF, at the top and in flat
-timing.
-
-Clock gates and scan
-~~~~~~~~~~~~~~~~~~~~
-
-Each gate is hung on the tree net that feeds the leaf buffers near its
-flip-flops, so it stands in for a leaf buffer and its gated clock arrives with
-the leaves. The trunk and its tap nets are not joined, because a gate there
-draws the tap net's new route out and makes every leaf behind it late (32 ps
-at FF in a trial). The two drop register gates drive their 32 flip-flops
-directly. The applied mask's gate drives 64, through two buffers of the
-leaves' kind in clusters of 32, so its flip-flops are clocked one buffer
-later than the leaves. The drop registers load only on a write, and the applied mask
-once in eight cycles. The test enable of each gate is ``scan_en``.
-
-The 128 new flip-flops are scan flip-flops of the always-on domain. Each
-module's group is stitched into the top chain whose link lies nearest to it,
-in nearest-neighbour order, so the top chain on port 34 grows from 300 to 428
-flip-flops, still shorter than a tile chain (559), and the shift takes as long
-as before.

@@ -30,3 +30,5 @@ r21,top,ECO 1 stage and sign-off in the working build,0.0410,0,0.0100,0,0,2102,1
 r22,tile,release 1.2 (clean build and release bars),0.0949,0,0.0101,,0,2101,14205,r22_release.rst
 r22,top,release 1.2: the 1.1 top rebuilt (clean build and release bars),0.0401,0,0.0108,,0,2016,17762,r22_release.rst
 r22,top,release 1.2: the top with ECO 1 (clean build and release bars),0.0410,0,0.0100,,0,2102,18396,r22_release.rst
+r23,tile,final at 1.111 ns in the working build (slack and power checks),0.0524,0,0.0091,,0,2113,14368,r23_speed_grade.rst
+r23,top,final at 1.111 ns in the working build (slack and power checks),0.0180,0,0.0129,,0,,19603,r23_speed_grade.rst
