@@ -124,6 +124,67 @@ timing:
      - 4.729 mW at 900 MHz
      - 
 
+The class table below repeats the starting point's analysis on attempt 1
+(flat ``func_900`` at SS, setup; hold at FF, scan links included). Nothing
+fails. The worst path is now an AHB-Lite write, ``HWDATA[0]`` to
+``u_control.slot_offset[11]`` (+22.1 ps), where ``u_control`` is clocked
+48 ps before the mean arrival that the port budget counts from and a hold
+buffer sits on the path. Six classes lie between +22 and +41 ps, and 107
+endpoints have less than 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup, ps (release 1.2)
+     - hold, ps
+     - worst path: cell / wire, levels (buffers), Vt R / L / SL
+   * - weight stage
+     - +47.2 (-51.8)
+     - +12.5
+     - 972 / 2, 18 (2), 9 / 10 / 1
+   * - tile tree
+     - +41.1 (-44.3)
+     - +10.3
+     - 978 / 3, 20 (5), 22 / 0 / 0
+   * - hop
+     - +33.2 (-87.2)
+     - +54.2
+     - 955 / 47, 26 (13), 3 / 25 / 0
+   * - pair merge
+     - +192.9 (passed)
+     - +17.6
+     - 791 / 23, 19 (18), 16 / 5 / 0
+   * - center merge
+     - +39.7 (-79.4)
+     - +15.2
+     - 940 / 37, 30 (17), 1 / 31 / 0
+   * - return of the won bits
+     - +36.1 (-91.7)
+     - +94.8
+     - 930 / 36, 17 (13), 7 / 12 / 0
+   * - residue clear
+     - +76.2 (-2.5)
+     - +10.6
+     - 927 / 15, 23 (8), 12 / 10 / 1
+   * - ports
+     - +22.1 (-72.0)
+     - +17.8
+     - 368 / 45, 10 (7), 3 / 8 / 0
+   * - clock gate enables
+     - +35.4 (-9.5)
+     - +33.7
+     - 345 / 1, 11 (5), 3 / 5 / 4
+   * - other (counters, ``req_ready``)
+     - +61.9 (-88.6)
+     - +9.8
+     - 961 / 1, 20 (6), 13 / 7 / 0
+
+The tile's worst tree path is still all RVT: synthesis and repair took LVT
+only where a path needed it. With the period at 1.25 ns every class gains
+exactly 139 ps. The top alone and the shift mode were not part of this
+class analysis; flat timing covers the shift mode.
+
 The tile's LVT count rose from 1.6% to 9.1% and the top's from 27.5% to
 44.5%. SLVT stayed at 1.3% of the tile and 0.0% of the top, far below 35%.
 The block's power at 900 MHz is 4.729 + 8 x 1.748 = 18.71 mW against the
