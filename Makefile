@@ -34,6 +34,7 @@ include tools/netlist_sim.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/mutants.mk
+include mk/tests.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels
@@ -60,7 +61,7 @@ ci-early: views-tile
 # The hand-off views, the IR views and their manifest follow from the signed-off layouts.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := checks equiv-top equiv-final netlist-sim clock-skew-top check-pin-order-docs check-faults netlist-sim-faults
+OWN_CHECKS := checks equiv-top equiv-final netlist-sim clock-skew-top check-pin-order-docs check-faults netlist-sim-faults test-benches
 
 signoff:
 	@failed=""; \

@@ -66,7 +66,7 @@ reason = "the slave takes no wait states and always responds OKAY, as the interf
 # Clock gates of every lane under the block and switched resets, and on the RTL the winner registers of every tile
 [[extra_bench]]
 top = "mcs_gating_tb"
-files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_gating_tb.sv"]
+files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_drop_probe.sv", "tests/gating/mcs_gating_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
 
 # Power at the sustained workload, a quarter below release 1.0's 35.4 mW

@@ -68,5 +68,5 @@ reason = "the slave takes no wait states and always responds OKAY, as the interf
 # Clock gates of every lane under the block and switched resets, and on the RTL the winner registers of every tile
 [[extra_bench]]
 top = "mcs_gating_tb"
-files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_gating_tb.sv"]
+files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_drop_probe.sv", "tests/gating/mcs_gating_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]

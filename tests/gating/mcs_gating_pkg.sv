@@ -29,7 +29,23 @@ package mcs_gating_pkg;
   int unsigned gate_edges[MAX_GATES] = '{default: 0};
   int gate_probes[MAX_GATES] = '{default: 0};
   int wrapper_probes = 0;
-  int top_gate_probes = 0;
+
+  // The top's own gates: the two drop register gates and the applied mask's gate
+  localparam int TOP_GATES = 3;
+  localparam int TOP_DROP_LO = 0;
+  localparam int TOP_DROP_HI = 1;
+  localparam int TOP_APPLIED = 2;
+  int unsigned top_gate_edges[TOP_GATES] = '{default: 0};
+  int top_gate_probes[TOP_GATES] = '{default: 0};
+  int top_wrapper_probes = 0;
+
+  // Applied drop mask check, one probe in the select
+  int drop_probes = 0;
+  longint drop_edges_checked = 0;
+  longint drop_loads_checked = 0;
+  longint drop_load_moves = 0;
+  longint drop_reset_checks = 0;
+  longint drop_reset_clears = 0;
 
   // Winner register check, one probe per loop port
   int winner_probes[MAX_TILES] = '{default: 0};
@@ -72,9 +88,27 @@ package mcs_gating_pkg;
     return tile < 0 ? 0 : tile;
   endfunction
 
-  // Tell the top's own gates, which the design's testbench judges by their registers' outcome
+  // Tell the top's own gates from the tiles'
   function automatic bit outside_tiles(string path);
     return !contains(path, "u_tile") && (contains(path, "u_ahb_regs") || contains(path, "u_select"));
+  endfunction
+
+  function automatic int top_gate_of(string path);
+    if (contains(path, "u_drop_lo_gate"))
+      return TOP_DROP_LO;
+    if (contains(path, "u_drop_hi_gate"))
+      return TOP_DROP_HI;
+    if (contains(path, "u_applied_gate"))
+      return TOP_APPLIED;
+    return -1;
+  endfunction
+
+  function automatic string top_gate_name(int gate);
+    case (gate)
+      TOP_DROP_LO: return "OUT_DROP_LO gate";
+      TOP_DROP_HI: return "OUT_DROP_HI gate";
+      default:     return "applied drop mask gate";
+    endcase
   endfunction
 
   // Number the gates of tile t from 93t

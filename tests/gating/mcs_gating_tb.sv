@@ -34,7 +34,20 @@ module mcs_gating_tb;
   localparam int RESTART_MIN_SLOTS = 32;
   localparam int RESTART_SLOTS = 300;
 
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_PWR_CTRL = 12'h008;
+  localparam logic [11:0] ADDR_PWR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_SLOT_COUNT = 12'h010;
+  localparam logic [11:0] ADDR_OUT_DROP_LO = 12'h018;
+  localparam logic [11:0] ADDR_OUT_DROP_HI = 12'h01C;
+  localparam logic [11:0] ADDR_UNLISTED = 12'h020;
+
+  // The top stays in reset for 3 cycles after rst_n rises: the synchronizer and the reset registers
+  localparam int TOP_RESET_TAIL = 3;
+
+  // Batches of drop register sequences, and the most batches to cover every phase
+  localparam int DROP_BATCH = 60;
+  localparam int DROP_BATCHES = 20;
 
   typedef logic [OUTPUTS-1:0] mask_t;
 
@@ -152,6 +165,16 @@ module mcs_gating_tb;
     .GCLK(gated_clk)
   );
 
+`ifndef GATING_TILE
+  bind mcs_select mcs_drop_probe u_drop_probe (
+    .sclk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .held(drop_applied),
+    .offered(out_drop)
+  );
+`endif
+
   bind mcs_loop_port mcs_winner_probe u_winner_probe (
     .sclk(sclk),
     .rst_n(rst_n),
@@ -262,6 +285,47 @@ module mcs_gating_tb;
   longint restart_checks[GATES];
   longint pending_checks[GATES];
   bit hierarchy;
+
+`ifndef GATING_TILE
+  // AHB-Lite transfers, one a cycle
+  // OTHER is another slave's address phase, and HOLD an address phase to this slave held off by the
+  // other slave's low HREADY, so a HOLD follows an OTHER.
+  typedef enum int {AHB_NONE, AHB_WRITE, AHB_READ, AHB_IDLE, AHB_BUSY, AHB_OTHER, AHB_HOLD} ahb_kind_t;
+  typedef struct {
+    ahb_kind_t kind;
+    logic [11:0] address;
+    logic [31:0] data;
+  } ahb_item_t;
+
+  localparam ahb_item_t AHB_NOTHING = '{AHB_NONE, 12'h000, 32'h0};
+
+  bit [63:0] bus_rng_state;
+  ahb_item_t ahb_queue[$];
+  ahb_item_t ahb_address;
+  ahb_item_t ahb_data;
+  ahb_item_t ahb_prior;
+  bit ahb_taken;
+
+  // Top reset: 2 in reset, 1 in the cycle whose edge the reset has not reached yet, 0 out of reset
+  int release_edges;
+  int top_reset_state;
+
+  // Drop registers as written, and the top's gate checks
+  logic [31:0] drop_model[2];
+  int unsigned top_gate_seen[TOP_GATES];
+  longint top_open_checks[TOP_GATES];
+  longint top_scan_checks[TOP_GATES];
+  longint top_phase_open_checks[TOP_GATES];
+  longint top_phase_shut_checks[TOP_GATES];
+  longint drop_other_write_checks[2];
+  longint drop_read_checks[2];
+  longint drop_held_off_checks[2];
+  int drop_write_phases[2][8];
+  longint drop_writes;
+  longint drop_readback_checks;
+  longint first_cycle_accesses;
+  longint applied_first_slot_checks;
+`endif
 
   // Count rising edges for the messages
   always @(posedge sclk) begin
@@ -376,6 +440,152 @@ module mcs_gating_tb;
     end
   endfunction
 
+`ifndef GATING_TILE
+  function automatic bit [31:0] bus_rand32();
+    bus_rng_state ^= bus_rng_state << 13;
+    bus_rng_state ^= bus_rng_state >> 7;
+    bus_rng_state ^= bus_rng_state << 17;
+    return bus_rng_state[63:32] ^ bus_rng_state[31:0];
+  endfunction
+
+  function automatic int bus_rand_below(int limit);
+    return int'(bus_rand32() % 32'(limit));
+  endfunction
+
+  // Drop register of a word address: 0 for OUT_DROP_LO, 1 for OUT_DROP_HI, else -1
+  function automatic int drop_register(logic [11:0] address);
+    if (address[11:2] == ADDR_OUT_DROP_LO[11:2])
+      return 0;
+    if (address[11:2] == ADDR_OUT_DROP_HI[11:2])
+      return 1;
+    return -1;
+  endfunction
+
+  function automatic bit writes_drop(ahb_item_t item, int register);
+    return item.kind == AHB_WRITE && drop_register(item.address) == register;
+  endfunction
+
+  function automatic bit reads_drop(ahb_item_t item, int register);
+    return item.kind == AHB_READ && drop_register(item.address) == register;
+  endfunction
+
+  // An address phase to the register that the slave must not take
+  function automatic bit refused_drop(ahb_item_t item, int register);
+    return item.kind inside {AHB_IDLE, AHB_BUSY, AHB_OTHER, AHB_HOLD} && drop_register(item.address) == register;
+  endfunction
+
+  function automatic string phase_label();
+    return phase < 0 ? "the first slot after reset" : $sformatf("phase %0d", phase);
+  endfunction
+
+  // Judge the top's gates at the edge just passed
+  // A drop register gate opens exactly in the data phase of a write to its register, and the applied
+  // mask's gate in phase 0 of a slot that follows a complete slot; both open in every cycle of the
+  // top's reset and with scan_en.
+  function automatic void check_top_gates();
+    for (int gate = 0; gate < TOP_GATES; gate++) begin
+      int unsigned passed = top_gate_edges[gate] - top_gate_seen[gate];
+      bit expected;
+      top_gate_seen[gate] = top_gate_edges[gate];
+
+      // Open in reset
+      if (top_reset_state == 1)
+        continue;
+      if (top_reset_state == 2) begin
+        top_open_checks[gate]++;
+        if (passed != 1)
+          fail($sformatf("%s passed %0d clock edges in a cycle while the top is in reset", top_gate_name(gate),
+                         passed));
+        continue;
+      end
+
+      // Open with scan_en
+      if (scan_en) begin
+        top_scan_checks[gate]++;
+        if (passed != 1)
+          fail($sformatf("%s passed %0d clock edges in a cycle with scan_en high", top_gate_name(gate), passed));
+        continue;
+      end
+
+      // Open exactly for a write or a load
+      if (gate == TOP_APPLIED) begin
+        expected = phase == 0;
+        if (release_edges == TOP_RESET_TAIL + 1)
+          applied_first_slot_checks++;
+      end else begin
+        expected = writes_drop(ahb_data, gate);
+        if (!expected && writes_drop(ahb_data, 1 - gate))
+          drop_other_write_checks[gate]++;
+        if (!expected && reads_drop(ahb_data, gate))
+          drop_read_checks[gate]++;
+        if (!expected && refused_drop(ahb_prior, gate))
+          drop_held_off_checks[gate]++;
+      end
+      if (expected) begin
+        top_phase_open_checks[gate]++;
+        if (passed != 1)
+          fail($sformatf("%s passed %0d clock edges in %s where it must open", top_gate_name(gate), passed,
+                         phase_label()));
+      end else begin
+        top_phase_shut_checks[gate]++;
+        if (passed != 0)
+          fail($sformatf("%s passed %0d clock edges in %s where it must stay shut%s", top_gate_name(gate),
+                         passed, phase_label(), ahb_data.kind == AHB_NONE ? "" :
+                         $sformatf(", data phase of %s to 0x%h", ahb_data.kind.name(), ahb_data.address)));
+      end
+    end
+  endfunction
+
+  // Follow the drop registers over the edge just passed, and check a read in the coming data phase
+  function automatic void follow_drop_registers();
+    int register;
+    if (top_reset_state == 2) begin
+      drop_model[0] = '0;
+      drop_model[1] = '0;
+    end else if (ahb_data.kind == AHB_WRITE && drop_register(ahb_data.address) >= 0) begin
+      register = drop_register(ahb_data.address);
+      drop_model[register] = ahb_data.data;
+      drop_writes++;
+      if (phase >= 0)
+        drop_write_phases[register][phase]++;
+    end else if (scan_en) begin
+      drop_model[0] = HWDATA;
+      drop_model[1] = HWDATA;
+    end
+
+    // Take the address phase of the cycle just ended
+    ahb_taken = ahb_address.kind inside {AHB_WRITE, AHB_READ} && top_reset_state != 2;
+    if (ahb_taken && release_edges == TOP_RESET_TAIL + 1)
+      first_cycle_accesses++;
+    register = drop_register(ahb_address.address);
+    if (ahb_taken && ahb_address.kind == AHB_READ && register >= 0) begin
+      drop_readback_checks++;
+      if (HRDATA !== drop_model[register])
+        fail($sformatf("read of 0x%h returned %h where %h was written", ahb_address.address, HRDATA,
+                       drop_model[register]));
+    end
+  endfunction
+
+  // Drive the data phase of the last address phase, then the next address phase
+  // HWDATA carries noise outside a write's data phase, so a gate that opens then shows in the registers.
+  function automatic void drive_bus();
+    ahb_prior = ahb_address;
+    ahb_data = ahb_taken ? ahb_address : AHB_NOTHING;
+    HWDATA = ahb_data.kind == AHB_WRITE ? ahb_data.data : bus_rand32();
+    if (ahb_queue.size() > 0 && rst_n && release_edges >= TOP_RESET_TAIL)
+      ahb_address = ahb_queue.pop_front();
+    else
+      ahb_address = AHB_NOTHING;
+    HSEL = ahb_address.kind inside {AHB_WRITE, AHB_READ, AHB_IDLE, AHB_BUSY, AHB_HOLD};
+    HTRANS = ahb_address.kind == AHB_BUSY ? 2'b01 :
+             ahb_address.kind inside {AHB_WRITE, AHB_READ, AHB_OTHER, AHB_HOLD} ? 2'b10 : 2'b00;
+    HWRITE = !(ahb_address.kind inside {AHB_NONE, AHB_READ});
+    HADDR = ahb_address.address;
+    HSIZE = 3'b010;
+    HREADY = ahb_address.kind != AHB_HOLD;
+  endfunction
+`endif
+
   // Apply a complete grant return to the lane's head cell
   function automatic void take_return(int lane);
     mask_t bits = rx_bits[lane];
@@ -455,6 +665,15 @@ module mcs_gating_tb;
       reset_edges = 0;
 
     check_gates();
+`ifndef GATING_TILE
+    if (!rst_n)
+      release_edges = 0;
+    else if (release_edges < 1000)
+      release_edges++;
+    top_reset_state = !rst_n ? (reset_edges >= 2 ? 2 : 1) : release_edges <= TOP_RESET_TAIL ? 2 : 0;
+    check_top_gates();
+    follow_drop_registers();
+`endif
     follow_restarts(dropped);
 
     // Follow the slot phase
@@ -544,6 +763,8 @@ module mcs_gating_tb;
     slot_offset = 6'(slot_index < 0 ? 0 : slot_index);
     down_won = (phase >= 3 && phase <= 6) ? up_valid_before : '0;
     up_valid_before = up_valid;
+`else
+    drive_bus();
 `endif
 
     if (restart_enable)
@@ -683,17 +904,91 @@ module mcs_gating_tb;
   endtask
 
 `ifndef GATING_TILE
+  // Wait until every queued transfer has ended its data phase
+  task automatic ahb_wait();
+    while (ahb_queue.size() > 0 || ahb_address.kind != AHB_NONE || ahb_data.kind != AHB_NONE)
+      tick();
+  endtask
+
+  function automatic void queue_transfer(ahb_kind_t kind, logic [11:0] address, logic [31:0] data = '0);
+    ahb_queue.push_back('{kind, address, data});
+  endfunction
+
   task automatic ahb_write(logic [11:0] address, logic [31:0] value);
-    HSEL = 1'b1;
-    HTRANS = 2'b10;
-    HWRITE = 1'b1;
-    HADDR = address;
-    tick();
-    HSEL = 1'b0;
-    HTRANS = 2'b00;
-    HWRITE = 1'b0;
-    HWDATA = value;
-    tick();
+    queue_transfer(AHB_WRITE, address, value);
+    ahb_wait();
+  endtask
+
+  function automatic logic [31:0] drop_value();
+    case (bus_rand_below(6))
+      0:       return '0;
+      1:       return '1;
+      2:       return 32'(1) << bus_rand_below(32);
+      3:       return bus_rand32() & bus_rand32();
+      default: return bus_rand32();
+    endcase
+  endfunction
+
+  // Queue one short sequence of transfers around a drop register
+  function automatic void queue_drop_sequence();
+    logic [11:0] own = bus_rand_below(2) == 0 ? ADDR_OUT_DROP_LO : ADDR_OUT_DROP_HI;
+    logic [11:0] other = own == ADDR_OUT_DROP_LO ? ADDR_OUT_DROP_HI : ADDR_OUT_DROP_LO;
+    case (bus_rand_below(10))
+      0, 1: queue_transfer(AHB_WRITE, own, drop_value());
+      2: begin
+        queue_transfer(AHB_WRITE, own, drop_value());
+        queue_transfer(AHB_WRITE, other, drop_value());
+      end
+      3: begin
+        queue_transfer(AHB_WRITE, own, drop_value());
+        queue_transfer(AHB_READ, own);
+      end
+      4: queue_transfer(AHB_READ, own);
+      5: begin
+        case (bus_rand_below(4))
+          0:       queue_transfer(AHB_WRITE, ADDR_CTRL, 32'h1);
+          1:       queue_transfer(AHB_WRITE, ADDR_SLOT_COUNT, bus_rand32());
+          2:       queue_transfer(AHB_WRITE, ADDR_UNLISTED, bus_rand32());
+          default: queue_transfer(AHB_READ, ADDR_PWR_STATUS);
+        endcase
+      end
+      6: queue_transfer(bus_rand_below(2) == 0 ? AHB_IDLE : AHB_BUSY, own);
+      7: begin
+        queue_transfer(AHB_OTHER, own);
+        for (int k = bus_rand_below(3); k >= 0; k--)
+          queue_transfer(AHB_HOLD, own);
+        queue_transfer(AHB_WRITE, own, drop_value());
+      end
+      default: begin
+        for (int k = bus_rand_below(7); k >= 0; k--)
+          queue_transfer(AHB_NONE, 12'h000);
+      end
+    endcase
+  endfunction
+
+  function automatic bit drop_phases_covered();
+    for (int register = 0; register < 2; register++)
+      for (int slot_phase = 0; slot_phase < 8; slot_phase++)
+        if (drop_write_phases[register][slot_phase] == 0)
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Write, read and hold off the drop registers under traffic, until each is written in every phase
+  task automatic drop_round();
+    int batches = 0;
+    load_traffic(3);
+    while (batches < DROP_BATCHES && (batches < 2 || !drop_phases_covered())) begin
+      for (int k = 0; k < DROP_BATCH; k++)
+        queue_drop_sequence();
+      ahb_wait();
+      batches++;
+    end
+    queue_transfer(AHB_READ, ADDR_OUT_DROP_LO);
+    queue_transfer(AHB_READ, ADDR_OUT_DROP_HI);
+    ahb_wait();
+    wait_drained();
+    slots(2);
   endtask
 
   // Power-up sequence of tiles 4 to 7
@@ -723,6 +1018,9 @@ module mcs_gating_tb;
 
   // Block reset at its minimum length, then wait for the first slot
   task automatic block_reset();
+`ifndef GATING_TILE
+    ahb_wait();
+`endif
     traffic_hold = 1'b1;
     rst_n = 1'b0;
     for (int tile = 0; tile < TILES; tile++)
@@ -745,8 +1043,15 @@ module mcs_gating_tb;
       switched_hold[tile] = 1'b1;
       switched_check[tile] = 1'b1;
     end
+
+    // Write and read the drop registers from the first cycle out of reset
+    queue_transfer(AHB_READ, ADDR_OUT_DROP_LO);
+    queue_transfer(AHB_WRITE, ADDR_OUT_DROP_LO, drop_value() | 32'h1);
+    queue_transfer(AHB_READ, ADDR_OUT_DROP_HI);
+    queue_transfer(AHB_READ, ADDR_OUT_DROP_LO);
     while (phase < 0)
       tick();
+    ahb_wait();
     power_up();
 `endif
     while (gnt_restart != '0)
@@ -885,8 +1190,11 @@ module mcs_gating_tb;
     for (int gate = 0; gate < MAX_GATES; gate++)
       if (gate_probes[gate] != (gate < GATES ? 1 : 0))
         fail($sformatf("%s has %0d probes", gate_name(gate), gate_probes[gate]));
-    if (top_gate_probes > 0)
-      $display("NOTE %0d clock gates of the top's own registers are not judged here", top_gate_probes);
+`ifndef GATING_TILE
+    for (int gate = 0; gate < TOP_GATES; gate++)
+      if (top_gate_probes[gate] != 1)
+        fail($sformatf("%s has %0d probes", top_gate_name(gate), top_gate_probes[gate]));
+`endif
     hierarchy = wrapper_probes > 0;
     if (hierarchy) begin
       if (wrapper_probes != GATES)
@@ -894,6 +1202,12 @@ module mcs_gating_tb;
       for (int tile = 0; tile < MAX_TILES; tile++)
         if (winner_probes[tile] != (tile < TILES ? 1 : 0))
           fail($sformatf("tile %0d has %0d winner register probes", tile, winner_probes[tile]));
+`ifndef GATING_TILE
+      if (top_wrapper_probes != TOP_GATES)
+        fail($sformatf("%0d clock gate wrappers for the top's %0d gates", top_wrapper_probes, TOP_GATES));
+      if (drop_probes != 1)
+        fail($sformatf("the select has %0d applied drop mask probes", drop_probes));
+`endif
     end else begin
       $display("NOTE the design is a flattened netlist, so the winner registers have no names and are not checked in this build");
     end
@@ -941,6 +1255,54 @@ module mcs_gating_tb;
           fail($sformatf("tile %0d: no ingress gate was judged in a cycle with req_restart high", tile));
       end
     end
+
+`ifndef GATING_TILE
+    // Every top gate in every state, and the drop registers in every phase
+    for (int gate = 0; gate < TOP_GATES; gate++) begin
+      if (top_open_checks[gate] == 0)
+        fail($sformatf("%s was never checked in reset", top_gate_name(gate)));
+      if (top_scan_checks[gate] == 0)
+        fail($sformatf("%s was never checked with scan_en high", top_gate_name(gate)));
+      if (top_phase_open_checks[gate] == 0)
+        fail($sformatf("%s was never required to open outside reset", top_gate_name(gate)));
+      if (top_phase_shut_checks[gate] == 0)
+        fail($sformatf("%s was never required to stay shut", top_gate_name(gate)));
+      $display("%s: gate-edges checked %0d in reset, %0d with scan_en, %0d open and %0d shut", top_gate_name(gate),
+               top_open_checks[gate], top_scan_checks[gate], top_phase_open_checks[gate],
+               top_phase_shut_checks[gate]);
+    end
+    for (int register = 0; register < 2; register++) begin
+      if (drop_other_write_checks[register] == 0)
+        fail($sformatf("%s was never judged in a write to the other drop register", top_gate_name(register)));
+      if (drop_read_checks[register] == 0)
+        fail($sformatf("%s was never judged in a read of its register", top_gate_name(register)));
+      if (drop_held_off_checks[register] == 0)
+        fail($sformatf("%s was never judged after an address phase that the slave must not take",
+                       top_gate_name(register)));
+      for (int slot_phase = 0; slot_phase < 8; slot_phase++)
+        if (drop_write_phases[register][slot_phase] == 0)
+          fail($sformatf("%s was never written in phase %0d", top_gate_name(register), slot_phase));
+      $display("%s: shut in %0d writes of the other register, %0d reads and %0d cycles after a refused address phase",
+               top_gate_name(register), drop_other_write_checks[register], drop_read_checks[register],
+               drop_held_off_checks[register]);
+    end
+    if (applied_first_slot_checks == 0)
+      fail("the applied drop mask gate was never judged in phase 0 of the first slot after reset");
+    if (first_cycle_accesses == 0)
+      fail("no drop register access in the first cycle after a reset");
+    if (drop_readback_checks == 0)
+      fail("no drop register was read back");
+    $display("drop registers: %0d writes, %0d reads checked, %0d accesses in the first cycle after reset",
+             drop_writes, drop_readback_checks, first_cycle_accesses);
+    if (hierarchy) begin
+      if (drop_reset_clears == 0)
+        fail("no reset found a nonzero applied drop mask to clear");
+      if (drop_load_moves == 0)
+        fail("the applied drop mask never loaded a new value");
+      $display("applied drop mask: checked at %0d edges, %0d loads (%0d with a new value), %0d reset edges (%0d clearing a nonzero mask)",
+               drop_edges_checked, drop_loads_checked, drop_load_moves, drop_reset_checks, drop_reset_clears);
+    end
+`endif
 
     // Sum the checks by kind of gate
     for (int kind = GATE_RESIDUE; kind <= GATE_KEY; kind++) begin
@@ -1022,6 +1384,36 @@ module mcs_gating_tb;
       restart_pending[lane] = 1'b0;
       junk_beats[lane] = 0;
     end
+`ifndef GATING_TILE
+    bus_rng_state = 64'h6A09E667F3BCC908 ^ (64'(seed) * 64'hBF58476D1CE4E5B9);
+    void'(bus_rand32());
+    ahb_address = AHB_NOTHING;
+    ahb_data = AHB_NOTHING;
+    ahb_prior = AHB_NOTHING;
+    ahb_taken = 1'b0;
+    release_edges = 1000;
+    top_reset_state = 0;
+    drop_model[0] = '0;
+    drop_model[1] = '0;
+    drop_writes = 0;
+    drop_readback_checks = 0;
+    first_cycle_accesses = 0;
+    applied_first_slot_checks = 0;
+    for (int gate = 0; gate < TOP_GATES; gate++) begin
+      top_gate_seen[gate] = top_gate_edges[gate];
+      top_open_checks[gate] = 0;
+      top_scan_checks[gate] = 0;
+      top_phase_open_checks[gate] = 0;
+      top_phase_shut_checks[gate] = 0;
+    end
+    for (int register = 0; register < 2; register++) begin
+      drop_other_write_checks[register] = 0;
+      drop_read_checks[register] = 0;
+      drop_held_off_checks[register] = 0;
+      for (int slot_phase = 0; slot_phase < 8; slot_phase++)
+        drop_write_phases[register][slot_phase] = 0;
+    end
+`endif
     for (int gate = 0; gate < GATES; gate++) begin
       gate_seen[gate] = gate_edges[gate];
       open_checks[gate] = 0;
@@ -1083,14 +1475,24 @@ module mcs_gating_tb;
     every_lane_round();
     $display("edge %0d: a cell on every lane done", edge_number);
 
-    // Run contended traffic and reset in the middle of it
+    // Run contended traffic and reset in the middle of it, with a drop mask applied
     load_traffic(4);
+`ifndef GATING_TILE
+    ahb_write(ADDR_OUT_DROP_LO, drop_value() | 32'h8000_0001);
+    ahb_write(ADDR_OUT_DROP_HI, drop_value() | 32'h8000_0001);
+`endif
     slots(4);
     $display("edge %0d: block reset under traffic", edge_number);
     block_reset();
     load_traffic(2);
     wait_drained();
     $display("edge %0d: contended traffic drained", edge_number);
+
+`ifndef GATING_TILE
+    // Write the drop registers under traffic
+    drop_round();
+    $display("edge %0d: drop register round done, %0d writes", edge_number, drop_writes);
+`endif
 
     // Restart line cards under traffic
     restart_round();
