@@ -12,18 +12,18 @@ SIM_FILES := $(TB_MODEL_FILES) $(RTL_FILES) $(TB_FILES)
 
 # Runs, one a plusargs entry; the period goes last
 BENCH_RUNS := workload sw_off random1 random2 random3 fair resets1 resets2 resets3 clamp1 clamp2 regs
-BENCH_ARGS_workload := +test=workload
-BENCH_ARGS_sw_off := +test=sw_off
+BENCH_ARGS_workload := +test=workload +drop
+BENCH_ARGS_sw_off := +test=sw_off +drop
 BENCH_ARGS_random1 := +test=random +seed=1
-BENCH_ARGS_random2 := +test=random +seed=2
-BENCH_ARGS_random3 := +test=random +seed=3
+BENCH_ARGS_random2 := +test=random +seed=2 +drop
+BENCH_ARGS_random3 := +test=random +seed=3 +drop
 BENCH_ARGS_fair := +test=fair +seed=4
-BENCH_ARGS_resets1 := +test=resets +seed=5
+BENCH_ARGS_resets1 := +test=resets +seed=5 +drop
 BENCH_ARGS_resets2 := +test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6
-BENCH_ARGS_resets3 := +test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+7
-BENCH_ARGS_clamp1 := +test=clamp +seed=7
+BENCH_ARGS_resets3 := +test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+7 +drop
+BENCH_ARGS_clamp1 := +test=clamp +seed=7 +drop
 BENCH_ARGS_clamp2 := +test=clamp +seed=9
-BENCH_ARGS_regs := +test=regs +seed=8
+BENCH_ARGS_regs := +test=regs +seed=8 +drop
 BENCH_PERIOD := +period_ns=1.25
 
 VERILATOR_BENCH := $(SIM_BUILD)/verilator/mcs_tb
