@@ -138,8 +138,11 @@ fault-scan-tile: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_SW_OFF)
 	$(call netlist_sim_run,$@,SCAN,fail,$(POPPY) sim $(CELL_MODELS) $(FAULT_DIR)/mcs_tile_scan.v $(TOP_SW_OFF) $(TILE_OFF) \
 	  $(SCAN_BENCH) --top mcs_scan_tb $(POPPY_NETLIST_FLAGS) $(SCAN_PLUSARGS) +scan_clamp=1)
 
+# Break the reset of the select registers, the second reset branch of mcs_select. The first is the
+# applied drop mask's, whose missing reset shows at no output, since the first slot after a reset
+# grants nothing and the mask loads before the next.
 fault-reset-rtl: $(CELL_MODELS) $(NETLIST_SIM_RTL)
-	python3 tests/faults/drop_register_reset.py rtl $(FAULT_DIR)/rtl_select mcs_select
+	python3 tests/faults/drop_register_reset.py rtl $(FAULT_DIR)/rtl_select mcs_select "if (!rst_n) begin" 2
 	$(call netlist_sim_run,$@,RESET,fail,$(POPPY) sim $(CELL_MODELS) $(FAULT_DIR)/rtl_select/mcs_pkg.sv \
 	  $(filter-out %/mcs_pkg.sv,$(addprefix $(FAULT_DIR)/rtl_select/,$(notdir $(NETLIST_SIM_RTL)))) \
 	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS))
