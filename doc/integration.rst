@@ -8,7 +8,7 @@ tile ``mcs_tile`` in one row, four on each side of a center that holds the
 merge, the AHB-Lite registers and the crossbar selects. The top and tiles 0
 to 3 run on ``VDD``. Tiles 4 to 7 (lanes 32 to 63) run on ``VDD_SW``, which
 the board turns off in 32-port systems. The block runs on one clock,
-``sclk``, at 800 MHz in operation and 100 MHz in scan shift.
+``sclk``, at 800 or 900 MHz (the two speed grades) in operation and 100 MHz in scan shift.
 
 What is seen at the ports and registers is given in the Muskingum-MCS
 interface, and the structure behind it in the Muskingum-MCS specification.
@@ -261,23 +261,24 @@ switched tile has a bump of its own, and the other north-row bumps there are
    * - tile
      - center x
      - ``VDD_SW`` bump
-     - drop of tile and top at 1.25 times the workload's power (estimate)
+     - drop of tile and top at 1.25 times the workload's power at 900 MHz
+       (estimate, release 2.0)
    * - ``u_tile4``
      - 421.88
      - N8 at 430.752
-     - 0.49%
+     - 0.55%
    * - ``u_tile5``
      - 504.39
      - N9 at 480.752
-     - 0.57%
+     - 0.64%
    * - ``u_tile6``
      - 586.90
      - N11 at 580.752
-     - 0.48%
+     - 0.54%
    * - ``u_tile7``
      - 669.41
      - N13 at 680.752
-     - 0.51%
+     - 0.57%
 
 The IR analysis assumes a landing pad 16 um square centered on each bump,
 which contacts every M9 strap of the bump's own net that lies wholly under
@@ -334,7 +335,7 @@ reset. A 32-port system needs nothing more and leaves ``VDD_SW`` off.
 
 ``PWR_CTRL.CLAMP`` (bit 0) and ``PWR_CTRL.SW_RESET`` (bit 1) are applied at
 the next slot boundary, and ``PWR_STATUS`` shows the values in use in the
-current slot. A slot is 8 cycles (10 ns at 800 MHz).
+current slot. A slot is 8 cycles (10 ns at 800 MHz, 8.89 ns at 900 MHz).
 
 .. list-table:: Power-up of tiles 4 to 7
    :header-rows: 1
@@ -616,7 +617,7 @@ it is asserted asynchronously. No scan capture mode is constrained.
 
 Every budget counts from the mean clock arrival at the block's registers.
 In the hand-off copies this is the clock pin of one register near the mean,
-given as ``-reference_pin`` (``u_pair3.choice_store_q[53]$_DFFE_PP_/CLK`` in
+given as ``-reference_pin`` (``u_pair3.choice_store_q[44]$_DFFE_PP_/CLK`` in
 every mode of the top). An input may arrive at the port at most the budget
 after that arrival, and an output leaves you the budget before the next
 edge there. In ``shift`` each budget is 50% of the 10 ns period. Every
@@ -657,9 +658,11 @@ functional period, and ``scan_mode`` and
 ``scan_out[31:16]`` through combinational arcs of the clamps. Hold all
 three by case analysis in your own modes, as the block's files do.
 
-The top's view gives these port figures from the edge at the ``sclk`` pin,
-at 20 ps of clock and data slew and the loads above. They include the
-block's insertion delay.
+The top's view of release 1.2 gave these port figures from the edge at the
+``sclk`` pin, at 20 ps of clock and data slew and the loads above. They
+include the block's insertion delay. They have not been read again from
+release 2.0's views, whose cells on these paths are faster, so take them as
+a guide and read the delivered Liberty for your own timing.
 
 .. list-table:: Port timing in the top's view, in ps
    :header-rows: 1

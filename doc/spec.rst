@@ -837,7 +837,8 @@ leakage. Static IR drop follows the current, so release 1.2's drops scale by
 times the 900 MHz power, against 3%. The shares are judged at the
 workload's own power, as sign-off measures them: about 0.16% in the tile
 (share 0.5%) and 0.6 to 0.7% at the top (share 1.9%). The sum adds the tile's
-drop to the top's worst drop over that tile and scales both by 1.25.
+drop to the top's worst drop on the rail (on ``VDD_SW``, over each switched
+tile) and scales both by 1.25.
 
 Faster cells also shorten the short paths, so hold at FF is repaired with a
 10 ps target at both levels, as before, for at least +5 ps at sign-off. The

@@ -1,6 +1,44 @@
 DRC draws of the release GDS
 ============================
 
+Release 2.0
+-----------
+
+The draws below read the GDS of release 2.0 (run r24; tile digest
+``0232eecd...``, top ``2617171b...``). The first row of each level is the
+sign-off run's own draw in the clean build (``mcs_tile_900`` and
+``mcs_top_900``, whose default draw is that of the 800 MHz runs too). The
+others ran in this checkout's build of the same commit, whose GDS of both
+levels has the same digests. Every window of the tile has been read, and 334
+of the top's 648.
+
+.. code-block:: text
+
+   tile (48 windows)
+   default: 36 of 48 windows, 36 not read before, 36 in all (75.0%), 0 violations, 16250 stock markers
+   seed 2: 36 of 48 windows, 7 not read before, 43 in all (89.6%), 0 violations, 16437 stock markers
+   seed 3: 36 of 48 windows, 2 not read before, 45 in all (93.8%), 0 violations, 16267 stock markers
+   seed 4: 36 of 48 windows, 0 not read before, 45 in all (93.8%), 0 violations, 16045 stock markers
+   seed 5: 36 of 48 windows, 0 not read before, 45 in all (93.8%), 0 violations, 16186 stock markers
+   seed 6: 36 of 48 windows, 0 not read before, 45 in all (93.8%), 0 violations, 16475 stock markers
+   seed 7: 36 of 48 windows, 0 not read before, 45 in all (93.8%), 0 violations, 15993 stock markers
+   seed 8: 36 of 48 windows, 1 not read before, 46 in all (95.8%), 0 violations, 16119 stock markers
+   seed 9: 36 of 48 windows, 1 not read before, 47 in all (97.9%), 0 violations, 16009 stock markers
+   seed 10: 36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 16532 stock markers
+   seed 11: 36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 16082 stock markers
+   seed 12: 36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 16137 stock markers
+   seed 13: 36 of 48 windows, 1 not read before, 48 in all (100.0%), 0 violations, 16277 stock markers
+   seed 14: 36 of 48 windows, 0 not read before, 48 in all (100.0%), 0 violations, 16830 stock markers
+
+   top (648 windows)
+   default: 130 of 648 windows, 130 not read before, 130 in all (20.1%), 0 violations, 152480 stock markers
+   seed 2: 130 of 648 windows, 58 not read before, 188 in all (29.0%), 0 violations, 151081 stock markers
+   seed 3: 130 of 648 windows, 35 not read before, 223 in all (34.4%), 0 violations, 148098 stock markers
+   seed 4: 130 of 648 windows, 45 not read before, 268 in all (41.4%), 0 violations, 146142 stock markers
+   seed 5: 130 of 648 windows, 23 not read before, 291 in all (44.9%), 0 violations, 146936 stock markers
+   seed 6: 130 of 648 windows, 25 not read before, 316 in all (48.8%), 0 violations, 145924 stock markers
+   seed 7: 130 of 648 windows, 18 not read before, 334 in all (51.5%), 0 violations, 149308 stock markers
+
 Release 1.2
 -----------
 

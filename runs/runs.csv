@@ -32,3 +32,7 @@ r22,top,release 1.2: the 1.1 top rebuilt (clean build and release bars),0.0401,0
 r22,top,release 1.2: the top with ECO 1 (clean build and release bars),0.0410,0,0.0100,,0,2102,18396,r22_release.rst
 r23,tile,final at 1.111 ns in the working build (slack and power checks),0.0524,0,0.0091,,0,2113,14368,r23_speed_grade.rst
 r23,top,final at 1.111 ns in the working build (slack and power checks),0.0180,0,0.0129,,0,,19603,r23_speed_grade.rst
+r24,tile,release 2.0 at 900 MHz (clean build and release bars),0.0524,0,0.0091,,0,2092,14368,r24_release.rst
+r24,tile,release 2.0 at 800 MHz (clean build and release bars),0.0841,0,0.0091,,0,2092,14368,r24_release.rst
+r24,top,release 2.0 at 900 MHz (clean build and release bars),0.0180,0,0.0129,,0,2232,19603,r24_release.rst
+r24,top,release 2.0 at 800 MHz (clean build and release bars),0.1570,0,0.0129,,0,2232,19603,r24_release.rst
