@@ -478,7 +478,7 @@ phase counter and the lane's own registers, and from three inputs of the tile:
 ``rst_n`` reaches every gate, ``slot_start`` the key gate, and ``req_valid``
 and ``req_restart`` the ingress gate and, through the beat decode, the section
 gates. These are timed as clock gating setup and hold checks on the gate cell
-in every mode at SS and FF, with the input delays of the tile's ports: 600 ps
+in every mode at SS and FF, with the input delays of the tile's ports: 660 ps
 outside the tile on ``req_valid`` and ``req_restart`` at both grades, and the
 period less 650 ps on ``rst_n`` and ``slot_start`` (600 ps at 800 MHz, 461 ps
 at 900 MHz).
@@ -586,8 +586,10 @@ Timing budgets
 Speed grades section gives both grades.
 
 Tile port budgets follow from the top's. A link input has 560 ps outside the
-block and about 40 ps from the top port to the tile pin, so the tile takes
-600 ps as its outside delay, and its link outputs leave 600 ps too. The
+block, the top's port buffer (about 40 ps) and up to two hold buffers that the
+top puts ahead of the tile pin (about 30 ps each at SS), so the tile takes
+660 ps as its outside delay. Its link outputs pass only a port buffer, and a
+clamp in tiles 4 to 7, and leave 600 ps. The
 ``down_won`` and slot inputs come from registers in the band, with 600 ps of
 outside delay. The ``up_`` path is estimated at 0.96 ns
 in all, of which the hop, the pair node and the center merge after the tile
@@ -681,12 +683,15 @@ The tile keeps fixed shares of the paths that cross its edge, so that its one
 layout serves both grades at the top. Its ``up_`` outputs keep 350 ps inside
 the tile and its inputs from the top's registers (``down_won``, slot, reset,
 tile number, scan) 650 ps, so their outside delays are the period less those
-shares: 900 and 600 ps at 800 MHz, 761 and 461 ps at 900 MHz. A link pin of
-the tile has 600 ps outside at both grades (560 ps outside the block and
-about 40 ps of top wiring), which leaves 650 ps inside at 800 MHz and 511 ps
-at 900 MHz. Because the shares are fixed, a path to an ``up_`` output or from
-a top-fed input has the same slack in the tile's sign-off at both grades, so
-the 800 MHz target of at least +25 ps binds those paths at 900 MHz as well.
+shares: 900 and 600 ps at 800 MHz, 761 and 461 ps at 900 MHz. A link input
+of the tile has 660 ps outside at both grades (560 ps outside the block, the
+top's port buffer and its hold buffers), which leaves 590 ps inside at
+800 MHz and 451 ps at 900 MHz, and a link output 600 ps. Until release 2.1 the
+link inputs had 600 ps, and the first layout with spares missed flat timing
+at the top by 20 ps on them (run r25). Because the shares are fixed, a path to
+an ``up_`` output or from a top-fed input has the same slack in the tile's
+sign-off at both grades, so the 800 MHz target of at least +25 ps binds those
+paths at 900 MHz as well. The tile's layout repairs them with 30 ps in hand.
 The scan inputs are in the top-fed group although they come from block ports,
 because only flat timing sees their whole path. They are timed in the
 functional modes too (``scan_en`` is held at 0 and the scan multiplexer's
@@ -897,3 +902,386 @@ their gates, whose test enable is ``scan_en``. The 128 flip-flops are scan
 flip-flops of the always-on domain and share the top's four chains with its
 other flip-flops, 332 on each chain, still shorter than a tile chain (559).
 
+
+Spare cells
+-----------
+
+From release 2.1 both levels carry a pool of spare cells, so that a later fix
+can be made in the metal layers alone. Every cell, its place, the taps and
+the fill stay as they are, and the fix reconnects spares by new wiring. The
+pool was sized from four fixes worked through the release 2.0 layout at
+900 MHz (run r25), with room for more than one of each where the table says
+so. A fix that needs more cells than the islands within its reach hold, or a
+new register in every output, needs new base layers.
+
+Worked fixes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 30 22
+
+   * - fix
+     - logic and place
+     - spares
+     - budget at 900 MHz
+   * - ERROR response to a transfer to an unlisted address
+     - ``u_ahb_regs`` at the center's north edge: the ``HADDR`` input
+       buffers at x 355 to 357 um, ``HSEL``, ``HTRANS`` and ``HREADY`` at
+       366 to 368 um, and the ``HREADYOUT`` and ``HRESP`` buffers at 369 um,
+       which tie cells drive today. Two registers mark the first and the
+       second cycle of the response. The first loads when ``HSEL``,
+       ``HTRANS[1]``, ``HREADY`` and the reset are high and any of
+       ``HADDR[11:5]`` is high
+     - 2 SDFHx1 and 14 two-input gates: three NOR2, an inverter and two
+       NAND2 for the OR of ``HADDR[11:5]``, one OR2 joining them, four AND
+       functions for the qualifiers, an inverter from the first register's
+       QN to the second's D, and a NAND2 of both QN for ``HRESP``.
+       ``HREADYOUT`` is the first register's QN. Islands ``center_n0`` and
+       ``center_n1``, which hold 4 SDFHx1 and 44 gates, enough for two such
+       fixes when the AOI21 and OAI21 cells serve as AND functions
+     - the ``HADDR`` paths into the address register have +187 ps. The new
+       path has four gate levels (NOR2, NAND2, OR2, AND2), about 130 ps in
+       LVT with 15 um of wire, which leaves about 55 ps. Take ``HREADY``
+       ahead of its hold buffers. Hold at FF +48 ps
+   * - a term in one lane's ingress, for example a further qualifier of
+       ``req_ready``
+     - the tile: each lane's ingress registers, ``req_ready`` among them,
+       sit under the lane's link pins near the north edge. The change is
+       made in all eight lanes, and because the tile is one hard macro it
+       lands in all eight tiles
+     - one AND function and one inverter in each lane, LVT for lanes 3 to 5.
+       Island ``laneN`` under each lane holds three LVT AND functions
+       (AND2x2, AO21x2 with B tied, NAND2x2 with INVx4) and two in RVT, so
+       each lane has room for three such fixes
+     - the ``req_ready`` paths of lanes 3 to 5 have +62 to +96 ps, which
+       keeps about 30 ps after an LVT gate within 10 um. Hold at FF at
+       least +16 ps
+   * - a further term in the clamp enable of a switched tile
+     - the band under tiles 4 to 7, at each tile's clamp enable register
+       (``u_clamp_enable4`` to ``7``). The term goes ahead of that
+       register's D, so it applies at the end of phase 7 as ``CLAMP`` does,
+       and the register still drives the tile's 132 band clamps and its 152
+       strip clamps and 16 input gates as one. A term after the register
+       could change the clamps in mid-slot. The spare must be on the
+       always-on side, so a tile's own spares never serve this
+     - one AND or OR function at the register (LVT), from island
+       ``clampN``. A term that comes from the center is first loaded into
+       the island's SDFHx1, and its 280 um run to tile 7 takes the BUFx2 of
+       the band and pair islands on the way, within a whole cycle
+     - the D path of tile 7's clamp enable register has about +38 ps, so it
+       takes one LVT gate within 10 um (24 ps) and room for one fix. Tiles
+       4 to 6 have more
+   * - a register's reset value, or a term in one output's crossbar select
+     - ``u_select`` over the crossbar pins at the center's south edge, the
+       densest part of the top (57% logic within 10 um)
+     - one AND function (select term) or OR function with the inverted
+       reset (reset value 1) for each register, one inverter for the reset
+       and one BUFx2 if more than four registers change. Islands
+       ``center_s0`` and ``center_s1`` hold six OR functions (OR2x2 in RVT
+       and LVT, AO21x2 with A1 and A2 joined), so up to six registers
+     - the D paths have +348 ps and the reset +447 ps. The select register
+       to the ``xbar_`` pins (+162 ps) takes no added cell
+
+A term in every output's select (64 valid bits) is beyond the pool, as is any
+fix that needs a new register in every lane of every tile. The link inputs of
+tiles 4 to 7 pass an always-on gate (``u_clamp_req``) on paths of about
++50 ps at 900 MHz; a change there takes one LVT gate from a strip island
+within 10 um and leaves little, so the plan counts no second fix on them.
+
+Pool
+~~~~
+
+A pool is made of islands, each a compact group of spares with one kit of
+cells. Every cell is one the design already uses, in sizes that the flow
+allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 22
+
+   * - kit
+     - cells
+     - spares
+   * - full
+     - RVT: INVx2 (2), BUFx2, NAND2x1 (2), NOR2x1 (2), AND2x2, OR2x2,
+       XOR2x1, XNOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, SDFHx1. LVT:
+       INVx4, BUFx4, NAND2x2, NOR2x2, AND2x2, OR2x2, AO21x2, SDFHx1, ICGx2
+     - 25
+   * - small
+     - RVT: INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1, SDFHx1.
+       LVT: INVx4, NAND2x2, AND2x2, AO21x2
+     - 12
+   * - gates
+     - RVT: INVx2, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1. LVT:
+       INVx4, NAND2x2
+     - 9
+
+Most gates are x1 or x2, which drive a fix of 10 to 20 um. The BUFx2 and
+BUFx4 drive runs up to about 50 um, and an inverter pair serves as a buffer
+where an island's buffer is taken. An AO21 with B tied serves as an AND2,
+and with A1 and A2 joined as an OR2. A fix that needs a constant 1 takes an
+inverter whose input stays on its tie cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 14 38
+
+   * - level
+     - islands
+     - kit
+     - serves
+   * - tile
+     - ``lane0`` to ``lane7``, 4 um under the north edge, one under each
+       lane's link pins
+     - small
+     - the lane's ingress and grant decode
+   * - tile
+     - ``middle0`` to ``middle3`` at half the core's height, a quarter of
+       its width apart
+     - full
+     - the residue, count and weight registers
+   * - tile
+     - ``south0`` to ``south3`` at a sixth of the height
+     - small
+     - the tile tree and the loop bus registers
+   * - top
+     - ``center_n0``, ``center_n1``, 4 um under the north strip, an eighth
+       of the center's width either side of its middle
+     - full
+     - the AHB-Lite registers and ``u_control``
+   * - top
+     - ``center_s0``, ``center_s1``, 8 um over the core's south edge, a
+       quarter of the width either side
+     - full
+     - the select registers and the merge
+   * - top
+     - ``pair0`` to ``pair3``, under each pair node's region, at the middle
+       of tiles 1, 3, 4 and 6
+     - full
+     - the pair nodes and the hop
+   * - top
+     - ``band0``, ``band2``, ``band5``, ``band7``, in the band under the
+       middle of tiles 0, 2, 5 and 7
+     - small
+     - the ``up_`` and ``down_`` repeaters where no pair node is
+   * - top
+     - ``clamp4`` to ``clamp7``, beside each switched tile's clamp enable
+       register (under the pair region where the register lies above it)
+     - small
+     - the clamps and their enables
+   * - top
+     - ``strip0`` to ``strip7``, in the north strip over each tile's middle
+     - gates
+     - the link port buffers and the link clamps of tiles 4 to 7
+
+The tile's 16 islands hold 244 spares, 1.7% of release 2.0's 14,368 cells,
+and the top's 24 islands 368, 1.9% of its 19,603. With the eight tiles the
+block carries 2,320. By function, drive and threshold voltage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12
+
+   * - cell
+     - tile RVT
+     - tile LVT
+     - top RVT
+     - top LVT
+   * - INVx2 / INVx4
+     - 20
+     - 16
+     - 32
+     - 24
+   * - BUFx2 / BUFx4
+     - 16
+     - 4
+     - 24
+     - 8
+   * - NAND2x1 / NAND2x2
+     - 20
+     - 16
+     - 32
+     - 24
+   * - NOR2x1 / NOR2x2
+     - 20
+     - 4
+     - 32
+     - 8
+   * - AND2x2
+     - 16
+     - 16
+     - 24
+     - 16
+   * - OR2x2
+     - 16
+     - 4
+     - 24
+     - 8
+   * - XOR2x1, XNOR2x1
+     - 8
+     -
+     - 16
+     -
+   * - AOI21x1, OAI21x1
+     - 8
+     -
+     - 16
+     -
+   * - AOI22x1, OAI22x1
+     - 20
+     -
+     - 32
+     -
+   * - AO21x2
+     -
+     - 16
+     -
+     - 16
+   * - SDFHx1
+     - 16
+     - 4
+     - 16
+     - 8
+   * - ICGx2
+     -
+     - 4
+     -
+     - 8
+
+Every spare of a tile is on the tile's supply pin, so the spares of tiles 4
+to 7 are on ``VDD_SW`` and go down with them. Every spare of the top is on
+``VDD``. A fix to a clamp, or to anything that must work with tiles 4 to 7
+off, uses the top's spares.
+
+Places
+~~~~~~
+
+A fix on a 900 MHz path of the worked cases has 30 to 60 ps for the spare and
+its wire. At SS a NAND2x1 driving one load takes 30 ps over 10 um of M2 and
+M3, 42 ps over 20 um and 81 ps over 50 um (RVT), and 24, 34 and 66 ps in
+LVT, about 1.3 ps a micron. An INVx2 in LVT takes 13, 19 and 37 ps. The
+wire's capacitance, not its resistance, costs most to 50 um (run r25). So a
+spare for a tight path must lie within 10 um of its logic, and a run over
+30 um takes a buffer at its head.
+
+In the tile the lane islands sit under the lanes' own ingress registers, and
+the middle and south rows repeat every 17.5 um across the core, so no cell of
+the core is more than 18.1 um from an island. At the top the islands sit
+beside the logic of the worked cases. In the band every tile span has an
+island at its middle (a pair island or a band island), so no point of the
+band is more than 41 um from one, where the paths are the hop's repeaters,
+which take a buffer from the island, and the link outputs (+166 ps).
+
+Connections
+~~~~~~~~~~~
+
+Each spare has its own tie cell (TIELOx1, RVT) beside it, and every input
+but a clock is on that tie cell's net, so freeing one spare cuts no other
+spare's net. Outputs are open. To use a spare you cut the tie net's wire to
+the pins that the fix needs and route the new nets. The tie cell stays, with
+its remaining pins or none.
+
+The spare flip-flops are scan flip-flops (SDFHx1) like every functional
+register. D, SE and SI are tied low and CLK is on the level's clock net
+before the tree is built, so the tree builder clocks them from the leaf that
+serves their area: ``sclk`` ungated in the tile, and the top's register tree
+of the island's place. A used spare flip-flop therefore has a clock balanced
+with its neighbours' and needs no clock wiring. It has no reset pin, as no
+scan flip-flop has, so its reset is a gate ahead of D on the level's reset
+net, as in every functional register.
+
+The spare clock gate's CLK is on the same net, and its enable and test
+enable are tied low. A used gate takes ``scan_en`` on SE and the OR of its
+enable and the reset on ENA, because a synchronous reset needs a clock edge
+to reach the registers behind it (one OR function from the island). Its
+GCLK drives the used flip-flops' clock pins, which are then later than
+their neighbours by the gate's delay and the GCLK wire, about 30 to 40 ps
+at SS. Time a used gate as a late leaf: paths out of its flip-flops lose
+that much setup, and paths into them that much hold at FF.
+
+Spare flip-flops are not on the scan chains. The spares stage runs after
+the chains are stitched, so the chains keep release 2.0's lengths (559 in
+the tile, 332 at the top), which the tile floorplan check and the scan
+shift simulation count. A metal-only fix that uses one stitches it into a
+chain of its level: SI from the QN of one link, QN to the next link's SI,
+and SE on the level's ``scan_en`` net. Choose a link whose shift hold at FF
+has room for the spare's clock offset, such as one between flip-flops on the
+same free clock or the chain's last link, and take an inverter pair from the
+island where it has not. The chain gains one flip-flop and one inversion,
+which the scan testbench's chain table must follow. A tile's spare joins a
+tile chain and a top spare a top chain, so every chain stays within one
+domain.
+
+The spares join after global placement, in a stage of their own, because the
+placer would otherwise spread them and the timing repair of the placement
+would have nothing to repair in them. The stage lays each island's cells in
+rows centered on its place, legalizes them among the placed cells and then
+fixes their place. Repair, resizing and the clock tree leave the gates and
+tie cells alone (they are held against changes) and never meet the
+flip-flops and clock gates, because no timed path passes a cell with tied
+inputs and an open output. The flip-flops and clock gates are not held,
+because the tree builder must connect their clock pins. Fill comes last and
+fills around them.
+
+Cost
+~~~~
+
+The spares and their tie cells take 1.0% of the tile's core and about 0.2%
+of the top's rows. The tile floorplan check holds the tile's logic, without
+the spares, at 54% of release 2.0's outline and reports the spares beside
+it. The clock pins of the 20 spare flip-flops and 4 clock gates of a tile
+draw about 24 uW at 900 MHz, 1.3% of the tile's power goal, and their
+leakage is under 0.2 uW at TT. ``make spare-power`` reports both at each
+level and grade, and run r25 has the timing and congestion before and after.
+
+Sign-off
+~~~~~~~~
+
+Sign-off needs no setting for the spares. Its structure check finds no
+unread input, constant output or undriven net in them: an open output has
+no net, and a tie net has its driver. Its equivalence checks compare
+register by register, and a spare flip-flop feeds no output or register.
+A used spare flip-flop implements a register of the new RTL under its spare
+name, which the equivalence checks match as a renamed register. LVS finds
+each spare in the GDS on the nets that the database gives it, and the power
+check counts their leakage and clock pins. The project's reset simulation
+has no unknown control output, since no spare drives anything. The scan
+shift simulation flushes the chains, which hold no spare. The clamp
+simulation sees the top's spares tied, never unknown.
+
+``make handoff`` writes each level's spare list (``mcs_tile_spares.tsv``,
+``mcs_top_spares.tsv``), with each spare's instance, cell, function, drive,
+threshold voltage, place, island, supply, state, tie cell and clock net. The
+top's list also holds the eight tiles' spares at block coordinates on their
+tile's supply. A spare whose output drives a net is listed as used. The step
+fails on a free spare whose inputs are not all on its own tie cell.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change is a scripted stage on the routed 2.1 database of its
+level. It reads the final database, checks it against the digest of the 2.1
+hand-off's DEF, disconnects the used spares' pins from their tie nets and
+the changed pins of the logic from their old nets, connects the new nets,
+removes the wires of every touched net, routes them again incrementally,
+globally and in detail, and writes the database, the netlist and the GDS of
+a new variant. It places, sizes and fills nothing. A timing miss is mended
+by another spare, never by repair, which would add cells.
+
+Its sign-off configuration includes the level's limits unchanged, reads the
+resynthesized netlist of the new RTL as ``files.synth``, and freezes the base
+layers against the 2.1 hand-off's DEF of its level, one table for each:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/release_2.1/mcs_tile/mcs_tile.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+   reason = "a metal-only change on the spare cells of release 2.1"
+
+The top's table names ``mcs_top.def`` in the same way. ``base_layers``
+holds every cell in its place, the spares and the fill included, so a fix
+that moved, added or resized a cell fails. A fix in the tile changes the
+tile's abstract only in its timing, and the top is then timed again with the
+new views.
