@@ -45,11 +45,12 @@ $(1)-tile: $(TILE_DIR)/$(1)/mcs_tile.odb
 endef
 
 # Setup is repaired at the slow corner alone until the tree is built,
-# then hold at the fast corner as well
+# then hold at the fast corner as well. The spare cells join after placement.
 $(eval $(call tile_stage,floorplan,,SS))
 $(eval $(call tile_stage,scan,floorplan,SS))
 $(eval $(call tile_stage,place,scan,SS))
-$(eval $(call tile_stage,cts,place,SS FF))
+$(eval $(call tile_stage,spares,place,SS))
+$(eval $(call tile_stage,cts,spares,SS FF))
 $(eval $(call tile_stage,route,cts,SS FF))
 $(eval $(call tile_stage,final,route,SS FF))
 

@@ -28,7 +28,7 @@ TOP_ESTIMATE_HOOK := tools/top_estimate_hook.tcl
 TOP_TREE_HOOK := tools/top_tree_hook.tcl
 TOP_HOOKS := HOOK_EXTRACT=tools/extract_hook.tcl HOOK_ROUTE=$(TOP_ROUTE_HOOK) HOOK_ESTIMATES=$(TOP_ESTIMATE_HOOK) HOOK_TREE=$(TOP_TREE_HOOK)
 
-.PHONY: floorplan-top place-top cts-top route-top eco-top final-top gds-top image-top clock-skew-top FORCE
+.PHONY: floorplan-top place-top spares-top cts-top route-top eco-top final-top gds-top image-top clock-skew-top FORCE
 
 # Keep a digest of a stage's inputs and of the tool's version that changes only with
 # their content, so that a stage reruns on new content and never on a new date alone
@@ -80,13 +80,23 @@ $(TOP_PNR_DIR)/place/mcs_top.odb $(TOP_PNR_DIR)/place/mcs_top.def &: $(TOP_PNR_D
 
 place-top: $(TOP_PNR_DIR)/place/mcs_top.odb
 
+# Spare cell islands on the placed top
+$(TOP_PNR_DIR)/spares/inputs.sha256: $(TOP_PNR_DIR)/place/mcs_top.odb $(TOP_TILE_LIB) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
+    $(TOP_FLOW)/spares.tcl flow/common/spares.tcl FORCE
+	$(top_digest)
+
+$(TOP_PNR_DIR)/spares/mcs_top.odb $(TOP_PNR_DIR)/spares/mcs_top.def &: $(TOP_PNR_DIR)/spares/inputs.sha256
+	$(call top_run,spares,$(TOP_PNR_DIR)/spares,spares,place)
+
+spares-top: $(TOP_PNR_DIR)/spares/mcs_top.odb
+
 # Clock tree, then setup and hold repair at both corners
-$(TOP_PNR_DIR)/cts/inputs.sha256: $(TOP_PNR_DIR)/place/mcs_top.odb $(TOP_TILE_LIBS) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
+$(TOP_PNR_DIR)/cts/inputs.sha256: $(TOP_PNR_DIR)/spares/mcs_top.odb $(TOP_TILE_LIBS) $(TOP_CONSTRAINTS) $(TOP_COMMON) \
     $(addprefix $(TOP_FLOW)/,cts.tcl clock_trunk.tcl hop_timing.tcl) $(TOP_ESTIMATE_HOOK) $(TOP_TREE_HOOK) FORCE
 	$(top_digest)
 
 $(TOP_PNR_DIR)/cts/mcs_top.odb $(TOP_PNR_DIR)/cts/mcs_top.def &: $(TOP_PNR_DIR)/cts/inputs.sha256
-	$(call top_run,cts,$(TOP_PNR_DIR)/cts,cts,place)
+	$(call top_run,cts,$(TOP_PNR_DIR)/cts,cts,spares)
 
 cts-top: $(TOP_PNR_DIR)/cts/mcs_top.odb
 
