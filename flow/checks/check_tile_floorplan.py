@@ -159,13 +159,18 @@ def read_settings(flow_dir):
 def check_utilization(design, cells, target, stage):
     cell_area = 0.0
     tap_area = 0.0
-    for master, _, _ in design["components"].values():
+    spare_area = 0.0
+    spares = 0
+    for name, (master, _, _) in design["components"].items():
         if master.startswith(("FILLER", "DECAP")):
             continue
         if master not in cells:
             raise ValueError(f"no LEF for {master}")
         if master.startswith("TAPCELL"):
             tap_area += cells[master]["area"]
+        elif name.startswith("spare_"):
+            spare_area += cells[master]["area"]
+            spares += 0 if name.endswith("_tie") else 1
         else:
             cell_area += cells[master]["area"]
     dbu = design["dbu"]
@@ -180,7 +185,9 @@ def check_utilization(design, cells, target, stage):
     tolerance = UTILIZATION_TOLERANCE + (PLACED_GROWTH / 2 if stage == "place" else 0.0)
     report("utilization", abs(utilization - expected) <= tolerance,
            f"{utilization:.2f}% (cells {cell_area:.1f} um2 and taps {tap_area:.1f} um2 over the core's "
-           f"{core:.1f} um2; fill and decap left out), expected at {stage} {expected:.0f} +- {tolerance:.0f}")
+           f"{core:.1f} um2; fill, decap and spares left out), expected at {stage} {expected:.0f} +- {tolerance:.0f}")
+    print(f"        spares: {spares} cells and as many tie cells, {spare_area:.1f} um2, {100.0 * spare_area / core:.2f}% "
+          f"of the core, {100.0 * (cell_area + tap_area + spare_area) / core:.2f}% with the logic", flush=True)
     report("target", target is not None and abs(100 * target - TARGET_UTILIZATION) < 1e-6,
            f"the floorplan sizes the core for {'no' if target is None else f'{100 * target:.1f}%'} utilization")
 
@@ -301,7 +308,10 @@ def check_chains(design, cells):
     for net, connections in design["nets"].items():
         for connection in connections:
             pin_nets[connection] = net
-    flops = {name for name, (master, _, _) in design["components"].items() if master.startswith("SDFH")}
+    flops = {name for name, (master, _, _) in design["components"].items()
+             if master.startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = sum(1 for name, (master, _, _) in design["components"].items()
+                      if master.startswith("SDFH") and name.startswith("spare_"))
     inputs = sorted(name for name in design["pins"] if name.startswith("scan_in["))
     on_chains = set()
     lengths = []
@@ -330,9 +340,10 @@ def check_chains(design, cells):
             faults.append(f"{port} ends on an open net")
         lengths.append(length)
     missed = len(flops - on_chains)
-    report("scan chains", len(inputs) == CHAINS and not faults and missed == 0,
+    report("scan chains", len(inputs) == CHAINS and not faults and missed == 0 and not on_chains - flops,
            f"{len(inputs)} chains of {', '.join(str(length) for length in lengths)} flip-flops, "
-           f"{missed} of {len(flops)} scan flip-flops on no chain; faults: {faults or 'none'}")
+           f"{missed} of {len(flops)} scan flip-flops on no chain, {spare_flops} spare flip-flops kept off them "
+           f"and {len(on_chains - flops)} of them on one; faults: {faults or 'none'}")
 
 
 def main():

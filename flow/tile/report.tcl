@@ -4,11 +4,16 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Count cells by kind
-set counts [dict create all 0 physical 0 flop 0 gate 0 buffer 0 slvt 0]
+set counts [dict create all 0 physical 0 flop 0 gate 0 buffer 0 slvt 0 spare 0 tie 0]
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   dict incr counts all
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts [expr {[string match *_tie [$inst getName]] ? "tie" : "spare"}]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     dict incr counts physical
     continue
@@ -30,6 +35,9 @@ set die [$block getDieArea]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" \
   [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
   [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+puts $report [format "spares %d with %d tie cells, %.2f um2 (%.2f%% of the core)" \
+  [dict get $counts spare] [dict get $counts tie] $spare_area \
+  [expr {100.0 * $spare_area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]]
 close $report
 report_design_area >> $out_dir/summary.rpt
 report_cell_usage -verbose > $out_dir/cell_usage.rpt
