@@ -10,7 +10,7 @@ set outside [at_mean_arrival sclk]
 # Link layer, lanes 8t to 8t+7
 set link_inputs [get_ports {req_valid* req_first* req_data* req_restart*}]
 set link_outputs [get_ports {req_ready* gnt_valid* gnt_data* gnt_restart*}]
-set_input_delay {*}$outside -max $link_budget $link_inputs
+set_input_delay {*}$outside -max $link_input_budget $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max $link_budget $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs

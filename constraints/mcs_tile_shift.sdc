@@ -11,6 +11,7 @@ source [file join $constraints_dir input_drivers.sdc]
 
 # Give every port half the shift period
 set link_budget [expr {$sclk_period / 2}]
+set link_input_budget $link_budget
 set loop_out_budget $link_budget
 set loop_in_budget $link_budget
 set control_budget $link_budget

@@ -11,6 +11,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold scan_clamp at 0, the setting that tests every tile. It is static through a test, and at 1 the
 # clamps hold the switched chains' outputs at 0, which leaves only a subset of these paths.
 set_case_analysis 0 [get_ports scan_clamp]
+# Hold rst_n high, as a test does through every shift. Left free, its removal check at the reset
+# synchronizer would take a string of hold buffers that the functional recovery check then pays for.
+set_case_analysis 1 [get_ports rst_n]
 
 source [file join $constraints_dir input_drivers.sdc]
 

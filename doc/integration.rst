@@ -736,11 +736,11 @@ the reset synchronizer are not scanned.
    * - ``scan_in[32+k]``, ``scan_out[32+k]``
      - chain k of the top
      - ``PD_AON`` (``VDD``)
-     - 300
+     - 332
      - non-inverting
 
-The lengths are counted from the final netlists (2,236 SDFH flip-flops in
-each tile, 1,200 in the top) and match the stitch reports and the scan
+The lengths are counted from the final netlists (2,236 SDFH flip-flops on
+the chains of each tile, 1,328 in the top; the spare flip-flops are on none) and match the stitch reports and the scan
 shift simulation (``make scan-sim``, logs in ``build/netlist_sim/logs``).
 A full load takes 559 shift cycles. Shift with ``scan_mode`` and
 ``scan_en`` at 1 and ``sclk`` at 100 MHz. With ``scan_clamp`` at 1 the
@@ -846,8 +846,9 @@ Figures that rest on an estimate
   resistance and capacitance do not vary with the corner.
 * The port loads (4 fF and 8 fF) and the ``BUFx2_ASAP7_75t_R`` input
   drivers are assumed values, not taken from your neighbors' pins.
-* The tile's own port budgets (600 ps on the link pins, 900 ps on the
-  ``up_`` pins) rest on the specification's estimates of about 40 ps of top
-  wiring to a tile pin and about 0.96 ns of top path after the tile
+* The tile's own port budgets (660 ps on the link inputs, 600 ps on the
+  link outputs, 900 ps on the ``up_`` pins at 800 MHz) rest on the top's port
+  buffer and hold buffers ahead of a tile pin and about 0.96 ns of top path
+  after the tile
   (the Muskingum-MCS specification, section Timing budgets). They matter
   only if you time the tile on its own views.

@@ -24,11 +24,11 @@ output_ns = [0.0, 0.9]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Link layer: the top's 560 ps outside the block and about 40 ps of top wiring to the tile pin
+# Link layer: the top's 560 ps outside the block, its port buffer and, on an input, its hold buffers
 [[timing.port]]
 name = ["req_*", "gnt_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.66]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

@@ -80,3 +80,11 @@ for {set t 4} {$t < 8} {incr t} {
   lassign [tile_box $t] x0 y0 x1 y1
   constrain band_clamps$t $x0 $clamp_rows_bottom $x1 $band_top [concat $clamps $enable]
 }
+
+# Keep the phase ring and the beat phase register in the middle of the center, in the band.
+# beat_phase selects the output of all four pair nodes, whose result returns to the center's
+# merge in the same cycle, so a register placed toward one side lengthens the far side's hops.
+set center_middle [expr {([floorplan_value center_x0] + [floorplan_value center_x1]) / 2.0}]
+set phase_bottom [expr {$band_top - 32 * 0.27}]
+constrain phase [expr {$center_middle - 3.0}] $phase_bottom [expr {$center_middle + 3.0}] \
+  [expr {$phase_bottom + 8 * 0.27}] [cells_named {^u_control[./](beat_phase|phase)}]
