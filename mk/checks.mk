@@ -13,7 +13,7 @@ TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/mcs_top
 
 .PHONY: checks flat-timing slvt-share check-channels ir-sum
 
-checks: flat-timing tile-timing worst-paths slvt-share check-channels ir-sum
+checks: flat-timing tile-timing worst-paths slvt-share check-channels ir-sum spare-power
 
 # Flat timing of both levels, one session for each mode and corner; two at a time with make -j2 -k.
 # FLAT_SDC replaces the mode's constraints and FLAT_DIR the reports' folder, for a run on a fault.
@@ -54,6 +54,21 @@ $(foreach mode,$(TILE_CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(ca
 worst-paths:
 	set -o pipefail; python3 flow/checks/worst_paths.py $(FLAT_DIR) $(TILE_TIMING_DIR) | tee $(CHECKS_DIR)/worst_paths.txt
 
+# Power of the spare cells of each level at TT, at both grades, beside sign-off's power of the level
+.PHONY: spare-power
+define spare_power_session
+.PHONY: spare-power-$(1)-$(2)
+spare-power-$(1)-$(2): $(CHECKS_DIR)/spef/$(1).spef
+	@LEVEL=$(1) CORNER=TT PERIOD=$(2) OUT_DIR=$(CHECKS_DIR)/spares/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+	  NETLIST=$(if $(filter mcs_top,$(1)),$(TOP_DIR),$(BUILD)/mcs_tile)/final/$(1).v SPEF=$$< \
+	  TILE_LIB=$(BUILD)/mcs_tile/views/mcs_tile_TT.lib \
+	  sta -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/spare_power.tcl 2>&1 | grep '^spare power:' \
+	  | tee $(CHECKS_DIR)/spares_$(1)_$(2).txt; grep -q '^spare power: clocked' $(CHECKS_DIR)/spares_$(1)_$(2).txt \
+	  && ! grep -q FAIL $(CHECKS_DIR)/spares_$(1)_$(2).txt
+spare-power: spare-power-$(1)-$(2)
+endef
+$(foreach level,mcs_tile mcs_top,$(foreach period,1111 1250,$(eval $(call spare_power_session,$(level),$(period)))))
+
 # SLVT share of each level, hardened tiles counted at their own level
 slvt-share: $(BUILD)/mcs_tile/final/mcs_tile.def $(TOP_DIR)/final/mcs_top.def
 	python3 flow/checks/slvt_share.py --macro mcs_tile \
@@ -90,7 +105,7 @@ endef
 
 .PHONY: check-faults fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing
 
-check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing fault-pin-order fault-equiv-top fault-equiv-final-tile fault-equiv-final-top
+check-faults: fault-ir-sum fault-channels fault-slvt fault-tile-floorplan fault-flat-timing fault-pin-order fault-equiv-top fault-equiv-final-tile fault-equiv-final-top fault-spare-list
 
 # IR sum: a good case must pass, a switched tile over the limit and a report with no ir check must fail
 fault-ir-sum:

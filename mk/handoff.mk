@@ -75,6 +75,35 @@ $(HANDOFF_COMMIT): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(HANDOFF_WORK)/manifest/inputs.sha256: $(HANDOFF_COMMIT) $(wildcard $(HANDOFF_IR_DIR)/*)
 
+# Spare cell lists of both levels from the final layouts; the step fails on a spare
+# whose inputs are not all on its own tie cell or whose output drives anything
+HANDOFF_SPARE_LISTS := $(HANDOFF_DIR)/mcs_tile/mcs_tile_spares.tsv $(HANDOFF_DIR)/mcs_top/mcs_top_spares.tsv
+HANDOFF_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(HANDOFF_WORK)/spares/inputs.sha256: flow/handoff/spare_list.py FORCE
+	$(call handoff_digest,$(HANDOFF_TILE_FINAL)/mcs_tile.def $(HANDOFF_TOP_FINAL)/mcs_top.def)
+
+$(HANDOFF_SPARE_LISTS) &: $(HANDOFF_WORK)/spares/inputs.sha256
+	$(call handoff_run,spares,python3 flow/handoff/spare_list.py --tile-def $(HANDOFF_TILE_FINAL)/mcs_tile.def \
+	  --top-def $(HANDOFF_TOP_FINAL)/mcs_top.def --lef $(HANDOFF_CELL_LEFS) --out $(HANDOFF_DIR),$(HANDOFF_SPARE_LISTS))
+	@grep -E "^spare list: (PASS|FAIL|mcs_|block)" $(HANDOFF_WORK)/spares/run.log
+
+HANDOFF_FILES += $(HANDOFF_SPARE_LISTS)
+$(HANDOFF_WORK)/manifest/inputs.sha256: $(HANDOFF_SPARE_LISTS)
+
+# Final DEFs of both levels, the base that a metal-only change is frozen against
+$(eval $(call handoff_copy,mcs_tile/def,$(HANDOFF_TILE_FINAL)/mcs_tile.def,$(HANDOFF_DIR)/mcs_tile/mcs_tile.def))
+$(eval $(call handoff_copy,mcs_top/def,$(HANDOFF_TOP_FINAL)/mcs_top.def,$(HANDOFF_DIR)/mcs_top/mcs_top.def))
+$(HANDOFF_WORK)/manifest/inputs.sha256: $(HANDOFF_DIR)/mcs_tile/mcs_tile.def $(HANDOFF_DIR)/mcs_top/mcs_top.def
+
+# Spare lists: the final layouts must pass, and a tile with one spare input open must fail
+.PHONY: fault-spare-list
+fault-spare-list:
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 tests/faults/untie_spare.py $(HANDOFF_TILE_FINAL)/mcs_tile.def $(CHECK_FAULT_DIR)/mcs_tile_untied.def
+	$(call expect_failure,spare_list,python3 flow/handoff/spare_list.py --tile-def $(CHECK_FAULT_DIR)/mcs_tile_untied.def \
+	  --top-def $(HANDOFF_TOP_FINAL)/mcs_top.def --lef $(HANDOFF_CELL_LEFS) --out $(CHECK_FAULT_DIR)/spare_list)
+
 # Every view and check of the hand-off without its manifest
 handoff-views: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 

@@ -18,7 +18,8 @@ GRADES = ("One layout serves two speed grades, 800 MHz and 900 MHz. Each functio
 # Kind of view by the end of a file's name
 KINDS = [(r"\.gds$", "gds"), (r"\.lef$", "lef"), (r"\.lib$", "liberty"), (r"\.v$", "netlist"),
          (r"\.spef$", "spef"), (r"\.sdc$", "sdc"), (r"\.upf$", "upf"), (r"_pins\.txt$", "pin order"),
-         (r"^pin_order_\w+\.rst$", "pin order"), (r"_ir\.rpt$|^ir_sum\.rpt$", "ir report"), (r"\.png$", "ir map")]
+         (r"^pin_order_\w+\.rst$", "pin order"), (r"_ir\.rpt$|^ir_sum\.rpt$", "ir report"), (r"\.png$", "ir map"),
+         (r"_spares\.tsv$", "spare list"), (r"\.def$", "def")]
 LEVELS = ("mcs_tile", "mcs_top")
 
 # Sign-off analyses static IR drop at the typical corner, the default of its power check
