@@ -72,17 +72,33 @@ def main():
         if note is None:
             print(f"drc windows: {folder}: no window note")
             return 1
-        files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
-        if not files:
-            print(f"drc windows: {folder}: no window GDS")
-            return 1
-        die, _ = window_index(files[0], 1, 1)
-        read, count, columns, rows = window_grid(die, note)
+        # Locate the windows from their GDS once, and keep the places beside the report,
+        # so that the window files of a draw can be removed afterwards
+        cache = os.path.join(folder, "drc", "window_places.json")
+        if os.path.exists(cache):
+            with open(cache) as file:
+                saved = json.load(file)
+            die_size, places_list = saved["die_um"], saved["places"]
+            files = saved["files"]
+            die = db.DBox(0, 0, die_size[0], die_size[1])
+            read, count, columns, rows = window_grid(die, note)
+            places = {tuple(place) for place in places_list}
+        else:
+            files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+            if not files:
+                print(f"drc windows: {folder}: no window GDS and no saved places")
+                return 1
+            die, _ = window_index(files[0], 1, 1)
+            read, count, columns, rows = window_grid(die, note)
+            places = {window_index(path, columns, rows)[1] for path in files}
+            files = [os.path.basename(path) for path in files]
+            with open(cache, "w") as file:
+                json.dump({"die_um": [die.width(), die.height()], "files": files,
+                           "places": sorted(places)}, file)
         if total not in (None, count):
             print(f"drc windows: {folder} has {count} windows, an earlier draw {total}")
             return 1
         total = count
-        places = {window_index(path, columns, rows)[1] for path in files}
         if len(places) != read or len(files) != read:
             print(f"drc windows: {folder}: {len(files)} files in {len(places)} places, the report says {read}")
             return 1

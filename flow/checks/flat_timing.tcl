@@ -143,10 +143,20 @@ if {[catch {
 
   # Time the enable of every clock gate
   # A gate whose enable has no path would gate its registers untimed, so it fails here.
+  # A free spare gate, whose enable is on its tie cell, gates nothing and is only counted.
   set enables {}
+  set free_spares 0
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    lappend enables [get_pins [get_full_name $gate]/ENA]
+    set pin [get_pins [get_full_name $gate]/ENA]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[string match *spare_* [get_full_name $gate]] && [llength $drivers] == 1
+        && [string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr free_spares
+      continue
+    }
+    lappend enables $pin
   }
+  puts "flat timing: $free_spares free spare clock gates with their enables tied, not timed"
   if {[llength $enables] == 0} {
     error "no clock gate found"
   }
