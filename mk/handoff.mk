@@ -104,6 +104,12 @@ fault-spare-list:
 	$(call expect_failure,spare_list,python3 flow/handoff/spare_list.py --tile-def $(CHECK_FAULT_DIR)/mcs_tile_untied.def \
 	  --top-def $(HANDOFF_TOP_FINAL)/mcs_top.def --lef $(HANDOFF_CELL_LEFS) --out $(CHECK_FAULT_DIR)/spare_list)
 
+# Port timing table of the integration notes, from the top's hand-off views at SS and FF
+.PHONY: port-timing-doc
+port-timing-doc: $(HANDOFF_DIR)/mcs_top/mcs_top_SS.lib $(HANDOFF_DIR)/mcs_top/mcs_top_FF.lib
+	python3 flow/handoff/port_timing.py --lib-ss $(HANDOFF_DIR)/mcs_top/mcs_top_SS.lib \
+	  --lib-ff $(HANDOFF_DIR)/mcs_top/mcs_top_FF.lib --out doc/port_timing_table.rst
+
 # Every view and check of the hand-off without its manifest
 handoff-views: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
 
