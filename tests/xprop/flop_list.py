@@ -23,11 +23,16 @@ def flops(path):
     found = []
     for match in cell.finditer(path.read_text()):
         pin = output_pin.search(match.group(3))
-        if not pin:
-            sys.exit(f"flop list: {match.group(2)} in {path} has no output pin")
         name = match.group(2)
+        if pin:
+            output = pin.group(1)
+        elif name.lstrip("\\").startswith("spare_") and match.group(1).startswith("SDFH"):
+            # A spare flip-flop's output is open, so read its QN port inside the cell
+            output = "QN"
+        else:
+            sys.exit(f"flop list: {name} in {path} has no output pin")
         reference = f"{name} " if name.startswith("\\") else name
-        found.append((reference, name.lstrip("\\"), pin.group(1)))
+        found.append((reference, name.lstrip("\\"), output))
     return found
 
 
