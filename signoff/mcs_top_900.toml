@@ -39,12 +39,7 @@ from = ["rst_n"]
 modes = ["func", "func_sw_off"]
 reason = "outside pin, asserted asynchronously; it reaches only the clear pins of the two-stage reset synchronizer"
 
-# In test mode the synchronizer is bypassed and rst_n drives the reset registers directly
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizer, and rst_n is held inactive through the shift"
+# In the shift mode rst_n is held high by case analysis, as a test holds it, so it crosses nothing there
 
 # Scan flip-flops and chains come with the layout; the RTL's scan ports are tied or unread
 [[inserted]]
