@@ -35,6 +35,8 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/mutants.mk
 include mk/tests.mk
+include mk/metal_only.mk
+include tools/metal_only.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels
