@@ -658,52 +658,15 @@ functional period, and ``scan_mode`` and
 ``scan_out[31:16]`` through combinational arcs of the clamps. Hold all
 three by case analysis in your own modes, as the block's files do.
 
-The top's view of release 1.2 gave these port figures from the edge at the
-``sclk`` pin, at 20 ps of clock and data slew and the loads above. They
-include the block's insertion delay. They have not been read again from
-release 2.0's views, whose cells on these paths are faster, so take them as
-a guide and read the delivered Liberty for your own timing.
+The table below is read from the top's hand-off views of release 2.1 at SS
+and FF (``make port-timing-doc``, which writes ``doc/port_timing_table.rst``)
+at 20 ps of clock and data slew and the loads above. Clock-to-output and the
+input setup and hold figures start at the edge at the ``sclk`` pin and so
+include the block's insertion delay, which the first row gives. The room
+columns give each group's worst margin against the outside delays of the
+specification at both speed grades.
 
-.. list-table:: Port timing in the top's view, in ps
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - ports
-     - SS, 0.63 V, 100 C
-     - FF, 0.77 V, 0 C
-     - figure
-   * - link outputs
-     - 509.4 to 771.5
-     - 293.2 to 434.4
-     - clock to output
-   * - ``xbar_*``
-     - 479.8 to 569.2
-     - 282.1 to 319.7
-     - clock to output
-   * - AHB-Lite outputs
-     - 511.8 to 784.9
-     - 296.0 to 439.5
-     - clock to output
-   * - ``scan_out``
-     - 506.5 to 859.7
-     - 293.8 to 495.6
-     - clock to output
-   * - link inputs
-     - 153.4, 261.6
-     - 31.2, 172.1
-     - worst setup, worst hold
-   * - AHB-Lite inputs
-     - 212.3, 218.1
-     - 86.3, 159.3
-     - worst setup, worst hold
-   * - ``scan_in``
-     - 157.9, 209.6
-     - 44.5, 153.0
-     - worst setup, worst hold
-   * - ``rst_n``
-     - 345.9
-     - 136.2
-     - worst setup
+.. include:: port_timing_table.rst
 
 Scan
 ----
@@ -832,6 +795,44 @@ ports, so take the supplies from the UPF and the abstract.
 The IR results are read from the sign-off runs, whose node voltages and
 currents stand in ``build/signoff/mcs_top/ir`` and
 ``build/signoff/mcs_tile/ir``.
+
+Metal-only changes
+------------------
+
+From release 2.1 both levels carry spare cells for a change in the metal
+layers alone. Release 2.0 has none. The pool is in islands: in each tile one
+under each lane's link pins, four across the middle and four across the
+south of the core; at the top four in the center (two by the AHB-Lite pins,
+two by the crossbar pins), one under each pair node, one in the band under
+tiles 0, 2, 5 and 7, one beside each switched tile's clamp enable register,
+and one in the north strip over each tile. The Spare cells section of the
+specification gives the kits, the counts and the fixes that the pool was
+sized for. With each island you can build a few gates of logic, and with a
+full island a small state machine (two flip-flops and a clock gate), in RVT
+or LVT.
+
+The hand-off lists every spare in ``mcs_tile/mcs_tile_spares.tsv`` (tile
+coordinates) and ``mcs_top/mcs_top_spares.tsv`` (the top's own and the
+eight tiles', at block coordinates), with its cell, function, drive,
+threshold voltage, place, island, supply, state, tie cell and clock net.
+
+* Each spare has its own TIELOx1 beside it, which ties every input but the
+  clock. To use a spare, cut the tie net's wire to the pins that you need
+  and route your nets to them; the tie cell stays. An inverter left on its
+  tie cell gives a constant 1.
+* Outputs are open. A spare that drives a net is listed as used.
+* Spare flip-flops (SDFHx1) and clock gates (ICGx2) already have CLK on the
+  clock tree, balanced with the registers around them. A flip-flop has no
+  reset pin, so put the reset term ahead of D. A used clock gate takes the
+  reset in its enable and ``scan_en`` on SE.
+* Spare flip-flops are on no scan chain. Stitch a used one into a chain of
+  its own level and domain, and update the chain lengths of the scan table.
+* A spare in tiles 4 to 7 is on ``VDD_SW``. A change that must work with
+  those tiles off, a clamp for example, takes the top's spares.
+* Place, size and fill nothing. Route the changed nets on the level's own
+  layers (M2 to M6 in the tile, M2 to M7 at the top), and freeze the base
+  layers against ``mcs_tile/mcs_tile.def`` and ``mcs_top/mcs_top.def`` of
+  the 2.1 hand-off, whose digests are in ``MANIFEST.tsv``.
 
 Figures that rest on an estimate
 --------------------------------

@@ -104,6 +104,24 @@ fault-spare-list:
 	$(call expect_failure,spare_list,python3 flow/handoff/spare_list.py --tile-def $(CHECK_FAULT_DIR)/mcs_tile_untied.def \
 	  --top-def $(HANDOFF_TOP_FINAL)/mcs_top.def --lef $(HANDOFF_CELL_LEFS) --out $(CHECK_FAULT_DIR)/spare_list)
 
+# Pictures of each level with its spare cells highlighted, from the final DEFs, copied to doc/
+PICTURE_DIR ?= $(BUILD)/pictures
+.PHONY: spare-pictures
+spare-pictures: $(HANDOFF_TILE_FINAL)/mcs_tile.def $(HANDOFF_TOP_FINAL)/mcs_top.def
+	@mkdir -p $(PICTURE_DIR)
+	@for level in mcs_tile mcs_top; do \
+	  def=$$( [ $$level = mcs_tile ] && echo $(HANDOFF_TILE_FINAL)/mcs_tile.def || echo $(HANDOFF_TOP_FINAL)/mcs_top.def ); \
+	  grep -E '^ *- spare_[A-Za-z0-9_]* [A-Za-z0-9]+_ASAP7' $$def | awk '{print $$2}' | grep -v '_tie$$' > $(PICTURE_DIR)/$${level}_spares.txt; \
+	  test -s $(PICTURE_DIR)/$${level}_spares.txt || { echo "spare pictures: no spares in $$def"; exit 1; }; \
+	  echo "spare pictures: $$level, $$(wc -l < $(PICTURE_DIR)/$${level}_spares.txt) spares"; \
+	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_LEF=$(BUILD)/mcs_tile/views/mcs_tile.lef \
+	    PICTURE_DEF=$$def PICTURE_PNG=$(PICTURE_DIR)/$${level}_spares.png PICTURE_WIDTH=$$( [ $$level = mcs_tile ] && echo 400 || echo 1600 ) \
+	    PICTURE_LAYERS= PICTURE_DENSITY=0 PICTURE_HIGHLIGHT=$(PICTURE_DIR)/$${level}_spares.txt \
+	    openroad -no_splash -threads 4 -exit flow/top/save_picture.tcl > $(PICTURE_DIR)/$${level}_spares.log 2>&1 \
+	    || { tail -5 $(PICTURE_DIR)/$${level}_spares.log; exit 1; }; \
+	  cp $(PICTURE_DIR)/$${level}_spares.png doc/$${level}_spares.png; \
+	done
+
 # Port timing table of the integration notes, from the top's hand-off views at SS and FF
 .PHONY: port-timing-doc
 port-timing-doc: $(HANDOFF_DIR)/mcs_top/mcs_top_SS.lib $(HANDOFF_DIR)/mcs_top/mcs_top_FF.lib
