@@ -933,17 +933,19 @@ Worked fixes
        second cycle of the response. The first loads when ``HSEL``,
        ``HTRANS[1]``, ``HREADY`` and the reset are high and any of
        ``HADDR[11:5]`` is high
-     - 2 SDFHx1 and 14 two-input gates: three NOR2, an inverter and two
-       NAND2 for the OR of ``HADDR[11:5]``, one OR2 joining them, four AND
-       functions for the qualifiers, an inverter from the first register's
-       QN to the second's D, and a NAND2 of both QN for ``HRESP``.
-       ``HREADYOUT`` is the first register's QN. Islands ``center_n0`` and
-       ``center_n1``, which hold 4 SDFHx1 and 44 gates, enough for two such
-       fixes when the AOI21 and OAI21 cells serve as AND functions
-     - the ``HADDR`` paths into the address register have +187 ps. The new
-       path has four gate levels (NOR2, NAND2, OR2, AND2), about 130 ps in
-       LVT with 15 um of wire, which leaves about 55 ps. Take ``HREADY``
-       ahead of its hold buffers. Hold at FF +48 ps
+     - 2 SDFHx1 and 16 gates from island ``center_n1``: three NOR2, an
+       inverter, two NAND2 and an OR2 for the OR of ``HADDR[11:5]``, three
+       AND functions for the qualifiers, a BUFx2 and an inverter pair ahead
+       of the first register for hold, an AOI21 with A1 and A2 joined for
+       the second register's D with the reset, and a NAND2 for ``HRESP``,
+       plus a BUFx4 at the head of the 42 um run to the ``HREADYOUT``
+       buffer. ``HREADYOUT`` is the first register's QN. Island
+       ``center_n0`` stays free for a second such fix
+     - the new input paths have about +250 ps of setup, but reach the
+       register with about 0 ps of hold at FF, because the base's hold
+       buffers lie on the old paths into the address register; the BUFx2
+       and inverter pair give +19 ps. Proved as a metal-only change on the
+       2.1 top (run r26)
    * - a term in one lane's ingress, for example a further qualifier of
        ``req_ready``
      - the tile: each lane's ingress registers, ``req_ready`` among them,
@@ -1243,7 +1245,7 @@ unread input, constant output or undriven net in them: an open output has
 no net, and a tie net has its driver. Its equivalence checks compare
 register by register, and a spare flip-flop feeds no output or register.
 A used spare flip-flop implements a register of the new RTL under its spare
-name, which the equivalence checks match as a renamed register. LVS finds
+name, which the equivalence checks pair with it by function (run r26). LVS finds
 each spare in the GDS on the nets that the database gives it, and the power
 check counts their leakage and clock pins. The project's reset simulation
 has no unknown control output, since no spare drives anything. The scan
@@ -1261,7 +1263,8 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A metal-only change is a scripted stage on the routed 2.1 database of its
-level. It reads the final database, checks it against the digest of the 2.1
+level (``flow/eco/metal_only.tcl``, tried on the top with ``make
+metal-only-trial``, run r26). It reads the final database, checks it against the digest of the 2.1
 hand-off's DEF, disconnects the used spares' pins from their tie nets and
 the changed pins of the logic from their old nets, connects the new nets,
 removes the wires of every touched net, routes them again incrementally,
