@@ -262,23 +262,23 @@ switched tile has a bump of its own, and the other north-row bumps there are
      - center x
      - ``VDD_SW`` bump
      - drop of tile and top at 1.25 times the workload's power at 900 MHz
-       (estimate, release 2.0)
+       (estimate, release 2.1)
    * - ``u_tile4``
      - 421.88
      - N8 at 430.752
-     - 0.55%
+     - 0.58%
    * - ``u_tile5``
      - 504.39
      - N9 at 480.752
-     - 0.64%
+     - 0.68%
    * - ``u_tile6``
      - 586.90
      - N11 at 580.752
-     - 0.54%
+     - 0.57%
    * - ``u_tile7``
      - 669.41
      - N13 at 680.752
-     - 0.57%
+     - 0.61%
 
 The IR analysis assumes a landing pad 16 um square centered on each bump,
 which contacts every M9 strap of the bump's own net that lies wholly under
@@ -300,17 +300,17 @@ cells, so any drop in the package or on the board is not part of it.
    :header-rows: 1
 
    * - rail
-     - top's drop at the workload's power (limit 1.9%)
+     - top's drop at the workload's power at 900 MHz (limit 1.9%)
      - tile and top at 1.25 times that power (limit 3%, estimate)
    * - ``VDD``
-     - 0.56%
-     - 0.88%
-   * - ``VDD_SW``
-     - 0.31% (``u_tile5``)
-     - 0.57% (``u_tile5``)
-   * - ``VSS``
      - 0.60%
-     - 0.92%
+     - 0.97%
+   * - ``VDD_SW``
+     - 0.36% (``u_tile5``)
+     - 0.68% (``u_tile5``)
+   * - ``VSS``
+     - 0.71%
+     - 1.12%
 
 The package and the board must provide:
 
@@ -319,9 +319,9 @@ The package and the board must provide:
   of the IR analysis, and ``VSS`` at 0 V
 * ``VDD_SW`` on a package net of its own, switched off the chip by the board
   regulator, with ``VSS`` shared
-* about 10.1 mW on ``VDD`` and 6.1 mW on ``VDD_SW`` at the workload
-  (estimate), which is about 14 mA and 9 mA at 0.70 V, and 2.2 mA for
-  each switched tile
+* about 11.9 mW on ``VDD`` and 7.1 mW on ``VDD_SW`` at the workload at
+  900 MHz (estimate), which is about 17 mA and 10 mA at 0.70 V, and
+  2.5 mA for each switched tile
 
 Power sequences
 ---------------
@@ -735,9 +735,9 @@ Corners and delivered views
 
 The voltages and temperatures are those of the Liberty headers, equal for
 the tile and the top. Both levels are timed in every mode at all three
-corners with extracted parasitics. Release 2.0 signs off one layout of each
-level at two speed grades, 800 MHz and 900 MHz, with the output drop mask in
-its RTL. The views below serve both grades, apart from the functional SDCs,
+corners with extracted parasitics. Release 2.1 signs off one layout of each
+level at two speed grades, 800 MHz and 900 MHz, with release 2.0's RTL and a
+pool of spare cells for metal-only changes. The views below serve both grades, apart from the functional SDCs,
 of which each grade has its own (``_900`` for 900 MHz). The block's abstract
 equals release 1.2's in size and every pin (``make check-abstract-pins``).
 
@@ -773,6 +773,11 @@ the commit and the digests of the layouts that it was written from.
      - power intent
    * - ``mcs_top/mcs_top_link_pins.txt``, ``mcs_top_xbar_pins.txt``
      - pin lists of the link and crossbar edges
+   * - ``mcs_top/mcs_top.def``
+     - the final layout in DEF, the base that a metal-only change is frozen
+       against
+   * - ``mcs_top/mcs_top_spares.tsv``
+     - every spare cell of the block, the tiles' at block coordinates
    * - ``mcs_tile/``
      - the same files for the tile (modes ``func`` and ``shift``), for flat
        timing and simulation of the top's netlist
@@ -792,9 +797,9 @@ rules, so they are equal. The top's Liberty views carry no supply pins, and
 in ``mcs_top_pg.v`` the supplies are internal nets of ``mcs_top``, not
 ports, so take the supplies from the UPF and the abstract.
 
-The IR results are read from the sign-off runs, whose node voltages and
-currents stand in ``build/signoff/mcs_top/ir`` and
-``build/signoff/mcs_tile/ir``.
+The IR results are read from the 900 MHz sign-off runs, whose node voltages
+and currents stand in ``build/signoff/mcs_top_900/ir`` and
+``build/signoff/mcs_tile_900/ir``.
 
 Metal-only changes
 ------------------
@@ -837,7 +842,7 @@ threshold voltage, place, island, supply, state, tie cell and clock net.
 Figures that rest on an estimate
 --------------------------------
 
-* Power at the workload, 16.16 mW in all, and the rail currents derived
+* Power at the workload, 18.94 mW in all at 900 MHz, and the rail currents derived
   from it, rest on the activity of the sustained workload run
   (``+test=workload``) at the typical corner.
 * The IR drop at 1.25 times the workload's power rests on drop scaling
