@@ -58,6 +58,10 @@ def window_index(path, columns, rows):
 def main():
     parser = argparse.ArgumentParser(description="Counts the windows that DRC draws of sign-off have read.")
     parser.add_argument("runs", nargs="+", help="sign-off output folders of one GDS, one for each draw")
+    parser.add_argument("--unread", metavar="GDS", help="list the windows that no draw read, with the "
+                        "layers that this GDS has in each")
+    parser.add_argument("--def", dest="def_file", help="the level's DEF, to name the tile or region under each "
+                        "unread window")
     arguments = parser.parse_args()
 
     seen = set()
@@ -113,6 +117,78 @@ def main():
         print(f"drc windows: {folder}: {read} of {count} windows, {new} not read before, "
               f"{len(seen)} in all ({100.0 * len(seen) / count:.1f}%), {violations} violations, "
               f"{stock} stock markers", flush=True)
+    if arguments.unread:
+        return list_unread(arguments.unread, arguments.def_file, seen, columns, rows)
+    return 0
+
+
+# Name the part of the top under a point: a tile, or the band, strip, center or a channel
+def place_name(x, y, regions):
+    if regions is None:
+        return "-"
+    for name, (x0, y0, x1, y1) in regions["tiles"].items():
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            return name
+    if y < regions["band_top"]:
+        return "band"
+    if y > regions["strip_bottom"]:
+        return "north strip"
+    if regions["center"][0] <= x <= regions["center"][1]:
+        return "center"
+    return "channel or end"
+
+
+# Read the tile instances of a top DEF, and the band, strip and center from them
+def read_regions(def_file):
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    tiles = {}
+    for match in re.finditer(r"- (u_tile\d) mcs_tile \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) N", text):
+        tiles[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    if not tiles:
+        return None
+    size = re.search(r"MACRO mcs_tile.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S)
+    width, height = (72.198, 58.32) if not size else (float(size.group(1)), float(size.group(2)))
+    boxes = {name: (x, y, x + width, y + height) for name, (x, y) in tiles.items()}
+    band_top = min(box[1] for box in boxes.values())
+    strip_bottom = max(box[3] for box in boxes.values())
+    center = (boxes["u_tile3"][2], boxes["u_tile4"][0]) if "u_tile3" in boxes and "u_tile4" in boxes else (0, 0)
+    return {"tiles": boxes, "band_top": band_top, "strip_bottom": strip_bottom, "center": center}
+
+
+# List each unread window with what the GDS holds there
+def list_unread(gds, def_file, seen, columns, rows):
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    die = top.dbbox()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY:
+            die = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
+    regions = read_regions(def_file) if def_file else None
+    width = die.width() / columns
+    height = die.height() / rows
+    unread = sorted(set((column, row) for column in range(columns) for row in range(rows)) - seen)
+    print(f"drc windows: {len(unread)} windows never read")
+    by_place = {}
+    for column, row in unread:
+        box = db.DBox(die.left + column * width, die.bottom + row * height,
+                      die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+        layers = []
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if (info.layer, info.datatype) == BOUNDARY:
+                continue
+            shapes = top.begin_shapes_rec_touching(index, box.to_itype(layout.dbu))
+            if not shapes.at_end():
+                layers.append(f"{info.layer}/{info.datatype}")
+        place = place_name(box.center().x, box.center().y, regions)
+        by_place[place] = by_place.get(place, 0) + 1
+        print(f"unread window {column},{row}: x {box.left:.1f} to {box.right:.1f}, y {box.bottom:.1f} to "
+              f"{box.top:.1f} um, {place}, layers {' '.join(layers) or 'none'}")
+    for place, count in sorted(by_place.items()):
+        print(f"drc windows: {count} unread windows over {place}")
     return 0
 
 
