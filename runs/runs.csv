@@ -36,3 +36,12 @@ r24,tile,release 2.0 at 900 MHz (clean build and release bars),0.0524,0,0.0091,,
 r24,tile,release 2.0 at 800 MHz (clean build and release bars),0.0841,0,0.0091,,0,2092,14368,r24_release.rst
 r24,top,release 2.0 at 900 MHz (clean build and release bars),0.0180,0,0.0129,,0,2232,19603,r24_release.rst
 r24,top,release 2.0 at 800 MHz (clean build and release bars),0.1570,0,0.0129,,0,2232,19603,r24_release.rst
+r25,tile,attempt 1: first pool at 900 MHz (full sign-off),0.0410,0,0.0096,,0,2120,14717,r25_spares.rst
+r25,top,attempt 1: final (flow's timing; flat -20.4 ps on req_first),-0.0210,-0.2,0.0140,,,,,r25_spares.rst
+r25,tile,attempt 2: link inputs at 660 ps (sign-off timing),0.0376,0,0.0075,,,,,r25_spares.rst
+r25,top,attempt 2: final (flow's timing),-0.0640,-2.4,0.0110,,,,,r25_spares.rst
+r25,tile,attempt 3: reviewed pool (sign-off timing),0.0233,0,0.0093,,,,,r25_spares.rst
+r25,top,attempt 3: final (flow's timing),0.0084,0,0.0110,,,,,r25_spares.rst
+r25,tile,attempt 4: fixed shares with 30 ps in hand (full sign-off at 900 MHz),0.0442,0,0.0088,,0,2115,14761,r25_spares.rst
+r25,top,attempt 4: full sign-off at 900 MHz in the working build,0.0358,0,0.0105,,0,2216,19098,r25_spares.rst
+r26,top,trial metal-only change on the attempt 4 top (frozen; equiv; slack),0.0358,0,0.0105,,0,2216,19098,r26_metal_only_trial.rst
