@@ -1,6 +1,64 @@
 DRC draws of the release GDS
 ============================
 
+Release 2.1
+-----------
+
+The draws below read the GDS of release 2.1 (run r27; tile digest
+``6753a9a3...``, top ``ef36455c...``). The first row of each level is the
+clean build's own sign-off draw (``mcs_tile_900`` and ``mcs_top_900``). The
+others ran in this checkout's build of run r25, attempt 4, whose GDS of both
+levels has the same digests, side by side with the release build. Every
+window of the tile was read by the ninth of 11 draws, and 460 of the top's
+648 in 18 draws, with no violation in any draw. Draws were stopped at the landing with
+9 to 11 windows still coming in each, so the stopping rule of ten draws
+without a new window was not reached.
+
+.. code-block:: text
+
+   tile (48 windows)
+   default: 36 of 48 windows, 36 not read before, 36 in all (75.0%), 0 violations, 16183 stock markers
+   seed2: 36 of 48 windows, 8 not read before, 44 in all (91.7%), 0 violations, 16475 stock markers
+   seed3: 36 of 48 windows, 2 not read before, 46 in all (95.8%), 0 violations, 16052 stock markers
+   seed4: 36 of 48 windows, 1 not read before, 47 in all (97.9%), 0 violations, 16008 stock markers
+   seed5: 36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 16386 stock markers
+   seed6: 36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 16293 stock markers
+   seed7: 36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 16130 stock markers
+   seed8: 36 of 48 windows, 0 not read before, 47 in all (97.9%), 0 violations, 15632 stock markers
+   seed9: 36 of 48 windows, 1 not read before, 48 in all (100.0%), 0 violations, 16037 stock markers
+   seed10: 36 of 48 windows, 0 not read before, 48 in all (100.0%), 0 violations, 16810 stock markers
+   seed11: 36 of 48 windows, 0 not read before, 48 in all (100.0%), 0 violations, 16249 stock markers
+
+   top (648 windows)
+   default: 130 of 648 windows, 130 not read before, 130 in all (20.1%), 0 violations, 151554 stock markers
+   seed2: 130 of 648 windows, 59 not read before, 189 in all (29.2%), 0 violations, 151618 stock markers
+   seed3: 130 of 648 windows, 36 not read before, 225 in all (34.7%), 0 violations, 147902 stock markers
+   seed4: 130 of 648 windows, 44 not read before, 269 in all (41.5%), 0 violations, 145982 stock markers
+   seed5: 130 of 648 windows, 22 not read before, 291 in all (44.9%), 0 violations, 147225 stock markers
+   seed6: 130 of 648 windows, 28 not read before, 319 in all (49.2%), 0 violations, 145524 stock markers
+   seed7: 130 of 648 windows, 20 not read before, 339 in all (52.3%), 0 violations, 148649 stock markers
+   seed8: 130 of 648 windows, 13 not read before, 352 in all (54.3%), 0 violations, 148679 stock markers
+   seed9: 130 of 648 windows, 14 not read before, 366 in all (56.5%), 0 violations, 147216 stock markers
+   seed10: 130 of 648 windows, 12 not read before, 378 in all (58.3%), 0 violations, 150253 stock markers
+   seed11: 130 of 648 windows, 12 not read before, 390 in all (60.2%), 0 violations, 147203 stock markers
+   seed12: 130 of 648 windows, 12 not read before, 402 in all (62.0%), 0 violations, 147273 stock markers
+   seed13: 130 of 648 windows, 11 not read before, 413 in all (63.7%), 0 violations, 145883 stock markers
+   seed22: 130 of 648 windows, 8 not read before, 421 in all (65.0%), 0 violations, 149049 stock markers
+   seed23: 130 of 648 windows, 9 not read before, 430 in all (66.4%), 0 violations, 148806 stock markers
+   seed24: 130 of 648 windows, 11 not read before, 441 in all (68.1%), 0 violations, 148750 stock markers
+   seed31: 130 of 648 windows, 10 not read before, 451 in all (69.6%), 0 violations, 149734 stock markers
+   seed41: 130 of 648 windows, 9 not read before, 460 in all (71.0%), 0 violations, 146580 stock markers
+
+The 188 windows never read are listed in ``runs/drc_unread_2.1.txt`` with
+their place, the part of the top under each and the GDS layers there: 22
+over the band, 8 over the center, 19 over the channels and the row's ends,
+and 139 over the tiles (15 to 20 over each). Every window over a tile holds
+that tile's own cells and wiring on M1 to M6 and the top's M7 to M9 above
+it. The tile's own draws read all 48 windows of the tile's GDS, which is the
+same cell placed eight times, so the tile's shapes in those 139 windows were
+read at the tile level; the top's straps, vias and pins over them, and the
+band, center and channel windows, were not.
+
 Release 2.0
 -----------
 

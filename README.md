@@ -12,26 +12,33 @@ and 900 MHz (8.89 ns, 225 Gb/s, a speedup of 1.125).
 
 ![Routed top: eight tiles in a row around the center, spine band along the south edge](doc/layout_top.png)
 
-The picture is the routed top of release 2.0 (run r24, commit 31f804f),
-drawn by `make picture` from that build.
+The picture is the routed top of release 2.1 (run r27, commit 487713f),
+drawn by `make picture` from that build. `make spare-pictures` draws each
+level with its spare cells highlighted ([tile](doc/mcs_tile_spares.png),
+[top](doc/mcs_top_spares.png)).
 
 ## Releases
 
 | release | commit | run | grade | tile power | block power | setup at SS, tile / top / flat | hold at FF, tile / top / flat |
 |---|---|---|---|---|---|---|---|
+| 2.1 | 487713f | r27 | 900 MHz | 1.76 mW | 18.94 mW | +44.2 / +35.8 / +44.5 ps | +8.8 / +10.5 / +9.4 ps |
+| 2.1 | 487713f | r27 | 800 MHz | 1.57 mW | 16.85 mW | +82.8 / +174.8 / +183.5 ps | +8.8 / +10.5 / +9.4 ps |
 | 2.0 | 31f804f | r24 | 900 MHz | 1.75 mW | 18.71 mW | +52.4 / +18.0 / +22.1 ps | +9.1 / +12.9 / +9.8 ps |
 | 2.0 | 31f804f | r24 | 800 MHz | 1.56 mW | 16.65 mW | +84.1 / +157.0 / +161.1 ps | +9.1 / +12.9 / +9.8 ps |
 | 1.2 | 978ebcf | r22 | 800 MHz | 1.52 mW | 16.24 mW | +94.9 / +41.0 / +47.3 ps | +10.1 / +10.0 / +10.8 ps |
 | 1.1 | 9fad02c | r20 | 800 MHz | 1.52 mW | 16.16 mW | +94.9 / +40.1 / +48.0 ps | +10.1 / +10.8 / +10.8 ps |
 | 1.0 | cb27e0a | r16 | 800 MHz | 3.92 mW | 35.43 mW | +75.9 / +37.0 / +50.1 ps | +9.8 / +14.0 / +10.1 ps |
 
-Release 2.0 is laid out anew from RTL against 900 MHz and signed off at both
-grades on the one layout, in release 1.2's outline, pins and bump plan, with
-the output drop mask of release 1.2 in its RTL. Release 1.2 added that mask
-(`OUT_DROP_LO`, `OUT_DROP_HI`: a dropped output is scheduled as before, and
-only its crossbar select goes out as all zeros) as ECO 1 on the routed
-release 1.1 top. Release 1.1 gates the tile's registers by slot phase, which
-cut the power at the sustained workload by 54%.
+Release 2.1 is the base for metal-only changes: release 2.0's RTL laid out
+again with a pool of spare cells at both levels (244 in each tile, 368 in the
+top, 2,320 in the block), in release 2.0's outline, pins and bump plan, and
+signed off at both grades. Release 2.0 has no spares. It was laid out anew
+from RTL against 900 MHz, with the output drop mask of release 1.2 in its
+RTL. Release 1.2 added that mask (`OUT_DROP_LO`, `OUT_DROP_HI`: a dropped
+output is scheduled as before, and only its crossbar select goes out as all
+zeros) as ECO 1 on the routed release 1.1 top. Release 1.1 gates the tile's
+registers by slot phase, which cut the power at the sustained workload by
+54%.
 
 Each earlier release rebuilds from its own commit. Clone the repository,
 check out the commit from the table, link `build/` to an empty folder, and
@@ -42,72 +49,75 @@ Each commit's README gives its own figures and steps.
 
 ## Status
 
-**Release 2.0 is commit 31f804f, signed off at both levels and both
-grades.** In a fresh clone of 2ca6774 with an empty build folder, `make
-signoff SIGNOFF_FLAGS=--record` rebuilt both levels from RTL to GDS and gave
-`SIGNOFF PASS` for `mcs_tile`, `mcs_top`, `mcs_tile_900` and `mcs_top_900`;
-the project's own checks passed, each of their bad inputs but one was
-rejected (below), and the hand-off views were written with the abstract's
-pins equal to release 1.2's.
-The four sign-off runs of `make release`, run one by one in that clone, then
-gave `SIGNOFF PASS` for all four with the release bars (run r24). The lock
-check compares the limits and the testbench with master copies that only
-the project's own checkout sees, so it does not apply in a clone; in this
-checkout they equal them. Excerpts of the release reports are in
-`runs/signoff_mcs_tile.txt`, `runs/signoff_mcs_top.txt`,
-`runs/signoff_mcs_tile_900.txt` and `runs/signoff_mcs_top_900.txt`, the IR
-results in `runs/ir_results.txt`, and the figures below come from run r24.
+**Release 2.1 is commit 487713f, signed off at both levels and both
+grades.** In a fresh clone of 487713f with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from RTL
+to GDS in 110 minutes and gave `SIGNOFF PASS` for `mcs_tile`, `mcs_top`,
+`mcs_tile_900` and `mcs_top_900`; every project check passed and rejected
+its bad input, and the hand-off views were written with the abstract's pins
+equal to release 2.0's. The four sign-off runs of `make release` then
+gave `SIGNOFF PASS` for all four with the release bars (run r27). The lock check compares the limits and
+the testbench with master copies that only the project's own checkout sees,
+so it does not apply in a clone; in this checkout they equal them. Excerpts
+of the release reports are in `runs/signoff_mcs_tile.txt`,
+`runs/signoff_mcs_top.txt`, `runs/signoff_mcs_tile_900.txt` and
+`runs/signoff_mcs_top_900.txt`, the IR results in `runs/ir_results.txt`,
+and the figures below come from run r27. Later commits change documents,
+and the DRC window count's list of unread windows, which neither the build
+nor sign-off reads.
 
-That `make signoff` failed on one bad input alone: the reset simulation's broken copy took the reset out of the applied
-drop mask, which no output shows, and so passed. Commit 31f804f points that
-bad input at the select registers and changes nothing else that the build
-or sign-off reads; in the same clone at 31f804f the reset simulation fails
-on it as it must, and `make netlist-sim-faults` passes (run r24). Later
-commits change only documents.
-
-The 900 MHz grade (runs r23 and r24): the specification's Speed grades
-section gives the port budgets of both grades, the starting point (release
-1.2 timed at 1.111 ns: -91.7 ps flat, 1,043 failing endpoints, nearly all in
-RVT cells, with wire at most 33 ps of a path), the fix of each class, and
-the power, IR and hold budgets; its review is S-1 to S-10 in the design
-review. The first layout against the 900 MHz constraints met both grades:
-synthesis and repair took LVT where the paths needed it (tile 9.1% LVT,
-top 44.5%), and SLVT stayed at 1.3% of the tile and 0.0% of the top.
+The spare cells (runs r25 and r26): the specification's Spare cells section
+works four metal-only fixes through release 2.0's layout, sizes the pool
+from them, and gives the places, tie-offs, clocks, scan, cost, sign-off and
+the frozen table of a metal-only change; its review is P-1 to P-14 in the
+design review, and the plan was changed for each. A stage of its own after
+placement lays the islands and ties each spare's inputs to a tie cell of
+its own. Four layout attempts are recorded in r25: the first found that the
+tile's link input budget (600 ps outside) did not count the top's hold
+buffers ahead of the tile pins, which release 2.0 had met only because its
+tile's repair left those paths in SLVT; the tile's link inputs now take
+660 ps. `make metal-only-trial` made the plan's first fix (an ERROR response
+to an unlisted address) as a metal-only change on the routed top: sign-off
+passed frozen with `base_layers` (no cell added, removed, resized or moved),
+equivalence (the used spare flip-flops paired with the new registers),
+structure, routing and timing (run r26).
 
 Closed:
 
-* Specification (with the Speed grades section), interface, review table
-  and integration notes; both pin order documents, generated from the
-  floorplans.
+* Specification (with the Speed grades and Spare cells sections), interface,
+  review table and integration notes (with the port timing at both grades
+  read from the 2.1 views, and a section for metal-only changes); both pin
+  order documents, generated from the floorplans.
 * Reference model and testbench (12 runs, 100% of lines and branches, the
   drop mask in 8 of them), run at both grades; the clock gating and winner
-  register testbench at both levels, which also judges the top's three drop
-  mask gates and the applied mask after every reset (finding E-1); a
-  testbench of byte and halfword stores to the drop registers (finding E-3).
+  register testbench at both levels; a testbench of byte and halfword stores
+  to the drop registers.
 * RTL of both levels with the drop mask; constraints by mode for each grade;
-  synthesis, scan, floorplan, power grid, placement, clock tree, routing,
-  ECO stage and GDS of both levels.
+  synthesis, scan, floorplan, power grid, placement, spare cells, clock tree,
+  routing, ECO stage and GDS of both levels; a metal-only change stage and
+  its trial.
 * Hand-off views with their manifest (an SDC of each functional mode for
-  each grade), and IR reports and drop maps of every rail at both levels at
-  900 MHz (`make handoff-all`); the block's abstract equals release 1.2's
-  in size and all 2,824 pins, and the tile's 304 link layer pins equal
-  release 1.2's (`make check-abstract-pins`).
+  each grade, the final DEFs and the spare lists of both levels), and IR
+  reports and drop maps of every rail at both levels at 900 MHz (`make
+  handoff-all`); the block's abstract equals release 1.2's and 2.0's in
+  size and all 2,824 pins, and the tile's 304 link layer pins equal release
+  1.2's (`make check-abstract-pins`).
 * Flat timing in every mode of both grades at SS and FF with the three
   worst paths of each and the clock gate enables, SLVT share, channels,
   clock skew and slew, the IR sum at both grades, scan shift through every
   chain, the four-state reset simulation, the clamp simulation on the final
-  netlists and the clamp structure probe, each also run on a bad input that
-  it rejects.
+  netlists (the spare flip-flops included) and the clamp structure probe,
+  the spare lists, each also run on a bad input that it rejects.
 * Equivalence of the synthesized top and of the final netlists of both
   levels to the RTL, each also run on a netlist with one gate changed.
-* Mutants at the release with the design's own testbench: the tile catches 29 of 30 and 20 of 20, the top 28 of 30 and 19 of 20, at
-  both grades. With the clock gating testbench both levels catch 30 of 30
-  and 20 of 20 (the runs of `make signoff`).
+* Mutants at the release with the design's own testbench: the tile catches
+  29 of 30 and 20 of 20, the top 28 of 30 and 19 of 20, at both grades, with
+  the same survivors as release 2.0.
 
 Open:
 
 * Mutant survivors at the release that no port shows: tile 1; top 2, 23
-  and 107 (a residue gate held open), as in releases 1.1 and 1.2. The clock
+  and 107 (a residue gate held open), as in releases 1.1 to 2.0. The clock
   gating testbench catches each, but a release counts only the design's own
   testbench, which is locked. The bars pass.
 * Sign-off's RTL check leaves 3 compare points of the top and 60 of the
@@ -115,49 +125,63 @@ Open:
   fuses the count and its accumulator into one carry-save tree. The
   project's own proofs of the synthesized top and of the final netlists
   cover them (run r15).
-* DRC on the release 2.0 GDS: all 48 windows of the tile read in 14 draws,
-  and 334 of the top's 648 (51.5%) in 7 draws, with no violation in any
-  draw (`runs/drc_draws.rst`). The top's other 314 windows have not been
-  read by the deck on this GDS.
-* The tile's power at 900 MHz, 1.748 mW, is 96% of its 1.83 mW goal, and
-  the top's worst setup path at 900 MHz (+18.0 ps at the top, +22.1 ps flat)
-  is an AHB-Lite write into `u_control`, whose clock arrives 48 ps before
-  the mean that the port budget counts from.
+* DRC on the release 2.1 GDS: all 48 windows of the tile read in 11 draws,
+  and 460 of the top's 648 (71.0%) in 18 draws, with no violation in any
+  draw (`runs/drc_draws.rst`). The other 188 top windows (139 over the tiles,
+  whose own shapes the tile's draws read in full, 22 over the band, 8 over
+  the center and 19 over the channels and ends) are listed in
+  `runs/drc_unread_2.1.txt`; each draw still added 9 to 11 windows when they
+  were stopped.
+* The metal-only trial was not run through the bench (the locked testbench
+  expects an OKAY response), DRC, LVS, power or IR, its two used spare
+  flip-flops were not stitched into a chain, and its change list fits the
+  2.1 layout only; the stage does not yet compare its base with the
+  released DEF by digest (run r26).
+* The tile's setup at 900 MHz fell from +52.4 to +44.2 ps: the worst path
+  is now lane 1's grant count into `req_ready`, which took a second hold
+  buffer at its D pin for the short `req_restart` path into the same pin
+  (run r25). The top's hold fell from +12.9 to +10.5 ps.
+* CI (`.ci/run` from a fresh clone with an empty HOME) takes about 21
+  minutes on an idle machine and 27 when a build runs beside it, over its
+  20-minute aim; the coverage check, which builds the clock gating
+  testbench, takes most of it.
 * The cell estimates of the plan (25,000 a tile, 19,000 at the top) are not
   reached at any accepted weight width and are corrected in the
-  specification (run r01). The tile has 14,368 placed cells, the top
-  19,603.
+  specification (run r01). The tile has 14,761 placed cells (488 of them
+  spares and tie cells), the top 19,098 (736).
 
 ## Targets and results
 
-Figures of release 2.0 from its release build (run r24) and the project's
-own checks on the same layouts, at both grades, with release 1.2 (run r22)
+Figures of release 2.1 from its release build (run r27) and the project's
+own checks on the same layouts, at both grades, with release 2.0 (run r24)
 beside them.
 
-| target | limit | 2.0 at 900 MHz | 2.0 at 800 MHz | release 1.2 (800 MHz) | source |
+| target | limit | 2.1 at 900 MHz | 2.1 at 800 MHz | 2.0 at 900 / 800 MHz | source |
 |---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps; at 800 MHz at least +25 ps | tile +52.4, top +18.0, flat +22.1 ps | tile +84.1, top +157.0, flat +161.1 ps | +94.9, +41.0, +47.3 ps | sign-off, flat timing |
-| hold at FF, 10 ps uncertainty | at least +5 ps | tile +9.1, top +12.9, flat +9.8 ps | the same | +10.1, +10.0, +10.8 ps | sign-off, flat timing |
-| clock gate enables, worst of every mode | 0 ps | setup +35.4 ps at SS, hold +33.7 ps at FF (747 gates) | setup +174.4 ps, hold +33.7 ps | +129.5, +34.4 ps | flat timing |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps; at 800 MHz at least +25 ps | tile +44.2, top +35.8, flat +44.5 ps | tile +82.8, top +174.8, flat +183.5 ps | +52.4, +18.0, +22.1 / +84.1, +157.0, +161.1 ps | sign-off, flat timing |
+| hold at FF, 10 ps uncertainty | at least +5 ps | tile +8.8, top +10.5, flat +9.4 ps | the same | +9.1, +12.9, +9.8 ps | sign-off, flat timing |
+| clock gate enables, worst of every mode | 0 ps | setup +56.5 ps at SS, hold +32.2 ps at FF (747 gates; 40 free spare gates tied) | setup +195.5 ps, hold +32.2 ps | +35.4 / +174.4 ps, hold +33.7 ps | flat timing |
 | modes | func, func_sw_off, shift | all timed at SS, TT and FF | the same | the same | sign-off |
-| link, AHB-Lite and crossbar budgets | 560, 560, 690 ps | held by the constraints (sign-off sdc) | the same | the same | sign-off |
-| power at the workload, typical | 900 MHz: tile 1.83 mW, block 19.5 mW; 800 MHz goals tile 2.94, block 26.5 mW | tile 1.748 mW, block 18.71 mW | tile 1.556 mW, block 16.65 mW | 1.52 mW, 16.24 mW | sign-off |
+| link, AHB-Lite and crossbar budgets | 560, 560, 690 ps | held by the constraints (sign-off sdc); room in the top's view +60.6, +78.2, +156.5 ps | +199.6, +217.2, +295.5 ps | | sign-off, port timing table |
+| power at the workload, typical | 900 MHz: tile 1.83 mW, block 19.5 mW; 800 MHz goals tile 2.94, block 26.5 mW | tile 1.763 mW, block 18.94 mW; spares 23 uW a tile and 29 uW in the top, leakage 0.2 uW | tile 1.569 mW, block 16.85 mW | 1.748 / 1.556 mW, 18.71 / 16.65 mW | sign-off, `make spare-power` |
 | outline (goal at RTL freeze) | tile 4,430 um2, top 63,600 um2 | 4,210.6 um2, 61,281.8 um2 | the same | the same | sign-off goals |
-| tile utilization | 54% | 53.72% | the same | 53.97% | tile floorplan check |
+| tile utilization | 54% | 53.26%, with the spares 54.31% | the same | 53.72% | tile floorplan check |
 | channels between tiles | at most 12 um | 10.314 um | the same | 10.314 um | channel check |
-| SLVT share (LVT, RVT) | at most 35% | tile 1.3% (184 SLVT, 1,303 LVT, 12,881 RVT), top 0.0% (4, 8,724, 10,875) | the same layout | tile 0.0%, top 0.0% | SLVT check |
-| static IR drop, tile, VDD / VSS | 0.5% | 0.15% / 0.17% | 0.14% / 0.15% | 0.14% | sign-off |
-| static IR drop, top, VDD / VSS / VDD_SW | 1.9% | 0.60% / 0.61% / 0.36% | 0.53% / 0.55% / 0.32% | 0.55% / 0.61% / 0.31% | sign-off |
-| IR drop of both levels at 1.25 times the workload's power | 3% | VDD 0.94%, VSS 0.98%, VDD_SW 0.64% (u_tile5) | VDD 0.84%, VSS 0.87%, VDD_SW 0.57% | VDD 0.87%, VSS 0.94%, VDD_SW 0.57% | IR sum |
+| SLVT share (LVT, RVT) | at most 35% | tile 1.0% (151 SLVT, 1,479 LVT, 13,131 RVT), top 0.0% (6, 8,869, 10,223) | the same layout | tile 1.3%, top 0.0% | SLVT check |
+| static IR drop, tile, VDD / VSS | 0.5% | 0.18% / 0.18% | 0.16% / 0.16% | 0.15% / 0.17% (900 MHz) | sign-off |
+| static IR drop, top, VDD / VSS / VDD_SW | 1.9% | 0.60% / 0.71% / 0.36% | 0.53% / 0.64% / 0.32% | 0.60% / 0.61% / 0.36% (900 MHz) | sign-off |
+| IR drop of both levels at 1.25 times the workload's power | 3% | VDD 0.97%, VSS 1.12%, VDD_SW 0.68% (u_tile5) | VDD 0.86%, VSS 1.00%, VDD_SW 0.60% | VDD 0.94%, VSS 0.98%, VDD_SW 0.64% (900 MHz) | IR sum |
+| spare cells, tile / top | 1 to 2% of each level's cells, as planned | 244 in 16 islands (1.7%), 368 in 24 islands (1.9%), each with its own tie cell; 2,320 in the block | the same layout | none | spare lists |
 | sustained workload utilization | 100% | 100.00%, with outputs dropped | the same | 100.00% | `+test=workload +drop` |
 | tiles 4 to 7 off, ports 0 to 31 | 100% | 100.00%, with outputs dropped | the same | 100.00% | `+test=sw_off +drop`, clamp simulation |
 | fair share, smallest input | reported | 97.82% (workload) | the same | 97.82% | testbench |
-| clamp check, VDD_SW off | no unknown | pass | the same layout | pass | clamp simulation |
-| no cell between a switched tile's output and its clamp | none | none of 1,136 bits | the same layout | none | clamp structure probe |
-| scan shift through every chain | pass | 36 chains (top chains 332 flip-flops each); 20 with `scan_clamp` at 1 | the same layout | 36 chains | scan simulation |
-| clock slew at the tree's pins | at most 60 ps | tile 38.3 ps, top 44.3 ps at TT; the own clock skew check passes at SS and FF | the same layout | pass | sign-off clocks, clock skew check |
-| placed cells, tile | estimate 25,000 | 14,368 | the same layout | 14,205 | sign-off |
-| placed cells, top's own | estimate 19,000 | 19,603 | the same layout | 18,396 | sign-off |
+| clamp check, VDD_SW off | no unknown | pass, the spare flip-flops included | the same layout | pass | clamp simulation |
+| no cell between a switched tile's output and its clamp | none | none | the same layout | none | clamp structure probe |
+| scan shift through every chain | pass | 36 chains (tile chains 559, top chains 332 flip-flops each, no spare on any); 20 with `scan_clamp` at 1 | the same layout | 36 chains | scan simulation |
+| clock slew at the tree's pins | at most 60 ps | tile 39.0 ps, top 42.3 ps at TT; the own clock skew check passes at SS and FF | the same layout | 38.3, 44.3 ps | sign-off clocks, clock skew check |
+| DRC windows read | every window | tile 48 of 48 (11 draws), top 460 of 648 (18 draws), no violation | the same GDS | tile 48 of 48, top 334 of 648 | sign-off drc draws |
+| placed cells, tile | estimate 25,000 | 14,761 (488 spares and ties) | the same layout | 14,368 | sign-off |
+| placed cells, top's own | estimate 19,000 | 19,098 (736 spares and ties) | the same layout | 19,603 | sign-off |
 
 ## Using the repository
 
@@ -175,9 +199,9 @@ Make `build/` a link to a folder outside the checkout first, for example
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks of the top at 800 MHz and its lock, design and bench at 900 MHz, the tile through placement with its floorplan check and equivalence to the RTL, and sign-off's early checks of both levels |
 | `make bench` | the testbench runs on the RTL |
 | `make` or `make all` | both levels to GDS, tile first, and the hand-off views into `build/handoff` |
-| `make handoff` | the hand-off views of both levels into `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, the SDC of each mode at each grade, UPF, pin lists and both pin order documents |
+| `make handoff` | the hand-off views of both levels into `build/handoff`: GDS, DEF, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, the SDC of each mode at each grade, UPF, pin lists, the spare lists and both pin order documents |
 | `make handoff-all` | the hand-off views, the IR reports and drop maps of each rail at both levels (`build/handoff/ir`, from the 900 MHz sign-off runs), and `MANIFEST.tsv`, which lists every view with its level, corner or mode, grade, kind, digest, command and commit |
-| `make checks` | flat timing and the tile's own timing with their three worst paths, SLVT share, channel widths and the IR sum |
+| `make checks` | flat timing and the tile's own timing with their three worst paths, SLVT share, channel widths, the IR sum and the spares' power (`make spare-power`) |
 | `make equiv-top`, `make equiv-final` | the synthesized top, and the final netlists of both levels, proved equal to the RTL |
 | `make check-faults` | each of the project's own checks on a bad input, which it must reject |
 | `make pin-order-docs` | the pin order documents regenerated from the floorplans; `make check-pin-order-docs` fails where the committed ones differ |
@@ -185,6 +209,9 @@ Make `build/` a link to a folder outside the checkout first, for example
 | `make test-benches` | the byte and halfword store testbench of the drop registers, and the clock gating testbench on RTL copies with one of the top's three new gates broken, each of which it must fail |
 | `make release` | sign-off of both levels at both grades with the release bars, after `make signoff` |
 | `make picture` | the README's layout picture from the routed top |
+| `make spare-pictures` | a picture of each level with its spare cells highlighted, into `doc/` |
+| `make port-timing-doc` | the integration notes' port timing table from the top's hand-off views |
+| `make metal-only-trial` | a metal-only change (an ERROR response to an unlisted address) on spares of the routed top, signed off against the base with its layers frozen (run r26) |
 | `make mutant-pairs` | each mutant survivor of the release side by side with the design under the testbench (evidence for the release record, not a check) |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
