@@ -9,9 +9,9 @@ The draws below read the GDS of release 2.1 (run r27; tile digest
 clean build's own sign-off draw (``mcs_tile_900`` and ``mcs_top_900``). The
 others ran in this checkout's build of run r25, attempt 4, whose GDS of both
 levels has the same digests, side by side with the release build. Every
-window of the tile was read by the ninth of 11 draws, and 460 of the top's
-648 in 18 draws, with no violation in any draw. Draws were stopped at the landing with
-9 to 11 windows still coming in each, so the stopping rule of ten draws
+window of the tile was read by the ninth of 11 draws, and 493 of the top's
+648 in 23 draws, with no violation in any draw. Draws were stopped at the
+landing with 5 to 10 windows still coming in each, so the stopping rule of ten draws
 without a new window was not reached.
 
 .. code-block:: text
@@ -43,19 +43,24 @@ without a new window was not reached.
    seed11: 130 of 648 windows, 12 not read before, 390 in all (60.2%), 0 violations, 147203 stock markers
    seed12: 130 of 648 windows, 12 not read before, 402 in all (62.0%), 0 violations, 147273 stock markers
    seed13: 130 of 648 windows, 11 not read before, 413 in all (63.7%), 0 violations, 145883 stock markers
-   seed22: 130 of 648 windows, 8 not read before, 421 in all (65.0%), 0 violations, 149049 stock markers
-   seed23: 130 of 648 windows, 9 not read before, 430 in all (66.4%), 0 violations, 148806 stock markers
-   seed24: 130 of 648 windows, 11 not read before, 441 in all (68.1%), 0 violations, 148750 stock markers
-   seed31: 130 of 648 windows, 10 not read before, 451 in all (69.6%), 0 violations, 149734 stock markers
-   seed41: 130 of 648 windows, 9 not read before, 460 in all (71.0%), 0 violations, 146580 stock markers
+   seed14: 130 of 648 windows, 11 not read before, 424 in all (65.4%), 0 violations, 147148 stock markers
+   seed15: 130 of 648 windows, 8 not read before, 432 in all (66.7%), 0 violations, 144625 stock markers
+   seed22: 130 of 648 windows, 7 not read before, 439 in all (67.7%), 0 violations, 149049 stock markers
+   seed23: 130 of 648 windows, 8 not read before, 447 in all (69.0%), 0 violations, 148806 stock markers
+   seed24: 130 of 648 windows, 10 not read before, 457 in all (70.5%), 0 violations, 148750 stock markers
+   seed25: 130 of 648 windows, 9 not read before, 466 in all (71.9%), 0 violations, 148369 stock markers
+   seed31: 130 of 648 windows, 10 not read before, 476 in all (73.5%), 0 violations, 149734 stock markers
+   seed32: 130 of 648 windows, 7 not read before, 483 in all (74.5%), 0 violations, 151908 stock markers
+   seed41: 130 of 648 windows, 5 not read before, 488 in all (75.3%), 0 violations, 146580 stock markers
+   seed42: 130 of 648 windows, 5 not read before, 493 in all (76.1%), 0 violations, 149035 stock markers
 
-The 188 windows never read are listed in ``runs/drc_unread_2.1.txt`` with
-their place, the part of the top under each and the GDS layers there: 22
-over the band, 8 over the center, 19 over the channels and the row's ends,
-and 139 over the tiles (15 to 20 over each). Every window over a tile holds
+The 155 windows never read are listed in ``runs/drc_unread_2.1.txt`` with
+their place, the part of the top under each and the GDS layers there: 21
+over the band, 8 over the center, 17 over the channels and the row's ends,
+and 109 over the tiles (10 to 17 over each). Every window over a tile holds
 that tile's own cells and wiring on M1 to M6 and the top's M7 to M9 above
 it. The tile's own draws read all 48 windows of the tile's GDS, which is the
-same cell placed eight times, so the tile's shapes in those 139 windows were
+same cell placed eight times, so the tile's shapes in those 109 windows were
 read at the tile level; the top's straps, vias and pins over them, and the
 band, center and channel windows, were not.
 
