@@ -8,11 +8,15 @@ The draws below read the GDS of release 2.1 (run r27; tile digest
 ``6753a9a3...``, top ``ef36455c...``). The first row of each level is the
 clean build's own sign-off draw (``mcs_tile_900`` and ``mcs_top_900``). The
 others ran in this checkout's build of run r25, attempt 4, whose GDS of both
-levels has the same digests, side by side with the release build. Every
-window of the tile was read by the ninth of 11 draws, and 493 of the top's
-648 in 23 draws, with no violation in any draw. Draws were stopped at the
-landing with 5 to 10 windows still coming in each, so the stopping rule of ten draws
-without a new window was not reached.
+levels has the same digests. The top's rows are in seed order, and each
+counts the windows that no row above it read. Every window of the tile was
+read by the ninth of 11 draws, and 646 of the top's 648 in 104 draws, with
+no violation in any draw. The draws are not uniform: the windows over the
+band and along the north edge came up in most draws, those over the middle
+rows of the tiles in few, so the new windows per draw fell from 59 to one or
+none. The last new window came in the draw of seed 102, and the ten draws
+after it added none, so the draws were stopped by the rule of ten draws in a
+row without a new window, with two windows unread.
 
 .. code-block:: text
 
@@ -45,24 +49,106 @@ without a new window was not reached.
    seed13: 130 of 648 windows, 11 not read before, 413 in all (63.7%), 0 violations, 145883 stock markers
    seed14: 130 of 648 windows, 11 not read before, 424 in all (65.4%), 0 violations, 147148 stock markers
    seed15: 130 of 648 windows, 8 not read before, 432 in all (66.7%), 0 violations, 144625 stock markers
-   seed22: 130 of 648 windows, 7 not read before, 439 in all (67.7%), 0 violations, 149049 stock markers
-   seed23: 130 of 648 windows, 8 not read before, 447 in all (69.0%), 0 violations, 148806 stock markers
-   seed24: 130 of 648 windows, 10 not read before, 457 in all (70.5%), 0 violations, 148750 stock markers
-   seed25: 130 of 648 windows, 9 not read before, 466 in all (71.9%), 0 violations, 148369 stock markers
-   seed31: 130 of 648 windows, 10 not read before, 476 in all (73.5%), 0 violations, 149734 stock markers
-   seed32: 130 of 648 windows, 7 not read before, 483 in all (74.5%), 0 violations, 151908 stock markers
-   seed41: 130 of 648 windows, 5 not read before, 488 in all (75.3%), 0 violations, 146580 stock markers
-   seed42: 130 of 648 windows, 5 not read before, 493 in all (76.1%), 0 violations, 149035 stock markers
+   seed16: 130 of 648 windows, 16 not read before, 448 in all (69.1%), 0 violations, 148362 stock markers
+   seed17: 130 of 648 windows, 7 not read before, 455 in all (70.2%), 0 violations, 149519 stock markers
+   seed18: 130 of 648 windows, 8 not read before, 463 in all (71.5%), 0 violations, 147585 stock markers
+   seed19: 130 of 648 windows, 10 not read before, 473 in all (73.0%), 0 violations, 147679 stock markers
+   seed20: 130 of 648 windows, 8 not read before, 481 in all (74.2%), 0 violations, 147605 stock markers
+   seed21: 130 of 648 windows, 9 not read before, 490 in all (75.6%), 0 violations, 146721 stock markers
+   seed22: 130 of 648 windows, 4 not read before, 494 in all (76.2%), 0 violations, 149049 stock markers
+   seed23: 130 of 648 windows, 8 not read before, 502 in all (77.5%), 0 violations, 148806 stock markers
+   seed24: 130 of 648 windows, 9 not read before, 511 in all (78.9%), 0 violations, 148750 stock markers
+   seed25: 130 of 648 windows, 8 not read before, 519 in all (80.1%), 0 violations, 148369 stock markers
+   seed26: 130 of 648 windows, 4 not read before, 523 in all (80.7%), 0 violations, 151578 stock markers
+   seed27: 130 of 648 windows, 10 not read before, 533 in all (82.3%), 0 violations, 146092 stock markers
+   seed28: 130 of 648 windows, 4 not read before, 537 in all (82.9%), 0 violations, 147224 stock markers
+   seed29: 130 of 648 windows, 5 not read before, 542 in all (83.6%), 0 violations, 150862 stock markers
+   seed30: 130 of 648 windows, 5 not read before, 547 in all (84.4%), 0 violations, 149239 stock markers
+   seed31: 130 of 648 windows, 7 not read before, 554 in all (85.5%), 0 violations, 149734 stock markers
+   seed32: 130 of 648 windows, 3 not read before, 557 in all (86.0%), 0 violations, 151908 stock markers
+   seed33: 130 of 648 windows, 6 not read before, 563 in all (86.9%), 0 violations, 148877 stock markers
+   seed34: 130 of 648 windows, 2 not read before, 565 in all (87.2%), 0 violations, 149418 stock markers
+   seed35: 130 of 648 windows, 6 not read before, 571 in all (88.1%), 0 violations, 147460 stock markers
+   seed36: 130 of 648 windows, 3 not read before, 574 in all (88.6%), 0 violations, 144973 stock markers
+   seed37: 130 of 648 windows, 3 not read before, 577 in all (89.0%), 0 violations, 148681 stock markers
+   seed38: 130 of 648 windows, 4 not read before, 581 in all (89.7%), 0 violations, 147107 stock markers
+   seed39: 130 of 648 windows, 4 not read before, 585 in all (90.3%), 0 violations, 149804 stock markers
+   seed40: 130 of 648 windows, 3 not read before, 588 in all (90.7%), 0 violations, 144700 stock markers
+   seed41: 130 of 648 windows, 1 not read before, 589 in all (90.9%), 0 violations, 146580 stock markers
+   seed42: 130 of 648 windows, 3 not read before, 592 in all (91.4%), 0 violations, 149035 stock markers
+   seed43: 130 of 648 windows, 2 not read before, 594 in all (91.7%), 0 violations, 147176 stock markers
+   seed44: 130 of 648 windows, 5 not read before, 599 in all (92.4%), 0 violations, 145090 stock markers
+   seed45: 130 of 648 windows, 2 not read before, 601 in all (92.7%), 0 violations, 147223 stock markers
+   seed46: 130 of 648 windows, 4 not read before, 605 in all (93.4%), 0 violations, 149362 stock markers
+   seed47: 130 of 648 windows, 1 not read before, 606 in all (93.5%), 0 violations, 147489 stock markers
+   seed48: 130 of 648 windows, 1 not read before, 607 in all (93.7%), 0 violations, 147173 stock markers
+   seed49: 130 of 648 windows, 1 not read before, 608 in all (93.8%), 0 violations, 147005 stock markers
+   seed50: 130 of 648 windows, 2 not read before, 610 in all (94.1%), 0 violations, 145610 stock markers
+   seed51: 130 of 648 windows, 2 not read before, 612 in all (94.4%), 0 violations, 150264 stock markers
+   seed52: 130 of 648 windows, 4 not read before, 616 in all (95.1%), 0 violations, 150320 stock markers
+   seed53: 130 of 648 windows, 2 not read before, 618 in all (95.4%), 0 violations, 146991 stock markers
+   seed54: 130 of 648 windows, 2 not read before, 620 in all (95.7%), 0 violations, 147512 stock markers
+   seed55: 130 of 648 windows, 3 not read before, 623 in all (96.1%), 0 violations, 144882 stock markers
+   seed56: 130 of 648 windows, 0 not read before, 623 in all (96.1%), 0 violations, 152020 stock markers
+   seed57: 130 of 648 windows, 0 not read before, 623 in all (96.1%), 0 violations, 146946 stock markers
+   seed58: 130 of 648 windows, 1 not read before, 624 in all (96.3%), 0 violations, 151008 stock markers
+   seed59: 130 of 648 windows, 1 not read before, 625 in all (96.5%), 0 violations, 149008 stock markers
+   seed60: 130 of 648 windows, 1 not read before, 626 in all (96.6%), 0 violations, 148768 stock markers
+   seed61: 130 of 648 windows, 0 not read before, 626 in all (96.6%), 0 violations, 149029 stock markers
+   seed62: 130 of 648 windows, 0 not read before, 626 in all (96.6%), 0 violations, 145771 stock markers
+   seed63: 130 of 648 windows, 3 not read before, 629 in all (97.1%), 0 violations, 150518 stock markers
+   seed66: 130 of 648 windows, 1 not read before, 630 in all (97.2%), 0 violations, 148901 stock markers
+   seed67: 130 of 648 windows, 0 not read before, 630 in all (97.2%), 0 violations, 148621 stock markers
+   seed68: 130 of 648 windows, 1 not read before, 631 in all (97.4%), 0 violations, 147417 stock markers
+   seed69: 130 of 648 windows, 1 not read before, 632 in all (97.5%), 0 violations, 148649 stock markers
+   seed70: 130 of 648 windows, 0 not read before, 632 in all (97.5%), 0 violations, 151897 stock markers
+   seed72: 130 of 648 windows, 1 not read before, 633 in all (97.7%), 0 violations, 149437 stock markers
+   seed73: 130 of 648 windows, 0 not read before, 633 in all (97.7%), 0 violations, 149337 stock markers
+   seed74: 130 of 648 windows, 0 not read before, 633 in all (97.7%), 0 violations, 146182 stock markers
+   seed75: 130 of 648 windows, 2 not read before, 635 in all (98.0%), 0 violations, 149639 stock markers
+   seed76: 130 of 648 windows, 2 not read before, 637 in all (98.3%), 0 violations, 150653 stock markers
+   seed78: 130 of 648 windows, 0 not read before, 637 in all (98.3%), 0 violations, 149747 stock markers
+   seed79: 130 of 648 windows, 0 not read before, 637 in all (98.3%), 0 violations, 149409 stock markers
+   seed80: 130 of 648 windows, 0 not read before, 637 in all (98.3%), 0 violations, 146498 stock markers
+   seed81: 130 of 648 windows, 0 not read before, 637 in all (98.3%), 0 violations, 146118 stock markers
+   seed82: 130 of 648 windows, 0 not read before, 637 in all (98.3%), 0 violations, 144329 stock markers
+   seed84: 130 of 648 windows, 1 not read before, 638 in all (98.5%), 0 violations, 148787 stock markers
+   seed85: 130 of 648 windows, 0 not read before, 638 in all (98.5%), 0 violations, 147785 stock markers
+   seed86: 130 of 648 windows, 0 not read before, 638 in all (98.5%), 0 violations, 149331 stock markers
+   seed87: 130 of 648 windows, 1 not read before, 639 in all (98.6%), 0 violations, 142867 stock markers
+   seed88: 130 of 648 windows, 0 not read before, 639 in all (98.6%), 0 violations, 145137 stock markers
+   seed90: 130 of 648 windows, 0 not read before, 639 in all (98.6%), 0 violations, 150040 stock markers
+   seed91: 130 of 648 windows, 1 not read before, 640 in all (98.8%), 0 violations, 145465 stock markers
+   seed92: 130 of 648 windows, 1 not read before, 641 in all (98.9%), 0 violations, 148378 stock markers
+   seed93: 130 of 648 windows, 0 not read before, 641 in all (98.9%), 0 violations, 149944 stock markers
+   seed94: 130 of 648 windows, 1 not read before, 642 in all (99.1%), 0 violations, 148174 stock markers
+   seed96: 130 of 648 windows, 0 not read before, 642 in all (99.1%), 0 violations, 147004 stock markers
+   seed97: 130 of 648 windows, 1 not read before, 643 in all (99.2%), 0 violations, 150687 stock markers
+   seed98: 130 of 648 windows, 1 not read before, 644 in all (99.4%), 0 violations, 148058 stock markers
+   seed99: 130 of 648 windows, 0 not read before, 644 in all (99.4%), 0 violations, 148503 stock markers
+   seed100: 130 of 648 windows, 1 not read before, 645 in all (99.5%), 0 violations, 149995 stock markers
+   seed102: 130 of 648 windows, 1 not read before, 646 in all (99.7%), 0 violations, 148041 stock markers
+   seed103: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 149967 stock markers
+   seed104: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 145018 stock markers
+   seed105: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 150471 stock markers
+   seed106: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 148071 stock markers
+   seed107: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 149268 stock markers
+   seed108: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 148429 stock markers
+   seed109: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 146464 stock markers
+   seed110: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 152703 stock markers
+   seed111: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 146210 stock markers
+   seed112: 130 of 648 windows, 0 not read before, 646 in all (99.7%), 0 violations, 145848 stock markers
 
-The 155 windows never read are listed in ``runs/drc_unread_2.1.txt`` with
-their place, the part of the top under each and the GDS layers there: 21
-over the band, 8 over the center, 17 over the channels and the row's ends,
-and 109 over the tiles (10 to 17 over each). Every window over a tile holds
-that tile's own cells and wiring on M1 to M6 and the top's M7 to M9 above
-it. The tile's own draws read all 48 windows of the tile's GDS, which is the
-same cell placed eight times, so the tile's shapes in those 109 windows were
-read at the tile level; the top's straps, vias and pins over them, and the
-band, center and channel windows, were not.
+The two windows never read are listed in ``runs/drc_unread_2.1.txt`` with
+their place, the part of the top under each and the GDS layers there. They
+lie over tiles 5 and 6 (windows 52,5 over tile 5, 60,7 over tile 6, counted
+in columns and rows of the 72 by 9 grid from the south-west corner). Each
+holds that tile's own cells and wiring on M1 to M6 and the top's M7 to M9
+above it. The tile's own draws read all 48 windows of the tile's GDS, which
+is the same cell placed eight times, so the tile's shapes in those windows
+were read at the tile level. The top's straps, vias and wires over them were
+not. Every window over the band, the center, the channels and the row's ends
+has been read.
 
 Release 2.0
 -----------

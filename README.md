@@ -126,12 +126,12 @@ Open:
   project's own proofs of the synthesized top and of the final netlists
   cover them (run r15).
 * DRC on the release 2.1 GDS: all 48 windows of the tile read in 11 draws,
-  and 493 of the top's 648 (76.1%) in 23 draws, with no violation in any
-  draw (`runs/drc_draws.rst`). The other 155 top windows (109 over the
-  tiles, whose own shapes the tile's draws read in full, 21 over the band,
-  8 over the center and 17 over the channels and ends) are listed in
-  `runs/drc_unread_2.1.txt`; the last draws still added 5 to 10 windows
-  each when they were stopped.
+  and 646 of the top's 648 (99.7%) in 104 draws, with no violation in any
+  draw (`runs/drc_draws.rst`). The two top windows never read lie over tiles
+  5 and 6, whose own shapes the tile's draws read in full; the top's own
+  wires, vias and straps there were not read. They are listed in
+  `runs/drc_unread_2.1.txt`. The draws were stopped by the rule of ten draws
+  in a row without a new window.
 * The metal-only trial was not run through the bench (the locked testbench
   expects an OKAY response), DRC, LVS, power or IR, its two used spare
   flip-flops were not stitched into a chain, and its change list fits the
@@ -179,7 +179,7 @@ beside them.
 | no cell between a switched tile's output and its clamp | none | none | the same layout | none | clamp structure probe |
 | scan shift through every chain | pass | 36 chains (tile chains 559, top chains 332 flip-flops each, no spare on any); 20 with `scan_clamp` at 1 | the same layout | 36 chains | scan simulation |
 | clock slew at the tree's pins | at most 60 ps | tile 39.0 ps, top 42.3 ps at TT; the own clock skew check passes at SS and FF | the same layout | 38.3, 44.3 ps | sign-off clocks, clock skew check |
-| DRC windows read | every window | tile 48 of 48 (11 draws), top 493 of 648 (23 draws), no violation | the same GDS | tile 48 of 48, top 334 of 648 | sign-off drc draws |
+| DRC windows read | every window | tile 48 of 48 (11 draws), top 646 of 648 (104 draws), no violation | the same GDS | tile 48 of 48, top 334 of 648 | sign-off drc draws |
 | placed cells, tile | estimate 25,000 | 14,761 (488 spares and ties) | the same layout | 14,368 | sign-off |
 | placed cells, top's own | estimate 19,000 | 19,098 (736 spares and ties) | the same layout | 19,603 | sign-off |
 
