@@ -23,6 +23,8 @@ TILE_OFF := tests/xprop/mcs_tile_off.sv
 # Four states throughout; the cells run untimed from their kit models
 # Chain lengths that differ from the testbench's own, as +chain_length_PORT=N
 SCAN_PLUSARGS ?=
+# +error_response=1 where the design answers an unlisted address with ERROR
+RESET_PLUSARGS ?=
 
 POPPY_NETLIST_FLAGS := --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1
 
@@ -101,11 +103,11 @@ scan-sim-sw-off: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_SW_OFF)
 # Reset from an unknown state, RTL and final netlists
 reset-sim-rtl: $(CELL_MODELS) $(NETLIST_SIM_RTL)
 	$(call netlist_sim_run,$@,RESET,pass,$(POPPY) sim $(CELL_MODELS) $(NETLIST_SIM_RTL) \
-	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS))
+	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS) $(RESET_PLUSARGS))
 
 reset-sim-netlist: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 	$(call netlist_sim_run,$@,RESET,pass,$(POPPY) sim $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
-	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS))
+	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS) $(RESET_PLUSARGS))
 
 # Clamp check: tiles 4 to 7 unknown from time 0, a block reset, then traffic on lanes 0 to 31
 clamp-sim: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_SW_OFF) $(AON_FLOP_LIST)
@@ -145,7 +147,7 @@ fault-reset-rtl: $(CELL_MODELS) $(NETLIST_SIM_RTL)
 	python3 tests/faults/drop_register_reset.py rtl $(FAULT_DIR)/rtl_select mcs_select "if (!rst_n) begin" 2
 	$(call netlist_sim_run,$@,RESET,fail,$(POPPY) sim $(CELL_MODELS) $(FAULT_DIR)/rtl_select/mcs_pkg.sv \
 	  $(filter-out %/mcs_pkg.sv,$(addprefix $(FAULT_DIR)/rtl_select/,$(notdir $(NETLIST_SIM_RTL)))) \
-	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS))
+	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS) $(RESET_PLUSARGS))
 
 fault-clamp-bypass: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(AON_FLOP_LIST)
 	@mkdir -p $(FAULT_DIR)
