@@ -6,7 +6,7 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all help ci ci-function ci-layout ci-early signoff signoff-tile signoff-top views clean
+.PHONY: all help ci ci-function ci-layout ci-early signoff signoff-tile signoff-top signoff-top-eco2 signoff-top-eco2-900 views clean
 
 all: views-tile final-top handoff
 
@@ -18,7 +18,9 @@ help:
 	@echo "make handoff               hand-off views of both levels from their final layouts"
 	@echo "make ci                    the checks that run on every landing"
 	@echo "make signoff               every level from a clean checkout, sign-off at both grades, the own checks and the hand-offs"
-	@echo "make release               sign-off of both levels at both grades with the release bars, after make signoff"
+	@echo "make release               sign-off of both levels and the ECO'd top at both grades with the release bars, after make signoff"
+	@echo "make eco2-top              ECO 2 (ERROR response) as a metal-only change on the routed top"
+	@echo "make eco2-checks           the project's own checks on the ECO'd top"
 	@echo "make handoff-all           hand-off views, IR views and the manifest"
 	@echo "make checks                flat timing, SLVT share, channel widths and the IR sum"
 	@echo "make check-faults          each own check on a bad input, which it must reject"
@@ -35,8 +37,8 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/mutants.mk
 include mk/tests.mk
-include mk/metal_only.mk
-include tools/metal_only.mk
+include mk/eco2.mk
+include tools/eco2.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels
@@ -67,7 +69,8 @@ OWN_CHECKS := checks equiv-top equiv-final netlist-sim clock-skew-top check-pin-
 
 signoff:
 	@failed=""; \
-	for part in signoff-tile signoff-top signoff-tile-900 signoff-top-900 $(OWN_CHECKS) handoff-all check-abstract-pins fault-abstract-pins; do \
+	for part in signoff-tile signoff-top signoff-tile-900 signoff-top-900 signoff-top-eco2 signoff-top-eco2-900 \
+	    $(OWN_CHECKS) handoff-all check-abstract-pins fault-abstract-pins eco2-checks handoff-eco2 fault-eco2-abstract; do \
 	  echo "== make $$part"; \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
@@ -88,17 +91,28 @@ signoff-tile-900: views-tile gds-tile
 signoff-top-900: final-top floorplan-top
 	$(SIGNOFF) run signoff/mcs_top_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The release bars on both levels at both grades, after make signoff, each into a folder of its own
+# Release 2.1's top with ECO 2 in the metal layers, at both grades
+ECO2_LAYOUT := $(ECO2)/applied $(ECO2_SYNTH)/mcs_top.v $(ECO2_OUT) $(ECO2_FINAL)/mcs_top.gds
+
+signoff-top-eco2: final-top floorplan-top
+	@$(MAKE) --no-print-directory $(ECO2_LAYOUT)
+	$(SIGNOFF) run signoff/mcs_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top-eco2-900: final-top floorplan-top
+	@$(MAKE) --no-print-directory $(ECO2_LAYOUT)
+	$(SIGNOFF) run signoff/mcs_top_eco2_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The release bars on both levels at both grades and on the ECO'd top, after make signoff, each into a folder of its own
 .PHONY: release
 release:
 	@failed=""; \
-	for level in mcs_tile mcs_top mcs_tile_900 mcs_top_900; do \
+	for level in mcs_tile mcs_top mcs_tile_900 mcs_top_900 mcs_top_eco2 mcs_top_eco2_900; do \
 	  echo "== signoff --release $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$${level}_release \
 	    || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make release: FAIL:$$failed"; exit 1; fi; \
-	echo "make release: both levels pass the release bars at both grades"
+	echo "make release: both levels and the ECO'd top pass the release bars at both grades"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -62,6 +62,8 @@ def main():
                         "layers that this GDS has in each")
     parser.add_argument("--def", dest="def_file", help="the level's DEF, to name the tile or region under each "
                         "unread window")
+    parser.add_argument("--changed", nargs=2, metavar=("BASE_GDS", "GDS"), help="list the windows in which GDS "
+                        "differs from BASE_GDS, by layer, and fail unless the draws read every one")
     arguments = parser.parse_args()
 
     seen = set()
@@ -119,7 +121,102 @@ def main():
               f"{stock} stock markers", flush=True)
     if arguments.unread:
         return list_unread(arguments.unread, arguments.def_file, seen, columns, rows)
+    if arguments.changed:
+        return list_changed(*arguments.changed, arguments.def_file, seen, columns, rows)
     return 0
+
+
+# Die of a layout, from its boundary layer
+def die_box(layout, top):
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY:
+            return db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
+    raise ValueError("no die boundary")
+
+
+# Each cell's own shapes by layer, and its instances, for comparing two layouts cell by cell
+def cell_contents(layout, cell):
+    shapes = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        count = cell.shapes(index).size()
+        if count:
+            shapes[(info.layer, info.datatype)] = (count, str(cell.shapes(index).bbox()))
+    instances = sorted(f"{layout.cell(inst.cell_index).name} {inst.trans}" for inst in cell.each_inst())
+    return shapes, instances
+
+
+# List the windows in which the top's own shapes differ between two GDS files, layer by layer,
+# after checking that every cell below the top and every instance of the top are the same
+def list_changed(base_gds, gds, def_file, seen, columns, rows):
+    base = db.Layout()
+    base.read(base_gds)
+    new = db.Layout()
+    new.read(gds)
+    base_top = base.top_cell()
+    new_top = new.top_cell()
+    faults = 0
+    base_cells = {cell.name: cell for cell in base.each_cell() if cell.cell_index() != base_top.cell_index()}
+    new_cells = {cell.name: cell for cell in new.each_cell() if cell.cell_index() != new_top.cell_index()}
+    if set(base_cells) != set(new_cells):
+        print(f"changed windows: the cells differ: {sorted(set(base_cells) ^ set(new_cells))[:10]}")
+        faults += 1
+    for name in sorted(set(base_cells) & set(new_cells)):
+        if cell_contents(base, base_cells[name]) != cell_contents(new, new_cells[name]):
+            print(f"changed windows: cell {name} differs")
+            faults += 1
+    if cell_contents(base, base_top)[1] != cell_contents(new, new_top)[1]:
+        print("changed windows: the top's instances differ")
+        faults += 1
+    print(f"changed windows: {len(new_cells)} cells below the top and the top's instances compared, "
+          f"{faults} differences")
+
+    die = die_box(new, new_top)
+    if die != die_box(base, base_top):
+        print("changed windows: the die differs")
+        return 1
+    width = die.width() / columns
+    height = die.height() / rows
+    regions = read_regions(def_file) if def_file else None
+
+    # XOR each layer of the top's own shapes, and find the windows that the difference touches
+    layers = {}
+    for layout in (base, new):
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            layers.setdefault((info.layer, info.datatype), None)
+    changed = {}
+    for key in sorted(layers):
+        regions_of = []
+        for layout, top in ((base, base_top), (new, new_top)):
+            index = layout.find_layer(key[0], key[1])
+            regions_of.append(db.Region(top.shapes(index)) if index is not None else db.Region())
+        difference = regions_of[0] ^ regions_of[1]
+        if difference.is_empty():
+            continue
+        box = difference.bbox().to_dtype(new.dbu)
+        first_column = max(0, int((box.left - die.left) / width))
+        last_column = min(columns - 1, int((box.right - die.left) / width))
+        first_row = max(0, int((box.bottom - die.bottom) / height))
+        last_row = min(rows - 1, int((box.top - die.bottom) / height))
+        for column in range(first_column, last_column + 1):
+            for row in range(first_row, last_row + 1):
+                window = db.DBox(die.left + column * width, die.bottom + row * height,
+                                 die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+                if not (difference & db.Region(window.to_itype(new.dbu))).is_empty():
+                    changed.setdefault((column, row), []).append(f"{key[0]}/{key[1]}")
+    unread = 0
+    for (column, row), keys in sorted(changed.items()):
+        center_x = die.left + (column + 0.5) * width
+        center_y = die.bottom + (row + 0.5) * height
+        state = "read" if (column, row) in seen else "NOT READ"
+        unread += (column, row) not in seen
+        print(f"changed window {column},{row}: x {center_x - width / 2:.1f} to {center_x + width / 2:.1f}, "
+              f"y {center_y - height / 2:.1f} to {center_y + height / 2:.1f} um, "
+              f"{place_name(center_x, center_y, regions)}, layers {' '.join(keys)}, {state}")
+    print(f"changed windows: {len(changed)} of {columns * rows} windows differ, {unread} of them not read")
+    return 1 if faults or unread or not changed else 0
 
 
 # Name the part of the top under a point: a tile, or the band, strip, center or a channel

@@ -180,6 +180,44 @@ if {[catch {
   exit 1
 }
 
+# Report the worst path through each net that a metal-only change touched, listed in FLAT_THROUGH_FILE
+if {[info exists ::env(FLAT_THROUGH_FILE)] && $::env(FLAT_THROUGH_FILE) ne ""} {
+  if {[catch {
+    set list_file [open $::env(FLAT_THROUGH_FILE)]
+    set nets {}
+    foreach name [split [string trim [read $list_file]] \n] {
+      set net [get_nets -quiet $name]
+      if {[llength $net] != 1} {
+        error "net $name of $::env(FLAT_THROUGH_FILE) is not in the netlist"
+      }
+      lappend nets $net
+    }
+    close $list_file
+    if {[llength $nets] == 0} {
+      error "no net in $::env(FLAT_THROUGH_FILE)"
+    }
+    set channel [open $out_dir/new_paths.rpt w]
+    puts $channel [format "%-34s %-5s %9s  %-50s %s" net check slack_ps startpoint endpoint]
+    foreach net [lsort [lmap net $nets {get_full_name $net}]] {
+      foreach {check delay} {setup max hold min} {
+        set path [find_timing_paths -path_delay $delay -through [get_nets $net] -group_path_count 1]
+        if {[llength $path] == 0} {
+          puts $channel [format "%-34s %-5s %9s" $net $check "untimed"]
+          continue
+        }
+        puts $channel [format "%-34s %-5s %9.1f  %-50s %s" $net $check [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    close $channel
+    puts "flat timing: paths through [llength $nets] new nets in $out_dir/new_paths.rpt"
+  } error]} {
+    puts "flat timing: ERROR $error"
+    puts "flat timing: FAIL $mode $corner"
+    exit 1
+  }
+}
+
 set summary [format "%-12s %-3s setup WNS %8s TNS %10s  hold WNS %8s TNS %10s  tile registers' hold %8s ps" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $tile_hold]
 set gate_summary [format "%-12s %-3s %d clock gate enables, setup %8s ps, hold %8s ps" \

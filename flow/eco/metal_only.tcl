@@ -16,6 +16,16 @@ proc say {text} {
   puts $::report $text
 }
 
+# Stop unless the database is the released base: its DEF must equal the release's by digest
+write_def $out_dir/base.def
+set base_digest [lindex [exec sha256sum $out_dir/base.def] 0]
+if {$base_digest ne $::env(BASE_DEF_SHA256)} {
+  say "base: DEF digest $base_digest differs from the release's $::env(BASE_DEF_SHA256)"
+  error "the database is not the released base"
+}
+say "base: DEF digest $base_digest equals the release's"
+file delete $out_dir/base.def
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -123,6 +133,44 @@ proc rewire {name pin net_name} {
   say [format "rewire %s/%s from %s to %s" $name $pin $old_name $net_name]
 }
 
+# Stop unless a net of the base is driven by the expected cell and pin, so that a change list
+# written for one layout never lands on another net of the same name
+proc expect_driver {net_name master_pattern pin} {
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "expected net $net_name is not in the base"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {![string match $master_pattern $master] || [[$iterm getMTerm] getName] ne $pin} {
+        error "net $net_name is driven by $driver ($master), not by a $master_pattern on $pin"
+      }
+      say "expect: $net_name driven by $driver ($master)"
+      return [$iterm getInst]
+    }
+  }
+  error "net $net_name has no cell driving it"
+}
+
+# Stop unless an input pin of a cell is on the given net
+proc expect_input {inst_name pin net_name} {
+  set net [[find_iterm [find_inst $inst_name] $pin] getNet]
+  if {$net eq "NULL" || [$net getName] ne $net_name} {
+    error "$inst_name/$pin is not on $net_name"
+  }
+  say "expect: $inst_name/$pin on $net_name"
+}
+
+# Stop unless a cell is of the given master
+proc expect_master {inst_name master} {
+  set have [[[find_inst $inst_name] getMaster] getName]
+  if {$have ne $master} {
+    error "$inst_name is a $have, not a $master"
+  }
+}
+
 # Note every cell's master, place and status, and every signal net's pins
 array set base_master {}
 array set base_place {}
@@ -175,7 +223,16 @@ foreach name [lsort [array names touched]] {
     error "net $name has $drivers drivers after the changes"
   }
   if {$loads == 0} {
-    say "open: $name keeps its driver and no load"
+    set tie 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie 1
+      }
+    }
+    if {!$tie} {
+      error "net $name keeps its driver and no load, and its driver is no tie cell"
+    }
+    say "open: $name keeps its tie cell and no load"
   }
 }
 
@@ -201,6 +258,9 @@ if {[file exists $out_dir/metal_only_drc.rpt]} {
   close $drc_file
 }
 say "router: $markers violations left"
+if {$markers > 0} {
+  error "the router left $markers violations, see $out_dir/metal_only_drc.rpt"
+}
 
 # Hold every cell to the base: nothing added, removed, resized or moved
 set added 0
@@ -235,7 +295,87 @@ if {$added + $removed + $resized + $moved > 0} {
   error "the change added, removed, resized or moved cells, so it is not metal-only"
 }
 
-check_antennas -report_file $out_dir/antenna.rpt
+# Trace each scan chain of the level's own cells back from its output, and write its length
+proc trace_chain {port_name} {
+  set bterm [$::block findBTerm $port_name]
+  set net [$bterm getNet]
+  set flops 0
+  set inversions 0
+  for {set step 0} {$step < 100000} {incr step} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} {
+          return [list [$port getName] $flops $inversions]
+        }
+      }
+      error "chain of $port_name: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      return [list macro $flops $inversions]
+    }
+    if {[$inst findITerm SI] ne "NULL"} {
+      incr flops
+      if {[[$driver getMTerm] getName] eq "QN"} {
+        incr inversions
+      }
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+      if {[string match INV* $master]} {
+        incr inversions
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "logic [$inst getName]" $flops $inversions]
+    }
+  }
+  error "chain of $port_name does not end"
+}
+
+set chains [open $out_dir/scan_chains.txt w]
+foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
+  if {![string match scan_out* $bterm]} {
+    continue
+  }
+  # Leave out the chains that come from a tile, through its clamp or straight from its pin
+  lassign [trace_chain $bterm] start flops inversions
+  if {$start eq "macro" || [string match "logic *" $start]} {
+    continue
+  }
+  puts $chains "$bterm from $start $flops flip-flops $inversions inversions"
+  say "chain: $bterm from $start, $flops flip-flops, $inversions inversions"
+}
+close $chains
+if {[llength [split [string trim [exec cat $out_dir/scan_chains.txt]] \n]] == 0} {
+  error "no scan chain of this level's own flip-flops found"
+}
+
+# A metal-only change can add no diode, so an antenna violation stops the stage. The kit's
+# technology LEF has no antenna rules, so this finds none there.
+set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
+if {![string is integer -strict $antenna_nets]} {
+  error "the antenna check gave no count"
+}
+say "antenna: $antenna_nets nets with violations"
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets violate the antenna rules, see $out_dir/antenna.rpt"
+}
+
+# List the touched signal nets for the timing of every path through them, tie nets aside
+set touched_file [open $out_dir/touched_nets.txt w]
+foreach name [lsort [array names touched]] {
+  if {![string match *_tie_net $name] && [llength [net_pins [$block findNet $name]]] > 1} {
+    puts $touched_file $name
+  }
+}
+close $touched_file
 set design [$block getName]
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def

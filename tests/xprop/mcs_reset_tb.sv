@@ -20,12 +20,17 @@ module mcs_reset_tb;
   wire            HREADYOUT;
   wire            HRESP;
   wire  [35:0]    scan_out;
+  logic           hsel = 1'b0;
+  logic [11:0]    haddr = 12'd0;
+  logic [1:0]     htrans = 2'd0;
+  logic           expect_error = 1'b0;
 
   int             errors = 0;
   int             cycle = 0;
   string          step = "reset";
   int             settle = -1;
   int             slots_seen = 0;
+  int             responses_seen = 0;
 
   mcs_top dut (
     .sclk        (sclk),
@@ -41,13 +46,13 @@ module mcs_reset_tb;
     .xbar_valid  (xbar_valid),
     .xbar_half   (xbar_half),
     .xbar_sel    (xbar_sel),
-    .HSEL        (1'b0),
-    .HADDR       (12'd0),
-    .HTRANS      (2'd0),
+    .HSEL        (hsel),
+    .HADDR       (haddr),
+    .HTRANS      (htrans),
     .HWRITE      (1'b0),
     .HSIZE       (3'd0),
     .HWDATA      (32'd0),
-    .HREADY      (1'b1),
+    .HREADY      (HREADYOUT),
     .HRDATA      (HRDATA),
     .HREADYOUT   (HREADYOUT),
     .HRESP       (HRESP),
@@ -99,6 +104,60 @@ module mcs_reset_tb;
     if ($isunknown(scan_out)) fail($sformatf("scan_out %h", scan_out));
   endtask
 
+  // Start a read of an unlisted address, assert the reset in the given cycle of its data phase,
+  // and check that the response ends by the second rising edge, when the top's reset register
+  // has passed the reset on. Without +error_response=1 the design answers OKAY throughout.
+  task automatic reset_in_response(int reset_cycle);
+    step = $sformatf("reset in cycle %0d of a response", reset_cycle);
+    @(negedge sclk);
+    hsel = 1'b1;
+    haddr = 12'h100;
+    htrans = 2'b10;
+    @(negedge sclk);
+    hsel = 1'b0;
+    haddr = 12'd0;
+    htrans = 2'b00;
+    if (HREADYOUT === 1'b0 && HRESP === 1'b1) begin
+      responses_seen++;
+    end else if (expect_error || HREADYOUT !== 1'b1 || HRESP !== 1'b0) begin
+      fail($sformatf("first cycle of the response HREADYOUT %b HRESP %b", HREADYOUT, HRESP));
+    end
+    if (reset_cycle == 2) begin
+      @(negedge sclk);
+      if (expect_error && (HREADYOUT !== 1'b1 || HRESP !== 1'b1)) begin
+        fail($sformatf("second cycle of the response HREADYOUT %b HRESP %b", HREADYOUT, HRESP));
+      end
+    end
+    #(PERIOD_NS / 4.0) rst_n = 1'b0;
+    @(negedge sclk);
+    if (expect_error && reset_cycle == 1) begin
+      if (HREADYOUT !== 1'b1 || HRESP !== 1'b1) begin
+        fail($sformatf("second cycle of the response, reset on its way, HREADYOUT %b HRESP %b", HREADYOUT, HRESP));
+      end
+    end else begin
+      check_controls();
+    end
+    check_data();
+
+    // Offer an unlisted transfer through the rest of the reset, which must never be taken
+    hsel = 1'b1;
+    haddr = 12'h7FC;
+    htrans = 2'b10;
+    for (int held = 1; held < RESET_CYCLES; held++) begin
+      @(negedge sclk);
+      check_controls();
+      check_data();
+    end
+    hsel = 1'b0;
+    haddr = 12'd0;
+    htrans = 2'b00;
+    rst_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(negedge sclk);
+    check_controls();
+    check_data();
+    $display("RESET %s: HREADYOUT 1 and HRESP 0 from the second edge on, no transfer taken in reset", step);
+  endtask
+
   initial begin
     $display("RESET start: every register unknown, scan inputs 0, no traffic");
 
@@ -146,6 +205,15 @@ module mcs_reset_tb;
     end
     $display("RESET ran %0d cycles after release, %0d slots after the first with every output checked",
              cycle, slots_seen > 0 ? slots_seen - 1 : 0);
+
+    // Assert the reset in the first and then in the second cycle of a response to an unlisted address
+    void'($value$plusargs("error_response=%b", expect_error));
+    for (int reset_cycle = 1; reset_cycle <= 2; reset_cycle++) begin
+      reset_in_response(reset_cycle);
+    end
+    if (expect_error && responses_seen != 2) begin
+      fail($sformatf("%0d of 2 transfers to unlisted addresses saw an ERROR response", responses_seen));
+    end
 
     // Report
     if (errors == 0) begin

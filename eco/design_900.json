@@ -1,25 +1,25 @@
 {
   "top": "mcs_top",
   "files": [
-    "build/metal_only/rtl/mcs_pkg.sv",
-    "build/metal_only/rtl/mcs_ahb_regs.sv",
-    "build/metal_only/rtl/mcs_center_merge.sv",
-    "build/metal_only/rtl/mcs_clamp.sv",
-    "build/metal_only/rtl/mcs_clamp_enable.sv",
-    "build/metal_only/rtl/mcs_clock_gate.sv",
-    "build/metal_only/rtl/mcs_control.sv",
-    "build/metal_only/rtl/mcs_grant_decode.sv",
-    "build/metal_only/rtl/mcs_link_ingress.sv",
-    "build/metal_only/rtl/mcs_lane.sv",
-    "build/metal_only/rtl/mcs_loop_port.sv",
-    "build/metal_only/rtl/mcs_pair_merge.sv",
-    "build/metal_only/rtl/mcs_reset_sync.sv",
-    "build/metal_only/rtl/mcs_select.sv",
-    "build/metal_only/rtl/mcs_tree_node.sv",
-    "build/metal_only/rtl/mcs_tile_tree.sv",
-    "build/metal_only/rtl/mcs_weight_unit.sv",
-    "build/metal_only/rtl/mcs_tile.sv",
-    "build/metal_only/rtl/mcs_top.sv"
+    "build/eco2/rtl/mcs_pkg.sv",
+    "build/eco2/rtl/mcs_ahb_regs.sv",
+    "build/eco2/rtl/mcs_center_merge.sv",
+    "build/eco2/rtl/mcs_clamp.sv",
+    "build/eco2/rtl/mcs_clamp_enable.sv",
+    "build/eco2/rtl/mcs_clock_gate.sv",
+    "build/eco2/rtl/mcs_control.sv",
+    "build/eco2/rtl/mcs_grant_decode.sv",
+    "build/eco2/rtl/mcs_link_ingress.sv",
+    "build/eco2/rtl/mcs_lane.sv",
+    "build/eco2/rtl/mcs_loop_port.sv",
+    "build/eco2/rtl/mcs_pair_merge.sv",
+    "build/eco2/rtl/mcs_reset_sync.sv",
+    "build/eco2/rtl/mcs_select.sv",
+    "build/eco2/rtl/mcs_tree_node.sv",
+    "build/eco2/rtl/mcs_tile_tree.sv",
+    "build/eco2/rtl/mcs_weight_unit.sv",
+    "build/eco2/rtl/mcs_tile.sv",
+    "build/eco2/rtl/mcs_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -37,8 +37,8 @@
   "bench": {
     "top": "mcs_tb",
     "files": [
-      "tb/mcs_model_pkg.sv",
-      "tb/mcs_tb.sv"
+      "build/eco2/tb/mcs_model_pkg.sv",
+      "build/eco2/tb/mcs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -59,8 +59,10 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/mcs_model_pkg.sv",
-  "macros": ["mcs_tile"],
+  "model": "build/eco2/tb/mcs_model_pkg.sv",
+  "macros": [
+    "mcs_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top/common.tcl",
