@@ -9,6 +9,7 @@ CHECKS_THREADS ?= 4
 
 # Extract one level: level name, its layout folder
 TOP_DIR ?= $(BUILD)/mcs_top
+TILE_LAYOUT_DIR ?= $(BUILD)/mcs_tile
 define checks_spef
 $(CHECKS_DIR)/spef/$(1).spef: $(2)/final/$(1).odb flow/checks/write_spef.tcl
 	@mkdir -p $$(@D)
@@ -18,7 +19,7 @@ $(CHECKS_DIR)/spef/$(1).spef: $(2)/final/$(1).odb flow/checks/write_spef.tcl
 	  || { tail -20 $(CHECKS_DIR)/spef/$(1).log; exit 1; }
 	@mv $$@.part $$@
 endef
-$(eval $(call checks_spef,mcs_tile,$(BUILD)/mcs_tile))
+$(eval $(call checks_spef,mcs_tile,$(TILE_LAYOUT_DIR)))
 $(eval $(call checks_spef,mcs_top,$(TOP_DIR)))
 
 spef-checks: $(CHECKS_DIR)/spef/mcs_tile.spef $(CHECKS_DIR)/spef/mcs_top.spef
