@@ -699,11 +699,12 @@ the reset synchronizer are not scanned.
    * - ``scan_in[32+k]``, ``scan_out[32+k]``
      - chain k of the top
      - ``PD_AON`` (``VDD``)
-     - 332
+     - 332 (334 for k = 1 from release 2.2)
      - non-inverting
 
 The lengths are counted from the final netlists (2,236 SDFH flip-flops on
-the chains of each tile, 1,328 in the top; the spare flip-flops are on none) and match the stitch reports and the scan
+the chains of each tile, 1,328 in the top, 1,330 from release 2.2; the free
+spare flip-flops are on none) and match the stitch reports and the scan
 shift simulation (``make scan-sim``, logs in ``build/netlist_sim/logs``).
 A full load takes 559 shift cycles. Shift with ``scan_mode`` and
 ``scan_en`` at 1 and ``sclk`` at 100 MHz. With ``scan_clamp`` at 1 the
@@ -838,6 +839,53 @@ threshold voltage, place, island, supply, state, tie cell and clock net.
   layers (M2 to M6 in the tile, M2 to M7 at the top), and freeze the base
   layers against ``mcs_tile/mcs_tile.def`` and ``mcs_top/mcs_top.def`` of
   the 2.1 hand-off, whose digests are in ``MANIFEST.tsv``.
+
+ECO 2 in release 2.2
+--------------------
+
+Release 2.2 is release 2.1's top with ECO 2 made in the metal layers alone.
+A transfer to an address outside the register map (any of ``HADDR[11:5]``
+high) now gets the AHB-Lite two-cycle ERROR response, where release 2.1
+answered OKAY with read data 0. Firmware that reads or writes an unlisted
+address therefore sees a bus error, which most AHB-Lite masters turn into an
+exception, and a driver that probed the register map by reading past word 7
+must stop at word 7. Listed registers, their addresses, reset values and
+timing are as in release 2.1, and so are the tile, its views and every pin.
+The interface document gives the register view and the specification's ECO
+2 section every case of the response.
+
+The change took 18 spares of the top's island ``center_n1``: two SDFHx1 for
+the two cycles of the response, ten gates for the address decode and the
+qualifiers, three for hold delay, a BUFx4 for the run to the ``HREADYOUT``
+buffer, an AOI21 and a NAND2. The two flip-flops were stitched into the top
+chain of ``scan_out[33]``, which now holds 334 flip-flops. The spare lists of
+the 2.2 hand-off mark these 18 as used. The pool left for the next change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - free spares
+     - notes
+   * - island ``center_n1``
+     - 7 of 25
+     - RVT OR2x2, XOR2x1, XNOR2x1, OAI21x1, AOI22x1, OAI22x1 and the LVT
+       ICGx2, enough for a gate or two by the AHB-Lite pins but no register
+   * - island ``center_n0``
+     - 25 of 25
+     - a full kit by the AHB-Lite pins, for a second fix of this size
+   * - the top's other 22 islands
+     - 318 of 318
+     - unchanged from release 2.1
+   * - each tile
+     - 244 of 244
+     - unchanged from release 2.1
+   * - the block
+     - 2,302 of 2,320
+     -
+
+A later change starts from the 2.2 hand-off, whose DEF then becomes the base
+that the change is frozen against.
 
 Figures that rest on an estimate
 --------------------------------

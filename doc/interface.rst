@@ -242,6 +242,15 @@ ignored: every write writes the whole word. An address that is not listed
 reads 0 and ignores writes, reserved bits read 0, and writes to read-only
 registers are ignored.
 
+From release 2.2 (ECO 2) a transfer to an address that is not listed (any of
+``HADDR[11:5]`` high) gets the AHB-Lite two-cycle ERROR response: ``HREADYOUT``
+low and ``HRESP`` high in the first cycle of its data phase, then both high in
+the second. It still reads 0 and its write is ignored. Listed addresses,
+writes to read-only registers, and IDLE and BUSY transfers still get a
+zero-wait OKAY. Releases 2.1 and earlier answer every transfer OKAY. The
+specification's ECO 2 section gives every case, a reset in mid-response
+included.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 16 10 12 50
@@ -381,7 +390,9 @@ falls until the first slot starts, every ``req_ready``, ``gnt_valid`` and
 ``xbar_valid`` is low and ``gnt_restart[31:0]`` is high. A beat taken in the
 cycles before is lost, and ``gnt_restart`` makes the line card send its cell
 again. Writes on AHB-Lite are ignored while the top is in reset, and
-``HREADYOUT`` stays 1. After the reset, tiles 4 to 7 are
+``HREADYOUT`` is 1 and ``HRESP`` 0 from the second rising edge after
+``rst_n`` falls (from release 2.2 an ERROR response in progress completes
+or is cut at that edge). After the reset, tiles 4 to 7 are
 clamped and in reset (``PWR_CTRL`` reads 3), so a 32-port system needs no
 software, and a 64-port system runs the power-up sequence below.
 

@@ -1242,15 +1242,18 @@ Sign-off
 
 Sign-off needs no setting for the spares. Its structure check finds no
 unread input, constant output or undriven net in them: an open output has
-no net, and a tie net has its driver. Its equivalence checks compare
+no net, and a tie net has its driver. A tie net whose spare a fix has taken
+keeps its tie cell with no load, which the structure check accepts. Its equivalence checks compare
 register by register, and a spare flip-flop feeds no output or register.
 A used spare flip-flop implements a register of the new RTL under its spare
 name, which the equivalence checks pair with it by function (run r26). LVS finds
 each spare in the GDS on the nets that the database gives it, and the power
-check counts their leakage and clock pins. The project's reset simulation
-has no unknown control output, since no spare drives anything. The scan
+check counts their leakage and clock pins. In release 2.1 the project's reset simulation
+has no unknown control output, since no spare drives anything, and the scan
 shift simulation flushes the chains, which hold no spare. The clamp
-simulation sees the top's spares tied, never unknown.
+simulation sees the top's free spares tied, never unknown. In release 2.2
+two used spare flip-flops drive ``HREADYOUT`` and ``HRESP`` and sit on a
+top chain (see ECO 2), and both simulations run on that netlist.
 
 ``make handoff`` writes each level's spare list (``mcs_tile_spares.tsv``,
 ``mcs_top_spares.tsv``), with each spare's instance, cell, function, drive,
@@ -1288,3 +1291,201 @@ holds every cell in its place, the spares and the fill included, so a fix
 that moved, added or resized a cell fails. A fix in the tile changes the
 tile's abstract only in its timing, and the top is then timed again with the
 new views.
+
+
+ECO 2
+-----
+
+From release 2.2 a transfer to an address that the register map does not
+list gets the AHB-Lite two-cycle ERROR response. Release 2.2 is release
+2.1's top with the change made in the metal layers alone, on the spares of
+island ``center_n1`` (run r28). The RTL, the reference model and the
+testbench of release 2.0 stay as they are, and the change is carried as
+patches (``eco/rtl.patch``, ``eco/tb.patch``), which make applies to copies,
+as for ECO 1 in release 1.2. The tile is not changed.
+
+Response
+~~~~~~~~
+
+A transfer is taken at the end of a cycle with ``HSEL``, ``HTRANS[1]`` and
+``HREADY`` high, as before. It is unlisted when any of ``HADDR[11:5]`` is
+high, since the eight registers fill words 0 to 7 and ``HADDR[1:0]`` is
+ignored. An unlisted transfer's data phase takes two cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - cycle
+     - ``HREADYOUT``
+     - ``HRESP``
+     - notes
+   * - first of the data phase
+     - 0
+     - 1
+     - ``HRDATA`` is 0, and a write changes no register
+   * - second
+     - 1
+     - 1
+     - ``HRDATA`` is 0; the next address phase is taken at its end
+   * - any other
+     - 1
+     - 0
+     - zero-wait OKAY, as before
+
+The cases that the testbench checks (``+test=errors``) follow from the
+table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - response
+   * - a listed address, a write to a read-only register, an IDLE or BUSY
+       transfer to any address
+     - OKAY with no wait state
+   * - a transfer on the bus in the first cycle of the response
+     - not taken, since ``HREADY`` is low in that cycle (the interconnect
+       drives it from this slave's ``HREADYOUT``)
+   * - the master cancels the next transfer with IDLE in the second cycle
+     - the response completes and nothing is taken after it. The master
+       keeps ``HTRANS`` and ``HADDR`` while ``HREADY`` is low, as AHB-Lite
+       requires
+   * - a transfer on the bus in the second cycle
+     - taken at its end, and answered as any other transfer; two unlisted
+       transfers back to back give two whole responses
+   * - ``HREADY`` low from another slave's data phase
+     - no transfer is taken, whatever ``HSEL`` and ``HADDR`` show
+   * - ``HSEL`` low
+     - no transfer is taken
+   * - a reset (``rst_n`` low) in either cycle of the response
+     - the top's reset register passes ``rst_n`` on at the first rising
+       edge after it falls, and both response registers clear at the second,
+       as every register of the top. A reset that falls in the first cycle
+       lets the second cycle complete, and from the second rising edge on
+       ``HREADYOUT`` is 1 and ``HRESP`` 0. An unlisted transfer taken at
+       the first edge starts a response that the second edge cuts after one
+       cycle, and a transfer offered later in the reset is never taken
+   * - ``HRDATA`` in both cycles
+     - 0, as for every unlisted read
+
+In the RTL two registers of ``mcs_ahb_regs`` mark the two cycles. The
+first (``err_first_q``) loads ``HSEL & HTRANS[1] & HREADY`` and the OR of
+``HADDR[11:5]``, the second (``err_second_q``) loads the first, and both
+reset to 0. ``HREADYOUT`` is the inverse of the first and ``HRESP`` the OR
+of both. Release 2.0's address and data phase registers are unchanged, so
+the unlisted write still decodes to no register.
+
+Spares and connections
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change takes 18 of island ``center_n1``'s 25 spares and leaves island
+``center_n0`` free for a second such fix. It takes no spare of any other
+island and adds no cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - function
+     - spares of ``center_n1``
+   * - OR of ``HADDR[11:5]``
+     - NOR2x2 (LVT), two NOR2x1, INVx4 (LVT), NAND2x2 (LVT), NAND2x1,
+       OR2x2 (LVT)
+   * - qualifiers
+     - AND2x2 for ``HSEL`` and ``HTRANS[1]``, AO21x2 with B tied for the
+       existing AND of ``HREADY`` and the reset, AND2x2 (LVT) for the
+       address
+   * - hold delay ahead of ``err_first_q``
+     - BUFx2 and two INVx2
+   * - registers
+     - two SDFHx1 (``err_first_q`` LVT, ``err_second_q`` RVT)
+   * - ``err_second_q``'s D with the reset
+     - AOI21x1, A1 and A2 joined to ``err_first_q``'s QN, B on the top's
+       active-high reset
+   * - ``HRESP``
+     - NAND2x1 of both QN outputs, into the existing ``HRESP`` port buffer
+   * - ``HREADYOUT``
+     - BUFx4 (LVT) at the head of the 42 um run south from ``err_first_q``'s
+       QN to the existing ``HREADYOUT`` port buffer. The ``HRESP`` port
+       buffer lies 6 um from the island, so the NAND2x1 drives it alone
+   * - left free
+     - RVT OR2x2, XOR2x1, XNOR2x1, OAI21x1, AOI22x1 and OAI22x1, and the
+       LVT ICGx2 (seven spares)
+
+Both flip-flops are clocked from the leaf of the center's register tree that
+serves the island (``clock_registers_center_east``), which also clocks the
+address register of ``mcs_ahb_regs``, so they need no clock wiring and their
+paths see no added skew. Their reset is a gate ahead of D on the top's reset
+net, as for every functional register: the first takes the AND of ``HREADY``
+and the reset that the address register already uses, and the second the
+AOI21.
+
+The two flip-flops are stitched into the top chain of ``scan_out[33]`` by
+wiring alone, between ``address_q[3]`` and ``address_q[2]`` of the same
+leaf: ``address_q[3]``'s QN drives ``err_first_q``'s SI, its QN drives
+``err_second_q``'s SI, and that QN drives ``address_q[2]``'s SI in place of
+the old link. SE of both goes on the scan enable net of their neighbours.
+The chain grows from 332 to 334 flip-flops and two more inversions, so its
+parity is unchanged. The three links are each under 10 um between flip-flops
+of one leaf, like the link they replace, so shift hold at FF keeps the room
+of the chain's other links. The metal-only stage traces every top chain from
+its output after the change and writes the lengths (``scan_chains.txt``),
+which the scan shift simulation and the hand-off read.
+
+Timing
+~~~~~~
+
+The new paths and their budgets at 900 MHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path
+     - budget
+     - setup at SS (r26)
+     - hold at FF (r26)
+   * - ``HADDR``, ``HSEL``, ``HTRANS``, ``HREADY`` to ``err_first_q``
+     - AHB-Lite input budget, hold +5 ps
+     - +247 ps
+     - +19.2 ps
+   * - ``err_second_q``'s D
+     - one cycle
+     - +847 ps
+     - +32.8 ps
+   * - ``err_first_q`` to ``HREADYOUT``
+     - AHB-Lite output budget
+     - +330 ps
+     - +77 ps
+   * - both registers to ``HRESP``
+     - AHB-Lite output budget
+     - +348 ps
+     - +53 ps
+
+Run r28 gives the final figures of the released layout at both grades. A fix
+that missed would be mended by another spare of the island, never by repair.
+
+Sign-off
+~~~~~~~~
+
+Two configurations sign off the changed top, ``mcs_top_eco2`` at 800 MHz
+and ``mcs_top_eco2_900`` at 900 MHz. Each includes the locked limits of its
+grade unchanged, reads the patched RTL and testbench (``eco/design.json``,
+``eco/design_900.json``), the resynthesized netlist as ``files.synth``, and
+freezes the base layers against release 2.1's DEF:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/mcs_top_eco2/base/mcs_top.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+
+The start is a copy of the routed top that make takes only when its DEF and
+GDS equal release 2.1's hand-off by digest (``eco/release_2.1.sha256``,
+written by ``flow/eco/base_digests.py`` from the release build), and the
+stage checks the database that it reads against the same DEF digest before
+it changes anything. Both tables therefore hold 0 cells added, removed,
+resized or moved, and goals hold each figure at 0. A deliberately wrong
+response (a one-cycle ERROR) is a sign-off fault that the bench must catch.

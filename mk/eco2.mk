@@ -3,8 +3,9 @@
 ECO2 := $(BUILD)/eco2
 ECO2_TOP := $(BUILD)/mcs_top_eco2
 ECO2_RTL_PATCH := eco/rtl.patch
-ECO2_TB_PATCH := $(wildcard eco/tb.patch)
-ECO2_PATCHES := $(ECO2_RTL_PATCH) $(ECO2_TB_PATCH)
+ECO2_TB_PATCH := eco/tb.patch
+ECO2_GATING_PATCH := eco/gating_error_response.patch
+ECO2_PATCHES := $(ECO2_RTL_PATCH) $(ECO2_TB_PATCH) $(ECO2_GATING_PATCH)
 ECO2_RTL = $(sort $(wildcard $(ECO2)/rtl/*.sv))
 ECO2_CHANGES := eco/error_response.tcl
 ECO2_BASE_DIGESTS := eco/release_2.1.sha256
@@ -14,17 +15,19 @@ ECO2_FINAL := $(ECO2_TOP)/final
 
 .PHONY: eco2-sources eco2-base eco2-gds check-eco2-base fault-eco2-base
 
-# Apply the patches to fresh copies of rtl/ and tb/; the copies are rebuilt whenever
-# the patches, the RTL or the testbench change
-$(ECO2)/sources.sha256: $(ECO2_PATCHES) $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*.sv tb/models/*.sv)) FORCE
+# Apply the patches to fresh copies of rtl/, tb/ and the clock gating testbench; the copies
+# are rebuilt whenever the patches or their sources change
+$(ECO2)/sources.sha256: $(ECO2_PATCHES) $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*.sv tb/models/*.sv)) \
+    $(sort $(wildcard tests/gating/*.sv)) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: inputs of the patched copies changed"; fi
 
 $(ECO2)/applied: $(ECO2)/sources.sha256
-	@echo "eco2: applying $(ECO2_PATCHES) to copies of rtl/ and tb/"
-	@rm -rf $(ECO2)/rtl $(ECO2)/tb
+	@echo "eco2: applying $(ECO2_PATCHES) to copies of rtl/, tb/ and tests/gating/"
+	@rm -rf $(ECO2)/rtl $(ECO2)/tb $(ECO2)/tests
 	@cp -r rtl tb $(ECO2)/
+	@mkdir -p $(ECO2)/tests && cp -r tests/gating $(ECO2)/tests/
 	@rm -f $(ECO2)/tb/pending
 	@for p in $(ECO2_PATCHES); do patch -s -d $(ECO2) -p1 --no-backup-if-mismatch < $$p || exit 1; done
 	@touch $@
@@ -91,15 +94,22 @@ ECO2_NETLIST_SIM := $(BUILD)/netlist_sim_eco2
 ECO2_CHECK_VARS = TOP_DIR=$(ECO2_TOP) TOP_SIGNOFF_DIR=$(ECO2_SIGNOFF) TOP_900_SIGNOFF_DIR=$(ECO2_SIGNOFF)_900 \
   CHECKS_DIR=$(ECO2_CHECKS_DIR) TILE_TIMING_DIR=$(BUILD)/checks/tile \
   FINAL_TOP_NETLIST=$(ECO2_FINAL)/mcs_top.v FINAL_TOP_GOOD=$(ECO2_FINAL)/mcs_top.v \
-  FINAL_TOP_EQ=$(ECO2_TOP)/eqcheck_final FINAL_TOP_SYNTH=$(ECO2_SYNTH) TOP_EQ_FAULT_DIR=$(ECO2_CHECKS_DIR)/faults \
+  FINAL_TOP_EQ=$(ECO2_TOP)/equiv_final FINAL_TOP_SYNTH=$(ECO2_SYNTH) TOP_EQ_FAULT_DIR=$(ECO2_CHECKS_DIR)/faults \
   TOP_FINAL_NETLIST=$(ECO2_FINAL)/mcs_top.v NETLIST_SIM=$(ECO2_NETLIST_SIM) RESET_PLUSARGS=+error_response=1 \
   FLAT_THROUGH_FILE=$(ECO2_FINAL)/touched_nets.txt \
   NETLIST_SIM_RTL="$(filter %/mcs_pkg.sv,$(ECO2_RTL)) $(filter-out %/mcs_pkg.sv,$(ECO2_RTL))"
-ECO2_CHECKS := check-eco2-base fault-eco2-base eco2-again check-eco2-chains fault-eco2-chains eco2-clock-skew flat-timing worst-paths slvt-share \
+ECO2_CHECKS := check-eco2-base fault-eco2-base eco2-again check-eco2-chains fault-eco2-chains eco2-rerouted eco2-clock-skew flat-timing worst-paths slvt-share \
   check-channels ir-sum equiv-final-top netlist-sim fault-flat-timing fault-equiv-final-top fault-scan-top \
   fault-reset-rtl fault-eco2-reset fault-clamp-bypass fault-clamp-invert fault-clamp-structure
 
-.PHONY: eco2-checks fault-eco2-reset
+.PHONY: eco2-checks fault-eco2-reset eco2-rerouted
+
+# Nets whose wires differ from the base: the touched and new ones, and those that the router
+# rerouted beside them
+eco2-rerouted: $(ECO2_OUT)
+	@mkdir -p $(ECO2_CHECKS_DIR)
+	python3 flow/eco/rerouted_nets.py $(ECO2_BASE)/mcs_top.def $(ECO2_FINAL)/mcs_top.def \
+	  --touched $(ECO2_FINAL)/touched_all_nets.txt --out $(ECO2_CHECKS_DIR)/rerouted_nets.tsv
 
 # The top chains' lengths after the stitching, as the specification gives them. The scan shift
 # simulation expects these, and the stage's own trace of the chains must agree.

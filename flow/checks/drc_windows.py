@@ -2,6 +2,7 @@
 # Windows of the die read by sign-off's DRC draws
 
 import argparse
+import collections
 import glob
 import json
 import math
@@ -142,7 +143,7 @@ def cell_contents(layout, cell):
         info = layout.get_info(index)
         count = cell.shapes(index).size()
         if count:
-            shapes[(info.layer, info.datatype)] = (count, str(cell.shapes(index).bbox()))
+            shapes[(info.layer, info.datatype)] = (count, str(cell.bbox_per_layer(index)))
     instances = sorted(f"{layout.cell(inst.cell_index).name} {inst.trans}" for inst in cell.each_inst())
     return shapes, instances
 
@@ -166,11 +167,36 @@ def list_changed(base_gds, gds, def_file, seen, columns, rows):
         if cell_contents(base, base_cells[name]) != cell_contents(new, new_cells[name]):
             print(f"changed windows: cell {name} differs")
             faults += 1
-    if cell_contents(base, base_top)[1] != cell_contents(new, new_top)[1]:
-        print("changed windows: the top's instances differ")
-        faults += 1
+    # Vias are instances of via cells, so a via that the change added or removed counts as a
+    # shape of its layers; any other instance of the top must be the same
+    via_changes = {}
+    instance_lists = []
+    for layout, top in ((base, base_top), (new, new_top)):
+        instance_lists.append(collections.Counter((layout.cell(inst.cell_index).name, str(inst.trans))
+                                                  for inst in top.each_inst()))
+    moved_vias = 0
+    for layout, top, extra in ((base, base_top, instance_lists[0] - instance_lists[1]),
+                               (new, new_top, instance_lists[1] - instance_lists[0])):
+        by_key = {}
+        for inst in top.each_inst():
+            by_key.setdefault((layout.cell(inst.cell_index).name, str(inst.trans)), inst)
+        for key in extra:
+            if not key[0].startswith("VIA"):
+                print(f"changed windows: instance of {key[0]} at {key[1]} is in one layout only")
+                faults += 1
+                continue
+            moved_vias += 1
+            inst = by_key[key]
+            cell = layout.cell(inst.cell_index)
+            for index in layout.layer_indexes():
+                box = cell.bbox_per_layer(index)
+                if box.empty():
+                    continue
+                info = layout.get_info(index)
+                region = via_changes.setdefault((info.layer, info.datatype), db.Region())
+                region.insert(box.transformed(inst.cplx_trans).to_dtype(layout.dbu).to_itype(new.dbu))
     print(f"changed windows: {len(new_cells)} cells below the top and the top's instances compared, "
-          f"{faults} differences")
+          f"{moved_vias} vias added or removed, {faults} other differences")
 
     die = die_box(new, new_top)
     if die != die_box(base, base_top):
@@ -181,7 +207,7 @@ def list_changed(base_gds, gds, def_file, seen, columns, rows):
     regions = read_regions(def_file) if def_file else None
 
     # XOR each layer of the top's own shapes, and find the windows that the difference touches
-    layers = {}
+    layers = dict.fromkeys(via_changes)
     for layout in (base, new):
         for index in layout.layer_indexes():
             info = layout.get_info(index)
@@ -192,7 +218,7 @@ def list_changed(base_gds, gds, def_file, seen, columns, rows):
         for layout, top in ((base, base_top), (new, new_top)):
             index = layout.find_layer(key[0], key[1])
             regions_of.append(db.Region(top.shapes(index)) if index is not None else db.Region())
-        difference = regions_of[0] ^ regions_of[1]
+        difference = (regions_of[0] ^ regions_of[1]) + via_changes.get(key, db.Region())
         if difference.is_empty():
             continue
         box = difference.bbox().to_dtype(new.dbu)

@@ -368,14 +368,18 @@ if {$antenna_nets > 0} {
   error "$antenna_nets nets violate the antenna rules, see $out_dir/antenna.rpt"
 }
 
-# List the touched signal nets for the timing of every path through them, tie nets aside
+# List the touched nets, and apart the signal nets among them for the timing of every path
+# through them, tie nets aside
 set touched_file [open $out_dir/touched_nets.txt w]
+set all_file [open $out_dir/touched_all_nets.txt w]
 foreach name [lsort [array names touched]] {
+  puts $all_file $name
   if {![string match *_tie_net $name] && [llength [net_pins [$block findNet $name]]] > 1} {
     puts $touched_file $name
   }
 }
 close $touched_file
+close $all_file
 set design [$block getName]
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
