@@ -39,6 +39,8 @@ include mk/mutants.mk
 include mk/tests.mk
 include mk/eco2.mk
 include tools/eco2.mk
+include mk/tile_trial.mk
+include tools/tile_trial.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels

@@ -10,6 +10,8 @@ FLAT_DIR ?= $(CHECKS_DIR)/flat
 # The top's layout and sign-off folders; the ECO's checks name its own
 TOP_DIR ?= $(BUILD)/mcs_top
 TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/mcs_top
+# The tile's layout folder for the timing sessions; a trial of a changed tile names its own
+TILE_LAYOUT_DIR ?= $(BUILD)/mcs_tile
 
 .PHONY: checks flat-timing slvt-share check-channels ir-sum
 
@@ -19,11 +21,11 @@ checks: flat-timing tile-timing worst-paths slvt-share check-channels ir-sum spa
 # FLAT_SDC replaces the mode's constraints and FLAT_DIR the reports' folder, for a run on a fault.
 define flat_session
 .PHONY: flat-timing-$(1)-$(2)
-flat-timing-$(1)-$(2): $(TOP_DIR)/final/mcs_top.v $(BUILD)/mcs_tile/final/mcs_tile.v \
+flat-timing-$(1)-$(2): $(TOP_DIR)/final/mcs_top.v $(TILE_LAYOUT_DIR)/final/mcs_tile.v \
     $(CHECKS_DIR)/spef/mcs_top.spef $(CHECKS_DIR)/spef/mcs_tile.spef constraints/mcs_top_$(1).sdc
 	@mkdir -p $(FLAT_DIR)
 	@MODE=$(1) CORNER=$(2) OUT_DIR=$(FLAT_DIR)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
-	  TOP_NETLIST=$(TOP_DIR)/final/mcs_top.v TILE_NETLIST=$(BUILD)/mcs_tile/final/mcs_tile.v \
+	  TOP_NETLIST=$(TOP_DIR)/final/mcs_top.v TILE_NETLIST=$(TILE_LAYOUT_DIR)/final/mcs_tile.v \
 	  TOP_SPEF=$(CHECKS_DIR)/spef/mcs_top.spef TILE_SPEF=$(CHECKS_DIR)/spef/mcs_tile.spef \
 	  SDC=$(or $(FLAT_SDC),constraints/mcs_top_$(1).sdc) \
 	  sta -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; \
@@ -38,10 +40,10 @@ TILE_CHECK_MODES := func shift func_900
 TILE_TIMING_DIR ?= $(CHECKS_DIR)/tile
 define tile_session
 .PHONY: tile-timing-$(1)-$(2)
-tile-timing-$(1)-$(2): $(BUILD)/mcs_tile/final/mcs_tile.v $(CHECKS_DIR)/spef/mcs_tile.spef constraints/mcs_tile_$(1).sdc
+tile-timing-$(1)-$(2): $(TILE_LAYOUT_DIR)/final/mcs_tile.v $(CHECKS_DIR)/spef/mcs_tile.spef constraints/mcs_tile_$(1).sdc
 	@mkdir -p $(TILE_TIMING_DIR)
 	@LEVEL=mcs_tile MODE=$(1) CORNER=$(2) OUT_DIR=$(TILE_TIMING_DIR)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
-	  TILE_NETLIST=$(BUILD)/mcs_tile/final/mcs_tile.v TILE_SPEF=$(CHECKS_DIR)/spef/mcs_tile.spef \
+	  TILE_NETLIST=$(TILE_LAYOUT_DIR)/final/mcs_tile.v TILE_SPEF=$(CHECKS_DIR)/spef/mcs_tile.spef \
 	  SDC=$(or $(TILE_SDC_OVERRIDE),constraints/mcs_tile_$(1).sdc) \
 	  sta -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/flat_timing.tcl > $(TILE_TIMING_DIR)/$(1)_$(2).log 2>&1; \
 	  status=$$$$?; grep '^flat timing:' $(TILE_TIMING_DIR)/$(1)_$(2).log | tail -3; exit $$$$status
