@@ -71,13 +71,46 @@ OWN_CHECKS := checks equiv-top equiv-final netlist-sim clock-skew-top check-pin-
 
 signoff:
 	@failed=""; \
-	for part in signoff-tile signoff-top signoff-tile-900 signoff-top-900 signoff-top-eco2 signoff-top-eco2-900 \
-	    $(OWN_CHECKS) handoff-all check-abstract-pins fault-abstract-pins eco2-checks handoff-eco2 fault-eco2-abstract; do \
+	echo "== make signoff-layouts"; \
+	$(MAKE) --no-print-directory signoff-layouts || failed="$$failed signoff-layouts"; \
+	echo "== make signoff-800 signoff-900 $(SIGNOFF_SIDE_BY_SIDE)"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SIDE_BY_SIDE) -k signoff-800 signoff-900 || failed="$$failed signoff-800/900"; \
+	for part in $(OWN_CHECKS) handoff-all check-abstract-pins fault-abstract-pins eco2-checks handoff-eco2 \
+	    fault-eco2-abstract; do \
 	  echo "== make $$part"; \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: every level signed off, and the project's own checks pass"
+
+# Every layout that sign-off reads, built before the runs so that the runs can go side by side
+.PHONY: signoff-layouts signoff-800 signoff-900
+signoff-layouts: views-tile gds-tile final-top floorplan-top
+	python3 flow/checks/check_tile_floorplan.py --def $(BUILD)/mcs_tile/final/mcs_tile.def
+	@$(MAKE) --no-print-directory $(ECO2_LAYOUT)
+
+# The runs of one grade in order, tile first, since the top counts the tile's power from its run.
+# Each runs even when an earlier one fails; its console output goes beside its folder.
+# The two grades go side by side, but one after the other with --record, since every run
+# with it renews runs/signoff.csv.
+SIGNOFF_800 := mcs_tile mcs_top mcs_top_eco2
+SIGNOFF_900 := mcs_tile_900 mcs_top_900 mcs_top_eco2_900
+SIGNOFF_SIDE_BY_SIDE := $(if $(filter --record,$(SIGNOFF_FLAGS)),-j1,-j2)
+SIGNOFF_LANE_CORES ?= $(if $(filter --record,$(SIGNOFF_FLAGS)),$(SIGNOFF_CORES),7)
+SIGNOFF_LANE_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_LANE_SUFFIX ?=
+
+signoff-800 signoff-900: signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	for config in $(SIGNOFF_$*); do \
+	  out=$(BUILD)/signoff/$$config$(SIGNOFF_LANE_SUFFIX); \
+	  echo "== signoff $$config $(SIGNOFF_LANE_FLAGS) into $$out"; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_LANE_FLAGS) --out $$out \
+	    > $$out.console.log 2>&1 || failed="$$failed $$config"; \
+	  grep -E '^(FAIL|SIGNOFF) ' $$out.console.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-$*: FAIL:$$failed"; exit 1; fi
 
 signoff-tile: views-tile gds-tile
 	python3 flow/checks/check_tile_floorplan.py --def $(BUILD)/mcs_tile/final/mcs_tile.def
@@ -104,17 +137,14 @@ signoff-top-eco2-900: final-top floorplan-top
 	@$(MAKE) --no-print-directory $(ECO2_LAYOUT)
 	$(SIGNOFF) run signoff/mcs_top_eco2_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The release bars on both levels at both grades and on the ECO'd top, after make signoff, each into a folder of its own
+# The release bars on both levels at both grades and on the ECO'd top, after make signoff, each into a folder
+# of its own, the two grades side by side
 .PHONY: release
 release:
-	@failed=""; \
-	for level in mcs_tile mcs_top mcs_tile_900 mcs_top_900 mcs_top_eco2 mcs_top_eco2_900; do \
-	  echo "== signoff --release $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$${level}_release \
-	    || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make release: FAIL:$$failed"; exit 1; fi; \
-	echo "make release: both levels and the ECO'd top pass the release bars at both grades"
+	@$(MAKE) --no-print-directory -j2 -k signoff-800 signoff-900 SIGNOFF_LANE_FLAGS=--release SIGNOFF_LANE_SUFFIX=_release \
+	  SIGNOFF_LANE_CORES=7 \
+	  && echo "make release: both levels and the ECO'd top pass the release bars at both grades" \
+	  || { echo "make release: FAIL"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/*

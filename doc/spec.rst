@@ -952,13 +952,16 @@ Worked fixes
        sit under the lane's link pins near the north edge. The change is
        made in all eight lanes, and because the tile is one hard macro it
        lands in all eight tiles
-     - one AND function and one inverter in each lane, LVT for lanes 3 to 5.
-       Island ``laneN`` under each lane holds three LVT AND functions
-       (AND2x2, AO21x2 with B tied, NAND2x2 with INVx4) and two in RVT, so
-       each lane has room for three such fixes
-     - the ``req_ready`` paths of lanes 3 to 5 have +62 to +96 ps, which
-       keeps about 30 ps after an LVT gate within 10 um. Hold at FF at
-       least +16 ps
+     - one LVT AND function in each lane, with the inverse of ``phase[7]``
+       that already reaches every lane where the term needs an inverted
+       input (run r29). Island ``laneN`` under each lane holds three LVT
+       AND functions (AND2x2, AO21x2 with B tied, NAND2x2 with INVx4) and
+       two in RVT, so each lane has room for three such fixes
+     - the ``req_ready`` D paths have +44.5 (lane 1) to +110 ps at 900 MHz,
+       and an LVT AND2 costs 23 to 35 ps, so lane 1 keeps +14.4 ps, lane 7
+       +29.8 ps and the others +37 ps or more (run r29). The lane 0 and 1
+       registers lie 9 to 11 um from their islands, which leaves lane 1 no
+       second fix. Hold at FF is +28.8 ps or more after the gate
    * - a further term in the clamp enable of a switched tile
      - the band under tiles 4 to 7, at each tile's clamp enable register
        (``u_clamp_enable4`` to ``7``). The term goes ahead of that
@@ -1266,32 +1269,38 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A metal-only change is a scripted stage on the routed 2.1 database of its
-level (``flow/eco/metal_only.tcl``, tried on the top with ``make
-metal-only-trial``, run r26). It reads the final database, checks it against the digest of the 2.1
-hand-off's DEF, disconnects the used spares' pins from their tie nets and
-the changed pins of the logic from their old nets, connects the new nets,
-removes the wires of every touched net, routes them again incrementally,
-globally and in detail, and writes the database, the netlist and the GDS of
-a new variant. It places, sizes and fills nothing. A timing miss is mended
-by another spare, never by repair, which would add cells.
+level (``flow/eco/metal_only.tcl``). ECO 2 (``make eco2-top``) uses it on the
+top and the tile trial (``make tile-trial``, run r29) on the tile. Make takes
+the base only when its DEF and GDS equal the 2.1 hand-off's by digest
+(``eco/release_2.1.sha256``), and the stage checks the database that it
+reads against the same DEF digest. A change list then checks each net of the
+base that it names by its driver and inputs, disconnects the used spares'
+pins from their tie nets and the changed pins of the logic from their old
+nets, and connects the new nets. The stage removes the wires of every
+touched net, routes them again incrementally, globally and in detail on the
+level's own layers, stops on a router or antenna violation or on a net left
+without load whose driver is no tie cell, traces the scan chains, and writes
+the database, the netlist and the DEF. It places, sizes and fills nothing. A
+timing miss is mended by another spare, never by repair, which would add
+cells.
 
 Its sign-off configuration includes the level's limits unchanged, reads the
 resynthesized netlist of the new RTL as ``files.synth``, and freezes the base
-layers against the 2.1 hand-off's DEF of its level, one table for each:
+layers against the 2.1 DEF of its level, copied by make after the digest
+check:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/release_2.1/mcs_tile/mcs_tile.def"
-   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-   reason = "a metal-only change on the spare cells of release 2.1"
+   start = "build/mcs_top_eco2/base/mcs_top.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["V7", "M8", "V8", "M9"]
 
-The top's table names ``mcs_top.def`` in the same way. ``base_layers``
-holds every cell in its place, the spares and the fill included, so a fix
-that moved, added or resized a cell fails. A fix in the tile changes the
-tile's abstract only in its timing, and the top is then timed again with the
-new views.
-
+``base_layers`` holds every cell in its place, the spares and the fill
+included, so a fix that moved, added or resized a cell fails. M1 cannot be
+held, because the router reaches the cells' pins with new V1 vias and their
+M1 enclosures. A fix in the tile changes the tile's abstract only in its
+timing, and the top is then timed again with the new tile (run r29).
 
 ECO 2
 -----
@@ -1480,12 +1489,14 @@ freezes the base layers against release 2.1's DEF:
 
    [frozen]
    start = "build/mcs_top_eco2/base/mcs_top.def"
-   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["V7", "M8", "V8", "M9"]
 
 The start is a copy of the routed top that make takes only when its DEF and
 GDS equal release 2.1's hand-off by digest (``eco/release_2.1.sha256``,
 written by ``flow/eco/base_digests.py`` from the release build), and the
 stage checks the database that it reads against the same DEF digest before
 it changes anything. Both tables therefore hold 0 cells added, removed,
-resized or moved, and goals hold each figure at 0. A deliberately wrong
+resized or moved, goals hold each figure at 0, and the clock tree and the
+power grid's layers stay as they are. A deliberately wrong
 response (a one-cycle ERROR) is a sign-off fault that the bench must catch.

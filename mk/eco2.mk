@@ -102,7 +102,11 @@ ECO2_CHECKS := check-eco2-base fault-eco2-base eco2-again check-eco2-chains faul
   check-channels ir-sum equiv-final-top netlist-sim fault-flat-timing fault-equiv-final-top fault-scan-top \
   fault-reset-rtl fault-eco2-reset fault-clamp-bypass fault-clamp-invert fault-clamp-structure
 
-.PHONY: eco2-checks fault-eco2-reset eco2-rerouted
+.PHONY: eco2-checks fault-eco2-reset eco2-rerouted eco2-error-mutants
+
+# The ERROR logic's own mutants, each of which the patched testbench must fail
+eco2-error-mutants: $(ECO2)/applied
+	python3 tests/eco2/error_mutants.py --rtl $(ECO2)/rtl --tb $(ECO2)/tb --work $(ECO2)/mutants --threads 4 --parallel 2
 
 # Nets whose wires differ from the base: the touched and new ones, and those that the router
 # rerouted beside them
@@ -153,12 +157,16 @@ fault-eco2-reset: $(ECO2)/applied $(CELL_MODELS)
 # abstract's pins held to release 2.1's
 ECO2_HANDOFF := $(BUILD)/handoff_eco2
 ECO2_HANDOFF_VARS = HANDOFF_DIR=$(ECO2_HANDOFF) HANDOFF_WORK=$(BUILD)/handoff-work_eco2 \
-  HANDOFF_TOP_FINAL=$(ECO2_FINAL) HANDOFF_IR_TOP=$(ECO2_SIGNOFF)_900
+  HANDOFF_TOP_FINAL=$(ECO2_FINAL) HANDOFF_IR_TOP=$(ECO2_SIGNOFF)_900 HANDOFF_SCAN_CHAINS=$(ECO2_FINAL)/scan_chains.txt
+
+# The top chains that the stage traced, as a view of their own beside the others
+ifneq ($(HANDOFF_SCAN_CHAINS),)
+$(eval $(call handoff_copy,mcs_top/scan_chains,$(HANDOFF_SCAN_CHAINS),$(HANDOFF_DIR)/mcs_top/mcs_top_scan_chains.txt))
+endif
 
 .PHONY: handoff-eco2 check-eco2-abstract fault-eco2-abstract
 handoff-eco2: $(ECO2_OUT)
-	@mkdir -p $(ECO2_HANDOFF)/mcs_top
-	@cp $(ECO2_FINAL)/scan_chains.txt $(ECO2_HANDOFF)/mcs_top/mcs_top_scan_chains.txt
+	@$(MAKE) --no-print-directory $(ECO2_HANDOFF)/mcs_top/mcs_top_scan_chains.txt $(ECO2_HANDOFF_VARS)
 	@$(MAKE) --no-print-directory handoff-all $(ECO2_HANDOFF_VARS)
 	@$(MAKE) --no-print-directory check-eco2-abstract
 

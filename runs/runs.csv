@@ -45,3 +45,6 @@ r25,top,attempt 3: final (flow's timing),0.0084,0,0.0110,,,,,r25_spares.rst
 r25,tile,attempt 4: fixed shares with 30 ps in hand (full sign-off at 900 MHz),0.0442,0,0.0088,,0,2115,14761,r25_spares.rst
 r25,top,attempt 4: full sign-off at 900 MHz in the working build,0.0358,0,0.0105,,0,2216,19098,r25_spares.rst
 r26,top,trial metal-only change on the attempt 4 top (frozen; equiv; slack),0.0358,0,0.0105,,0,2216,19098,r26_metal_only_trial.rst
+r28,top,ECO 2 metal-only change on the 2.1 top: full sign-off at 900 MHz in the working build,0.0358,0,0.0105,,0,2216,19098,r28_eco2.rst
+r28,top,ECO 2 metal-only change on the 2.1 top: full sign-off at 800 MHz in the working build,0.1748,0,0.0105,,0,2216,19098,r28_eco2.rst
+r29,tile,trial metal-only req_ready qualifier on the 2.1 tile (frozen; equiv; rtl; slack at 900 MHz),0.0147,0,0.0088,,0,2115,14761,r29_tile_trial.rst

@@ -61,3 +61,35 @@ mcs_top_900,setup_slack_ns,0.035777
 mcs_top_900,synth_cells,9352
 mcs_top_900,timed_endpoints,16059
 mcs_top_900,wire_length_um,290726
+mcs_top_eco2,bench_grant_utilization_pct,100
+mcs_top_eco2,bench_min_input_share_pct,97.82
+mcs_top_eco2,bench_sw_off_grant_utilization_pct,100
+mcs_top_eco2,cell_area_um2,2215.77
+mcs_top_eco2,core_area_um2,60823.7
+mcs_top_eco2,die_area_um2,61281.8
+mcs_top_eco2,excepted_endpoints,12
+mcs_top_eco2,exceptions,12
+mcs_top_eco2,hold_slack_ns,0.010506
+mcs_top_eco2,max_delays_ns,1.25
+mcs_top_eco2,period_ns,1.25
+mcs_top_eco2,power_mw,16.8534
+mcs_top_eco2,setup_slack_ns,0.174762
+mcs_top_eco2,synth_cells,9351
+mcs_top_eco2,timed_endpoints,16077
+mcs_top_eco2,wire_length_um,290849
+mcs_top_eco2_900,bench_grant_utilization_pct,100
+mcs_top_eco2_900,bench_min_input_share_pct,97.82
+mcs_top_eco2_900,bench_sw_off_grant_utilization_pct,100
+mcs_top_eco2_900,cell_area_um2,2215.77
+mcs_top_eco2_900,core_area_um2,60823.7
+mcs_top_eco2_900,die_area_um2,61281.8
+mcs_top_eco2_900,excepted_endpoints,12
+mcs_top_eco2_900,exceptions,12
+mcs_top_eco2_900,hold_slack_ns,0.010506
+mcs_top_eco2_900,max_delays_ns,1.111
+mcs_top_eco2_900,period_ns,1.111
+mcs_top_eco2_900,power_mw,18.9374
+mcs_top_eco2_900,setup_slack_ns,0.035762
+mcs_top_eco2_900,synth_cells,9351
+mcs_top_eco2_900,timed_endpoints,16077
+mcs_top_eco2_900,wire_length_um,290849

@@ -37,6 +37,8 @@ name = "mcs_tile"
 lef = "$tile_views/mcs_tile.lef"
 gds = "build/mcs_tile/final/mcs_tile.gds"
 lib = { slow = "$tile_views/mcs_tile_SS.lib", typical = "$tile_views/mcs_tile_TT.lib", fast = "$tile_views/mcs_tile_FF.lib" }
+# Each copy counts with the tile's own power at 800 MHz, named so that a run of the other grade beside it is never taken
+report = "build/signoff/mcs_tile/report.json"
 
 # Block reset: asserted asynchronously, released through mcs_reset_sync
 [[crossing]]

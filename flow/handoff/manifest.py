@@ -19,7 +19,7 @@ GRADES = ("One layout serves two speed grades, 800 MHz and 900 MHz. Each functio
 KINDS = [(r"\.gds$", "gds"), (r"\.lef$", "lef"), (r"\.lib$", "liberty"), (r"\.v$", "netlist"),
          (r"\.spef$", "spef"), (r"\.sdc$", "sdc"), (r"\.upf$", "upf"), (r"_pins\.txt$", "pin order"),
          (r"^pin_order_\w+\.rst$", "pin order"), (r"_ir\.rpt$|^ir_sum\.rpt$", "ir report"), (r"\.png$", "ir map"),
-         (r"_spares\.tsv$", "spare list"), (r"\.def$", "def")]
+         (r"_spares\.tsv$", "spare list"), (r"_scan_chains\.txt$", "scan chains"), (r"\.def$", "def")]
 LEVELS = ("mcs_tile", "mcs_top")
 
 # Sign-off analyses static IR drop at the typical corner, the default of its power check
@@ -59,7 +59,11 @@ def built_from():
     status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True)
     if commit.returncode != 0 or status.returncode != 0:
         return None
-    return commit.stdout.strip() + (" with uncommitted changes" if status.stdout.strip() else "")
+    changed = sorted(line[3:] for line in status.stdout.splitlines() if line.strip())
+    if not changed:
+        return commit.stdout.strip()
+    listed = ", ".join(changed[:5]) + (f" and {len(changed) - 5} more" if len(changed) > 5 else "")
+    return f"{commit.stdout.strip()} with uncommitted changes to {listed}"
 
 
 def sha256(path):

@@ -49,6 +49,24 @@ Each commit's README gives its own figures and steps.
 
 ## Status
 
+**Release 2.2 (ECO 2) is prepared and signed off in the working build, but
+not yet released.** ECO 2 gives a transfer to an unlisted address the
+AHB-Lite two-cycle ERROR response, made in the metal layers alone on 18
+spares of release 2.1's top, with its two flip-flops stitched into a top
+scan chain; the tile is release 2.1's. Its RTL, reference model and
+testbench changes are patches in `eco/`, since `rtl/` and `tb/` stay
+release 2.0's. In the working build, whose 2.1 layouts equal the release
+build's by digest, `mcs_top_eco2` and `mcs_top_eco2_900` gave `SIGNOFF PASS`
+(31 checks each, frozen with `base_layers`: 0 cells added, removed, resized
+or moved), and every own check of the changed top passed (run r28, commit
+of this README). No figure of release 2.1 moved by more than 1 ps or 0.01
+mW. The clean build of the 2.2 commit (`make signoff
+SIGNOFF_FLAGS=--record`, then `make release`, in a fresh clone) has not
+been run, so 2.2 is not declared; its review is Q-1 to Q-11 in the design
+review. The specification's second worked fix, a further qualifier of
+`req_ready` in every lane, was tried on the routed 2.1 tile as a metal-only
+change and is not released (run r29).
+
 **Release 2.1 is commit 487713f, signed off at both levels and both
 grades.** In a fresh clone of 487713f with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from RTL
@@ -76,11 +94,8 @@ its own. Four layout attempts are recorded in r25: the first found that the
 tile's link input budget (600 ps outside) did not count the top's hold
 buffers ahead of the tile pins, which release 2.0 had met only because its
 tile's repair left those paths in SLVT; the tile's link inputs now take
-660 ps. `make metal-only-trial` made the plan's first fix (an ERROR response
-to an unlisted address) as a metal-only change on the routed top: sign-off
-passed frozen with `base_layers` (no cell added, removed, resized or moved),
-equivalence (the used spare flip-flops paired with the new registers),
-structure, routing and timing (run r26).
+660 ps. A first trial of the ERROR response on the routed top (run r26)
+became ECO 2 (run r28).
 
 Closed:
 
@@ -132,11 +147,18 @@ Open:
   wires, vias and straps there were not read. They are listed in
   `runs/drc_unread_2.1.txt`. The draws were stopped by the rule of ten draws
   in a row without a new window.
-* The metal-only trial was not run through the bench (the locked testbench
-  expects an OKAY response), DRC, LVS, power or IR, its two used spare
-  flip-flops were not stitched into a chain, and its change list fits the
-  2.1 layout only; the stage does not yet compare its base with the
-  released DEF by digest (run r26).
+* Release 2.2 is not yet built from a clean clone, so it is not declared;
+  the ECO 2 figures come from the working build (run r28).
+* DRC of ECO 2: the changed top differs from release 2.1's in 30 of its
+  648 windows (M2 to M7 and their vias); sign-off's draws had not read
+  every one of them when this was written (`runs/drc_draws.rst` lists them
+  and the draws).
+* ECO 2's change list names release 2.1's synthesized nets, so it fits that
+  layout only; the digest check and the change list's net checks stop it on
+  any other base.
+* The tile trial (run r29) leaves lane 1's `req_ready` path at +14.4 ps at
+  900 MHz (the block's worst), below the plan's 30 ps; it ran no bench,
+  DRC, power or IR and is not released.
 * The tile's setup at 900 MHz fell from +52.4 to +44.2 ps: the worst path
   is now lane 1's grant count into `req_ready`, which took a second hold
   buffer at its D pin for the short `req_restart` path into the same pin
@@ -183,6 +205,23 @@ beside them.
 | placed cells, tile | estimate 25,000 | 14,761 (488 spares and ties) | the same layout | 14,368 | sign-off |
 | placed cells, top's own | estimate 19,000 | 19,098 (736 spares and ties) | the same layout | 19,603 | sign-off |
 
+ECO 2 in the working build (run r28) beside release 2.1 (run r27), with the
+targets of release 2.2:
+
+| target | limit | ECO 2 at 900 MHz | ECO 2 at 800 MHz | 2.1 at 900 / 800 MHz |
+|---|---|---|---|---|
+| sign-off of `mcs_top_eco2_900`, `mcs_top_eco2` | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | |
+| frozen against 2.1's DEF | 0 cells added, removed, resized or moved | 0, 0, 0, 0; 56 nets rerouted | the same layout | |
+| setup at SS, top / flat | 900 MHz met; 800 MHz +25 ps | +35.8 / +44.5 ps | +174.8 / +183.5 ps | +35.8 / +44.5, +174.8 / +183.5 ps |
+| hold at FF, top / flat | at least +5 ps | +10.5 / +9.4 ps | the same | +10.5 / +9.4 ps |
+| new paths, worst | setup met, hold +5 ps | setup +245.7 ps, hold +21.3 ps (functional), +19.3 ps (scan links) | setup +384.7 ps | |
+| power at the workload | 19.5 mW at 900 MHz | 18.937 mW | 16.853 mW | 18.936 / 16.852 mW |
+| IR sum at 1.25 times the 900 MHz power, VDD / VSS / VDD_SW | 3% | 0.97 / 1.12 / 0.68% | 0.86 / 1.00 / 0.60% | 0.97 / 1.12 / 0.68% |
+| patched bench, coverage | every run, 100% | 12 runs pass, lines and branches 100% | the same | 12 runs, 100% |
+| mutants, design's own bench | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; ERROR logic 30 of 30 | the same | 28 of 30, 19 of 20 |
+| scan shift | every chain | 36 chains, chain 33 at 334 | the same layout | 36 chains |
+| DRC of the changed windows | every one read | see `runs/drc_draws.rst` | the same GDS | |
+
 ## Using the repository
 
 You need the installed tools of the ASAP7 flow machine: the synthesis,
@@ -205,13 +244,16 @@ Make `build/` a link to a folder outside the checkout first, for example
 | `make equiv-top`, `make equiv-final` | the synthesized top, and the final netlists of both levels, proved equal to the RTL |
 | `make check-faults` | each of the project's own checks on a bad input, which it must reject |
 | `make pin-order-docs` | the pin order documents regenerated from the floorplans; `make check-pin-order-docs` fails where the committed ones differ |
-| `make signoff` | every level from a clean checkout to GDS, then sign-off of each level at 800 and 900 MHz, tile first, then the project's own checks and their bad inputs, then `handoff-all` and the abstract pin comparison with release 1.2; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | every level from a clean checkout to GDS and ECO 2 on the top, then sign-off of both levels and the ECO'd top at 800 and 900 MHz, tile first (the two grades side by side, one after the other with `--record`), then the project's own checks and their bad inputs, `handoff-all`, the abstract pin comparison with release 1.2, and the same for the ECO'd top; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make test-benches` | the byte and halfword store testbench of the drop registers, and the clock gating testbench on RTL copies with one of the top's three new gates broken, each of which it must fail |
-| `make release` | sign-off of both levels at both grades with the release bars, after `make signoff` |
+| `make release` | sign-off of both levels and the ECO'd top at both grades with the release bars, after `make signoff`, the two grades side by side |
 | `make picture` | the README's layout picture from the routed top |
 | `make spare-pictures` | a picture of each level with its spare cells highlighted, into `doc/` |
 | `make port-timing-doc` | the integration notes' port timing table from the top's hand-off views |
-| `make metal-only-trial` | a metal-only change (an ERROR response to an unlisted address) on spares of the routed top, signed off against the base with its layers frozen (run r26) |
+| `make eco2-top` | ECO 2 on the routed top, after checking the base against release 2.1's digests; `make eco2-again` runs it a second time for the same DEF |
+| `make eco2-checks`, `make handoff-eco2` | the project's own checks of the ECO'd top, and its hand-off views in `build/handoff_eco2` with the abstract compared with release 2.1's |
+| `make eco2-error-mutants` | the ERROR logic's own mutants, each of which the patched testbench must fail |
+| `make tile-trial` | the tile's `req_ready` qualifier as a metal-only trial on the routed tile (run r29); `make flat-timing TILE_LAYOUT_DIR=build/tile_trial CHECKS_DIR=build/tile_trial/checks` times the top with it |
 | `make mutant-pairs` | each mutant survivor of the release side by side with the design under the testbench (evidence for the release record, not a check) |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
