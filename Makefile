@@ -47,9 +47,10 @@ include tools/tile_trial.mk
 ci: ci-layout ci-early ci-function
 
 # The top's configuration includes the bump feed points that its floorplan writes
-ci-function: floorplan-top
+ci-function: floorplan-top eco2-sources
 	$(SIGNOFF) run signoff/mcs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
 	$(SIGNOFF) run signoff/mcs_top_900.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_900_function
+	$(SIGNOFF) run signoff/mcs_top_eco2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_eco2_function
 	$(SIGNOFF) run signoff/mcs_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/ci/tile_function
 
 ci-layout: place-tile

@@ -235,7 +235,7 @@ Make `build/` a link to a folder outside the checkout first, for example
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks of the top at 800 MHz and its lock, design and bench at 900 MHz, the tile through placement with its floorplan check and equivalence to the RTL, and sign-off's early checks of both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks of the top at 800 MHz, its lock, design and bench at 900 MHz and those of the ECO'd top with the patched testbench at 800 MHz, the tile through placement with its floorplan check and equivalence to the RTL, and sign-off's early checks of both levels |
 | `make bench` | the testbench runs on the RTL |
 | `make` or `make all` | both levels to GDS, tile first, and the hand-off views into `build/handoff` |
 | `make handoff` | the hand-off views of both levels into `build/handoff`: GDS, DEF, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, the SDC of each mode at each grade, UPF, pin lists, the spare lists and both pin order documents |
