@@ -1446,7 +1446,9 @@ which the scan shift simulation and the hand-off read.
 Timing
 ~~~~~~
 
-The new paths and their budgets at 900 MHz:
+The new paths and their budgets at 900 MHz, with the slack of the changed
+top in the working build (run r28; the first trial, run r26, routed the
+nets differently and gave figures up to 15 ps apart):
 
 .. list-table::
    :header-rows: 1
@@ -1454,27 +1456,37 @@ The new paths and their budgets at 900 MHz:
 
    * - path
      - budget
-     - setup at SS (r26)
-     - hold at FF (r26)
+     - setup at SS
+     - hold at FF
    * - ``HADDR``, ``HSEL``, ``HTRANS``, ``HREADY`` to ``err_first_q``
      - AHB-Lite input budget, hold +5 ps
-     - +247 ps
-     - +19.2 ps
+     - +245.7 ps
+     - +21.3 ps
    * - ``err_second_q``'s D
      - one cycle
-     - +847 ps
-     - +32.8 ps
+     - +841.4 ps
+     - +35.6 ps
    * - ``err_first_q`` to ``HREADYOUT``
      - AHB-Lite output budget
-     - +330 ps
-     - +77 ps
+     - +325.3 ps
+     - +80.6 ps
    * - both registers to ``HRESP``
      - AHB-Lite output budget
-     - +348 ps
-     - +53 ps
+     - +333.1 ps
+     - +60.8 ps
+   * - the old paths of every net that the change touched
+     - their own budgets
+     - +135.3 ps
+     - +19.3 ps
+   * - the three new scan links, shift mode
+     - shift at 100 MHz
+     -
+     - +19.3 ps
 
-Run r28 gives the final figures of the released layout at both grades. A fix
-that missed would be mended by another spare of the island, never by repair.
+Without the BUFx2 and the inverter pair ahead of ``err_first_q`` the input
+paths reach D with about 0 ps of hold at FF, because the base's hold buffers
+lie on the old paths into the address register (run r26). A fix that missed
+would be mended by another spare of the island, never by repair.
 
 Sign-off
 ~~~~~~~~
