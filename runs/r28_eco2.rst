@@ -73,12 +73,22 @@ mW), because its tile entry named no run; both 800 MHz configurations of the
 top now name ``build/signoff/mcs_tile/report.json``, and the second run gave
 16.85 mW.
 
-Mutants with the design's own testbench catch 27 of 30 and 19 of 20 at both
-grades (the bars are 26 and 14). The survivors are mutants 2, 23 and 108,
-each a residue gate held open, which release 2.1 had as 2, 23 and 107 (the
-ECO's lines move the numbering of the draw), and mutant 6, a section gate's
-test enable stuck low, which shows only in scan mode. The clock gating testbench catches all
-four. The ERROR logic's own mutants (``make eco2-error-mutants``, 30 of them:
+Both configurations then passed with the release bars, in folders of their
+own:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcs_top_eco2_900: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS mcs_top_eco2: 32 passed; not applicable: antenna, rebuilt
+
+At the release, mutants with the design's own testbench catch 28 of 30 and
+19 of 20 at both grades (the bars are 26 and 14), as in release 2.1. The
+survivors are mutants 2, 23 and 108, each a residue gate held open, which
+release 2.1 had as 2, 23 and 107 (the ECO's lines move the numbering of the
+draw). The runs without the release bars also kept mutant 6, a section
+gate's test enable stuck low, which shows only in scan mode and which the
+release run sets aside by sign-off's scan-mode rule. The clock gating
+testbench catches all four. The ERROR logic's own mutants (``make eco2-error-mutants``, 30 of them:
 each operand of the first register's AND stuck or inverted, each bit of the
 address OR dropped, each register's reset lost or inverted, the outputs
 inverted or a term dropped, the second register's D stuck) are all caught by

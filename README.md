@@ -58,8 +58,10 @@ testbench changes are patches in `eco/`, since `rtl/` and `tb/` stay
 release 2.0's. In the working build, whose 2.1 layouts equal the release
 build's by digest, `mcs_top_eco2` and `mcs_top_eco2_900` gave `SIGNOFF PASS`
 (31 checks each, frozen with `base_layers`: 0 cells added, removed, resized
-or moved), and every own check of the changed top passed (run r28, commit
-of this README). No figure of release 2.1 moved by more than 1 ps or 0.01
+or moved), both passed again with the release bars (32 checks), and every
+own check of the changed top passed (run r28, with
+the ECO 2 files of commit a2b29f4; later commits change CI, the
+specification's table of the new paths' slack and documents). No figure of release 2.1 moved by more than 1 ps or 0.01
 mW. The clean build of the 2.2 commit (`make signoff
 SIGNOFF_FLAGS=--record`, then `make release`, in a fresh clone) has not
 been run, so 2.2 is not declared; its review is Q-1 to Q-11 in the design
@@ -218,7 +220,8 @@ targets of release 2.2:
 | power at the workload | 19.5 mW at 900 MHz | 18.937 mW | 16.853 mW | 18.936 / 16.852 mW |
 | IR sum at 1.25 times the 900 MHz power, VDD / VSS / VDD_SW | 3% | 0.97 / 1.12 / 0.68% | 0.86 / 1.00 / 0.60% | 0.97 / 1.12 / 0.68% |
 | patched bench, coverage | every run, 100% | 12 runs pass, lines and branches 100% | the same | 12 runs, 100% |
-| mutants, design's own bench | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; ERROR logic 30 of 30 | the same | 28 of 30, 19 of 20 |
+| sign-off with the release bars | SIGNOFF PASS | PASS, 32 checks | PASS, 32 checks | |
+| mutants at the release, design's own bench | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; ERROR logic 30 of 30 | the same | 28 of 30, 19 of 20 |
 | scan shift | every chain | 36 chains, chain 33 at 334 | the same layout | 36 chains |
 | DRC of the changed windows | every one read | see `runs/drc_draws.rst` | the same GDS | |
 
