@@ -1,6 +1,51 @@
 DRC draws of the release GDS
 ============================
 
+Release 2.2 (ECO 2)
+-------------------
+
+The draws below read the GDS of the top with ECO 2 in the working build (run
+r28; digest ``3d537f77...``), by ``signoff run signoff/mcs_top_eco2_900.toml
+--only drc --seed N``, each with its own folder. The first row is that
+configuration's own sign-off draw. ``flow/checks/drc_windows.py --changed``
+compares this GDS with release 2.1's (``ef36455c...``): every cell below the
+top and every instance of the top are the same apart from 397 vias, and the
+top's own shapes differ in 30 of the 648 windows, on M2 to M7 and their vias.
+Every other window is release 2.1's, whose draws are below.
+``runs/drc_changed_eco2.txt`` lists each changed window with its place,
+layers and whether a draw read it. After 18 draws, 29 of the 30
+changed windows were read, with no violation in any draw, and 1 was not:
+
+.. code-block:: text
+
+   changed window 66,1: x 652.2 to 662.1, y 9.6 to 19.1 um, band, layers 50/0 55/0 60/0 65/0 70/0, NOT READ
+
+The draws are the same windows for the same seed as release 2.1's draws
+(the counts of each seed agree), whose draws of seeds up to 112 read every
+one of these windows on release 2.1's GDS; on the ECO 2 GDS the draws were
+stopped by the end of the session.
+
+.. code-block:: text
+
+   default: 130 of 648 windows, 130 not read before, 130 in all (20.1%), 0 violations, 151547 stock markers
+   seed2: 130 of 648 windows, 59 not read before, 189 in all (29.2%), 0 violations, 151616 stock markers
+   seed3: 130 of 648 windows, 36 not read before, 225 in all (34.7%), 0 violations, 147896 stock markers
+   seed4: 130 of 648 windows, 44 not read before, 269 in all (41.5%), 0 violations, 145978 stock markers
+   seed5: 130 of 648 windows, 22 not read before, 291 in all (44.9%), 0 violations, 147222 stock markers
+   seed6: 130 of 648 windows, 28 not read before, 319 in all (49.2%), 0 violations, 145520 stock markers
+   seed7: 130 of 648 windows, 20 not read before, 339 in all (52.3%), 0 violations, 148645 stock markers
+   seed8: 130 of 648 windows, 13 not read before, 352 in all (54.3%), 0 violations, 148673 stock markers
+   seed9: 130 of 648 windows, 14 not read before, 366 in all (56.5%), 0 violations, 147208 stock markers
+   seed10: 130 of 648 windows, 12 not read before, 378 in all (58.3%), 0 violations, 150247 stock markers
+   seed11: 130 of 648 windows, 12 not read before, 390 in all (60.2%), 0 violations, 147193 stock markers
+   seed12: 130 of 648 windows, 12 not read before, 402 in all (62.0%), 0 violations, 147313 stock markers
+   seed13: 130 of 648 windows, 11 not read before, 413 in all (63.7%), 0 violations, 145877 stock markers
+   seed14: 130 of 648 windows, 11 not read before, 424 in all (65.4%), 0 violations, 147144 stock markers
+   seed15: 130 of 648 windows, 8 not read before, 432 in all (66.7%), 0 violations, 144613 stock markers
+   seed16: 130 of 648 windows, 16 not read before, 448 in all (69.1%), 0 violations, 148358 stock markers
+   seed17: 130 of 648 windows, 7 not read before, 455 in all (70.2%), 0 violations, 149515 stock markers
+   seed18: 130 of 648 windows, 8 not read before, 463 in all (71.5%), 0 violations, 147581 stock markers
+
 Release 2.1
 -----------
 
