@@ -58,16 +58,18 @@ testbench changes are patches in `eco/`, since `rtl/` and `tb/` stay
 release 2.0's. In the working build, whose 2.1 layouts equal the release
 build's by digest, `mcs_top_eco2` and `mcs_top_eco2_900` gave `SIGNOFF PASS`
 (31 checks each, frozen with `base_layers`: 0 cells added, removed, resized
-or moved), both passed again with the release bars (32 checks), and every
-own check of the changed top passed (run r28, with
-the ECO 2 files of commit a2b29f4; later commits change CI, the
-specification's table of the new paths' slack and documents). No figure of release 2.1 moved by more than 1 ps or 0.01
-mW. The clean build of the 2.2 commit (`make signoff
-SIGNOFF_FLAGS=--record`, then `make release`, in a fresh clone) has not
-been run, so 2.2 is not declared; its review is Q-1 to Q-11 in the design
-review. The specification's second worked fix, a further qualifier of
-`req_ready` in every lane, was tried on the routed 2.1 tile as a metal-only
-change and is not released (run r29).
+or moved) and passed again with the release bars (32 checks), and every own
+check of the changed top passed (run r28, with the ECO 2 files of commit
+a2b29f4; later commits change CI, documents and the specification's table
+of the new paths' slack). No figure of release 2.1 moved by more than 1 ps
+or 0.01 mW. The review of ECO 2 is Q-1 to Q-11 in the design review. The
+clean build of the 2.2 commit (`make signoff SIGNOFF_FLAGS=--record`, then
+`make release`, in a fresh clone) has not been run, so 2.2 is not declared,
+and the four 2.1 configurations were not signed off again at this commit
+(`mcs_top.toml` now names the 800 MHz tile run for its power, which release
+2.1's run took by default). The specification's second worked fix, a further
+qualifier of `req_ready` in every lane, was tried on the routed 2.1 tile as
+a metal-only change and is not released (run r29).
 
 **Release 2.1 is commit 487713f, signed off at both levels and both
 grades.** In a fresh clone of 487713f with an empty build
