@@ -13,17 +13,10 @@ top and every instance of the top are the same apart from 397 vias, and the
 top's own shapes differ in 30 of the 648 windows, on M2 to M7 and their vias.
 Every other window is release 2.1's, whose draws are below.
 ``runs/drc_changed_eco2.txt`` lists each changed window with its place,
-layers and whether a draw read it. After 18 draws, 29 of the 30
-changed windows were read, with no violation in any draw, and 1 was not:
-
-.. code-block:: text
-
-   changed window 66,1: x 652.2 to 662.1, y 9.6 to 19.1 um, band, layers 50/0 55/0 60/0 65/0 70/0, NOT READ
-
-The draws are the same windows for the same seed as release 2.1's draws
-(the counts of each seed agree), whose draws of seeds up to 112 read every
-one of these windows on release 2.1's GDS; on the ECO 2 GDS the draws were
-stopped by the end of the session.
+layers and whether a draw read it. After 22 draws every one of the 30
+changed windows was read, with no violation in any draw. The draws are the
+same windows for the same seed as release 2.1's (the counts of each seed
+agree).
 
 .. code-block:: text
 
@@ -45,6 +38,10 @@ stopped by the end of the session.
    seed16: 130 of 648 windows, 16 not read before, 448 in all (69.1%), 0 violations, 148358 stock markers
    seed17: 130 of 648 windows, 7 not read before, 455 in all (70.2%), 0 violations, 149515 stock markers
    seed18: 130 of 648 windows, 8 not read before, 463 in all (71.5%), 0 violations, 147581 stock markers
+   seed19: 130 of 648 windows, 10 not read before, 473 in all (73.0%), 0 violations, 147676 stock markers
+   seed20: 130 of 648 windows, 8 not read before, 481 in all (74.2%), 0 violations, 147601 stock markers
+   seed21: 130 of 648 windows, 9 not read before, 490 in all (75.6%), 0 violations, 146711 stock markers
+   seed22: 130 of 648 windows, 4 not read before, 494 in all (76.2%), 0 violations, 149041 stock markers
 
 Release 2.1
 -----------

@@ -214,8 +214,11 @@ DRC
 ``flow/checks/drc_windows.py --changed`` compares the ECO'd GDS with release
 2.1's: every cell below the top and every instance of the top are equal
 apart from 397 vias, and the top's own shapes differ in 30 of the 648
-windows, on M2 to M7 and their vias (GDS layers 19 to 70). The draws of
-``mcs_top_eco2_900`` and their list are in ``runs/drc_draws.rst``.
+windows, on M2 to M7 and their vias (GDS layers 19 to 70). Sign-off's own
+draws of ``mcs_top_eco2_900`` (its run's draw and seeds 2 to 22) read all
+30 of them, with no violation in any draw (``runs/drc_draws.rst``,
+``runs/drc_changed_eco2.txt``). Over the first ten draws the comparison
+failed, listing the changed windows that no draw had read, as it must.
 
 Not run or open
 ---------------

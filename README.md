@@ -103,6 +103,12 @@ became ECO 2 (run r28).
 
 Closed:
 
+* ECO 2 in the working build (run r28): the specification's ECO 2 section
+  and its review, the patched RTL, model and testbench, the metal-only
+  stage with its base digest check, the scan stitching, both ECO'd
+  configurations with the release bars, the own checks, the hand-off of
+  the changed top, and sign-off's DRC draws over every window that
+  differs from release 2.1.
 * Specification (with the Speed grades and Spare cells sections), interface,
   review table and integration notes (with the port timing at both grades
   read from the 2.1 views, and a section for metal-only changes); both pin
@@ -153,10 +159,6 @@ Open:
   in a row without a new window.
 * Release 2.2 is not yet built from a clean clone, so it is not declared;
   the ECO 2 figures come from the working build (run r28).
-* DRC of ECO 2: the changed top differs from release 2.1's in 30 of its
-  648 windows (M2 to M7 and their vias); sign-off's draws had not read
-  every one of them when this was written (`runs/drc_draws.rst` lists them
-  and the draws).
 * ECO 2's change list names release 2.1's synthesized nets, so it fits that
   layout only; the digest check and the change list's net checks stop it on
   any other base.
@@ -225,7 +227,7 @@ targets of release 2.2:
 | sign-off with the release bars | SIGNOFF PASS | PASS, 32 checks | PASS, 32 checks | |
 | mutants at the release, design's own bench | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; ERROR logic 30 of 30 | the same | 28 of 30, 19 of 20 |
 | scan shift | every chain | 36 chains, chain 33 at 334 | the same layout | 36 chains |
-| DRC of the changed windows | every one read | see `runs/drc_draws.rst` | the same GDS | |
+| DRC of the windows that differ from 2.1 | every one read | 30 of 30 read in 22 draws, no violation (`runs/drc_draws.rst`) | the same GDS | |
 
 ## Using the repository
 
