@@ -62,3 +62,13 @@ $(ECO2_FINAL)/clock_skew_%.rpt: $(ECO2_FINAL)/mcs_top.odb $(TOP_TILE_VIEWS)/mcs_
 	  taskset -c $(TOP_PNR_CPUS) $(TOP_PNR) -threads $(TOP_PNR_THREADS) -exit $(TOP_FLOW)/clock_skew.tcl \
 	  > $(ECO2_FINAL)/clock_skew_$*.log 2>&1 || { rm -f $@; tail -30 $(ECO2_FINAL)/clock_skew_$*.log; exit 1; }
 	@tail -1 $@
+
+.PHONY: fault-eco2-reset
+
+# The reset simulation on the patched RTL with the response registers' reset taken out: a
+# transfer offered through the reset then starts a response
+fault-eco2-reset: $(ECO2)/applied $(CELL_MODELS)
+	python3 tests/faults/drop_register_reset.py $(ECO2)/rtl $(FAULT_DIR)/rtl_error mcs_ahb_regs "if (!rst_n) begin" 5
+	$(call netlist_sim_run,$@,RESET,fail,$(POPPY) sim $(CELL_MODELS) $(FAULT_DIR)/rtl_error/mcs_pkg.sv \
+	  $(filter-out %/mcs_pkg.sv,$(addprefix $(FAULT_DIR)/rtl_error/,$(notdir $(ECO2_RTL)))) \
+	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS) +error_response=1)
