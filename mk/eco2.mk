@@ -102,7 +102,7 @@ ECO2_CHECKS := check-eco2-base fault-eco2-base eco2-again check-eco2-chains faul
   check-channels ir-sum equiv-final-top netlist-sim fault-flat-timing fault-equiv-final-top fault-scan-top \
   fault-reset-rtl fault-eco2-reset fault-clamp-bypass fault-clamp-invert fault-clamp-structure
 
-.PHONY: eco2-checks fault-eco2-reset eco2-rerouted eco2-error-mutants
+.PHONY: eco2-checks eco2-rerouted eco2-error-mutants
 
 # The ERROR logic's own mutants, each of which the patched testbench must fail
 eco2-error-mutants: $(ECO2)/applied
@@ -144,14 +144,6 @@ eco2-checks: $(ECO2)/applied $(ECO2_OUT)
 	done; \
 	if [ -n "$$failed" ]; then echo "eco2-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "eco2-checks: every own check of the ECO'd top passes"
-
-# The reset simulation on the patched RTL with the response registers' reset taken out: a
-# transfer offered through the reset then starts a response
-fault-eco2-reset: $(ECO2)/applied $(CELL_MODELS)
-	python3 tests/faults/drop_register_reset.py $(ECO2)/rtl $(FAULT_DIR)/rtl_error mcs_ahb_regs "if (!rst_n) begin" 5
-	$(call netlist_sim_run,$@,RESET,fail,$(POPPY) sim $(CELL_MODELS) $(FAULT_DIR)/rtl_error/mcs_pkg.sv \
-	  $(filter-out %/mcs_pkg.sv,$(addprefix $(FAULT_DIR)/rtl_error/,$(notdir $(ECO2_RTL)))) \
-	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS) +error_response=1)
 
 # Hand-off views of the ECO'd top in folders of their own, with its scan chains, and its
 # abstract's pins held to release 2.1's
