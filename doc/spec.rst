@@ -1342,8 +1342,8 @@ ignored. An unlisted transfer's data phase takes two cycles:
      - 0
      - zero-wait OKAY, as before
 
-The cases that the testbench checks (``+test=errors``) follow from the
-table:
+The cases that the testbench checks (in ``+test=regs``, after the register
+test, and alone as ``+test=errors``) follow from the table:
 
 .. list-table::
    :header-rows: 1
