@@ -6,7 +6,7 @@ THREADS ?= 4
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all help ci ci-function ci-layout ci-early signoff signoff-tile signoff-top signoff-top-eco2 signoff-top-eco2-900 views clean
+.PHONY: all help ci ci-function ci-layout ci-early signoff signoff-tile signoff-top views clean
 
 all: views-tile final-top handoff
 
@@ -18,9 +18,7 @@ help:
 	@echo "make handoff               hand-off views of both levels from their final layouts"
 	@echo "make ci                    the checks that run on every landing"
 	@echo "make signoff               every level from a clean checkout, sign-off at both grades, the own checks and the hand-offs"
-	@echo "make release               sign-off of both levels and the ECO'd top at both grades with the release bars, after make signoff"
-	@echo "make eco2-top              ECO 2 (ERROR response) as a metal-only change on the routed top"
-	@echo "make eco2-checks           the project's own checks on the ECO'd top"
+	@echo "make release               sign-off of both levels at both grades with the release bars, after make signoff"
 	@echo "make handoff-all           hand-off views, IR views and the manifest"
 	@echo "make checks                flat timing, SLVT share, channel widths and the IR sum"
 	@echo "make check-faults          each own check on a bad input, which it must reject"
@@ -37,20 +35,15 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/mutants.mk
 include mk/tests.mk
-include mk/eco2.mk
-include tools/eco2.mk
-include mk/tile_trial.mk
-include tools/tile_trial.mk
 
 # Checks of every landing: function of both levels, the tile through placement,
 # its equivalence to the RTL, and the early constraint checks of both levels
 ci: ci-layout ci-early ci-function
 
 # The top's configuration includes the bump feed points that its floorplan writes
-ci-function: floorplan-top eco2-sources
+ci-function: floorplan-top
 	$(SIGNOFF) run signoff/mcs_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
 	$(SIGNOFF) run signoff/mcs_top_900.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_900_function
-	$(SIGNOFF) run signoff/mcs_top_eco2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_eco2_function
 	$(SIGNOFF) run signoff/mcs_tile.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/ci/tile_function
 
 ci-layout: place-tile
@@ -76,8 +69,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-layouts || failed="$$failed signoff-layouts"; \
 	echo "== make signoff-800 signoff-900 $(SIGNOFF_SIDE_BY_SIDE)"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_SIDE_BY_SIDE) -k signoff-800 signoff-900 || failed="$$failed signoff-800/900"; \
-	for part in $(OWN_CHECKS) handoff-all check-abstract-pins fault-abstract-pins eco2-checks handoff-eco2 \
-	    fault-eco2-abstract; do \
+	for part in $(OWN_CHECKS) handoff-all check-abstract-pins fault-abstract-pins; do \
 	  echo "== make $$part"; \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
@@ -88,14 +80,13 @@ signoff:
 .PHONY: signoff-layouts signoff-800 signoff-900
 signoff-layouts: views-tile gds-tile final-top floorplan-top
 	python3 flow/checks/check_tile_floorplan.py --def $(BUILD)/mcs_tile/final/mcs_tile.def
-	@$(MAKE) --no-print-directory $(ECO2_LAYOUT)
 
 # The runs of one grade in order, tile first, since the top counts the tile's power from its run.
 # Each runs even when an earlier one fails; its console output goes beside its folder.
 # The two grades go side by side, but one after the other with --record, since every run
 # with it renews runs/signoff.csv.
-SIGNOFF_800 := mcs_tile mcs_top mcs_top_eco2
-SIGNOFF_900 := mcs_tile_900 mcs_top_900 mcs_top_eco2_900
+SIGNOFF_800 := mcs_tile mcs_top
+SIGNOFF_900 := mcs_tile_900 mcs_top_900
 SIGNOFF_SIDE_BY_SIDE := $(if $(filter --record,$(SIGNOFF_FLAGS)),-j1,-j2)
 SIGNOFF_LANE_CORES ?= $(if $(filter --record,$(SIGNOFF_FLAGS)),$(SIGNOFF_CORES),7)
 SIGNOFF_LANE_FLAGS ?= $(SIGNOFF_FLAGS)
@@ -127,24 +118,13 @@ signoff-tile-900: views-tile gds-tile
 signoff-top-900: final-top floorplan-top
 	$(SIGNOFF) run signoff/mcs_top_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Release 2.1's top with ECO 2 in the metal layers, at both grades
-ECO2_LAYOUT := $(ECO2)/applied $(ECO2_SYNTH)/mcs_top.v $(ECO2_OUT) $(ECO2_FINAL)/mcs_top.gds
-
-signoff-top-eco2: final-top floorplan-top
-	@$(MAKE) --no-print-directory $(ECO2_LAYOUT)
-	$(SIGNOFF) run signoff/mcs_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-signoff-top-eco2-900: final-top floorplan-top
-	@$(MAKE) --no-print-directory $(ECO2_LAYOUT)
-	$(SIGNOFF) run signoff/mcs_top_eco2_900.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# The release bars on both levels at both grades and on the ECO'd top, after make signoff, each into a folder
+# The release bars on both levels at both grades, after make signoff, each into a folder
 # of its own, the two grades side by side
 .PHONY: release
 release:
 	@$(MAKE) --no-print-directory -j2 -k signoff-800 signoff-900 SIGNOFF_LANE_FLAGS=--release SIGNOFF_LANE_SUFFIX=_release \
 	  SIGNOFF_LANE_CORES=7 \
-	  && echo "make release: both levels and the ECO'd top pass the release bars at both grades" \
+	  && echo "make release: both levels pass the release bars at both grades" \
 	  || { echo "make release: FAIL"; exit 1; }
 
 clean:

@@ -24,9 +24,13 @@ define run_test
 	test $$status = 0 && test "$$last" = "BENCH PASS" && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)/run.log
 endef
 
-.PHONY: drop-writes fault-drop-writes fault-gating-top test-benches
+.PHONY: drop-writes fault-drop-writes fault-gating-top error-mutants test-benches
 
-test-benches: drop-writes fault-drop-writes fault-gating-top
+test-benches: drop-writes fault-drop-writes fault-gating-top error-mutants
+
+# The ERROR logic's own mutants, each of which the testbench must fail
+error-mutants:
+	python3 tests/eco2/error_mutants.py --rtl rtl --tb tb --work $(BUILD)/error_mutants --threads 4 --parallel 2
 
 # Byte and halfword stores to OUT_DROP_LO and OUT_DROP_HI at both grades
 drop-writes: $(TESTS_RTL) $(DROP_WRITES_FILES)

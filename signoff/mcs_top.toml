@@ -54,17 +54,16 @@ what = "unread_input"
 names = ["HADDR[0]", "HADDR[1]", "HSIZE", "HTRANS[0]"]
 reason = "word access only: HSIZE and HADDR[1:0] are ignored, and HTRANS[1] alone tells a transfer"
 
-# AHB-Lite responses that the slave never varies
-[[allow]]
-what = "constant_output"
-names = ["HREADYOUT", "HRESP"]
-reason = "the slave takes no wait states and always responds OKAY, as the interface document states"
-
 # Clock gates of every lane under the block and switched resets, and on the RTL the winner registers of every tile
 [[extra_bench]]
 top = "mcs_gating_tb"
 files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_drop_probe.sv", "tests/gating/mcs_gating_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
+
+# A one-cycle ERROR response must fail the bench
+[[fault]]
+patch = "tests/faults/one_cycle_error.patch"
+fails = "bench"
 
 # Power at the sustained workload, a quarter below release 1.0's 35.4 mW
 [[goal]]

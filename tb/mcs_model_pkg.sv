@@ -23,6 +23,11 @@ package mcs_model_pkg;
   localparam logic [11:0] ADDR_OUT_DROP_HI = 12'h01C;
   localparam logic [31:0] ID_VALUE = {24'h4D4300, 8'(WEIGHT_WIDTH)};
 
+  // A transfer outside the map gets the two-cycle ERROR response
+  function automatic bit unlisted(logic [11:0] address);
+    return address[11:5] != '0;
+  endfunction
+
   typedef logic [63:0] mask_t;
 
   function automatic int popcount(mask_t value);
@@ -143,6 +148,10 @@ package mcs_model_pkg;
     if (next_offset(31, 1'b1) != 0) failures++;
     if (next_offset(40, 1'b1) != 9) failures++;
     if (next_age(255) != 255) failures++;
+
+    // Check the edge of the register map
+    if (unlisted(12'h01F) || unlisted(12'h000)) failures++;
+    if (!unlisted(12'h020) || !unlisted(12'h800) || !unlisted(12'hFFC)) failures++;
 
     // Young unicast beats a young broadcast that has the better rotation
     /* verilator unroll_disable */

@@ -98,9 +98,9 @@ def judge(name, rtl, tb, folder, threads, period):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", default="build/eco2/rtl", help="patched RTL folder")
-    parser.add_argument("--tb", default="build/eco2/tb", help="patched testbench folder")
-    parser.add_argument("--work", default="build/eco2/mutants")
+    parser.add_argument("--rtl", default="rtl", help="RTL folder")
+    parser.add_argument("--tb", default="tb", help="testbench folder")
+    parser.add_argument("--work", default="build/error_mutants")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--parallel", type=int, default=2)
     parser.add_argument("--period", default="1.25")
