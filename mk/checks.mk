@@ -6,6 +6,9 @@ CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
 CHECK_MODES := func func_sw_off shift func_900 func_sw_off_900
 CHECK_CORNERS := SS FF
+# The specification's bars in ps: hold at least +5 in every mode, setup at least +25 at 800 MHz
+FLAT_HOLD_BAR := 5
+flat_setup_bar = $(if $(filter func func_sw_off,$(1)),25,0)
 FLAT_DIR ?= $(CHECKS_DIR)/flat
 # The top's layout and sign-off folders; the ECO's checks name its own
 TOP_DIR ?= $(BUILD)/mcs_top
@@ -25,6 +28,7 @@ flat-timing-$(1)-$(2): $(TOP_DIR)/final/mcs_top.v $(TILE_LAYOUT_DIR)/final/mcs_t
     $(CHECKS_DIR)/spef/mcs_top.spef $(CHECKS_DIR)/spef/mcs_tile.spef constraints/mcs_top_$(1).sdc
 	@mkdir -p $(FLAT_DIR)
 	@MODE=$(1) CORNER=$(2) OUT_DIR=$(FLAT_DIR)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+	  SETUP_BAR=$(call flat_setup_bar,$(1)) HOLD_BAR=$(FLAT_HOLD_BAR) \
 	  TOP_NETLIST=$(TOP_DIR)/final/mcs_top.v TILE_NETLIST=$(TILE_LAYOUT_DIR)/final/mcs_tile.v \
 	  TOP_SPEF=$(CHECKS_DIR)/spef/mcs_top.spef TILE_SPEF=$(CHECKS_DIR)/spef/mcs_tile.spef \
 	  SDC=$(or $(FLAT_SDC),constraints/mcs_top_$(1).sdc) \
@@ -43,6 +47,7 @@ define tile_session
 tile-timing-$(1)-$(2): $(TILE_LAYOUT_DIR)/final/mcs_tile.v $(CHECKS_DIR)/spef/mcs_tile.spef constraints/mcs_tile_$(1).sdc
 	@mkdir -p $(TILE_TIMING_DIR)
 	@LEVEL=mcs_tile MODE=$(1) CORNER=$(2) OUT_DIR=$(TILE_TIMING_DIR)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+	  SETUP_BAR=$(call flat_setup_bar,$(1)) HOLD_BAR=$(FLAT_HOLD_BAR) \
 	  TILE_NETLIST=$(TILE_LAYOUT_DIR)/final/mcs_tile.v TILE_SPEF=$(CHECKS_DIR)/spef/mcs_tile.spef \
 	  SDC=$(or $(TILE_SDC_OVERRIDE),constraints/mcs_tile_$(1).sdc) \
 	  sta -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/flat_timing.tcl > $(TILE_TIMING_DIR)/$(1)_$(2).log 2>&1; \
@@ -141,10 +146,36 @@ fault-tile-floorplan: $(BUILD)/mcs_tile/final/mcs_tile.def
 	$(call expect_failure,tile_floorplan,python3 flow/checks/check_tile_floorplan.py --def $(CHECK_FAULT_DIR)/mcs_tile_pin_south.def)
 
 # Flat timing: 60 ps more hold uncertainty than the specification's, at FF in func,
-# and the tile's clock gate enables cut from timing
-fault-flat-timing:
+# the tile's clock gate enables cut from timing, and slacks between 0 and the bars
+fault-flat-timing: fault-flat-timing-bars
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory flat-timing-func-FF \
 	  FLAT_SDC=tests/faults/flat_hold_margin.sdc FLAT_DIR=$(CHECK_FAULT_DIR)/flat)
 	$(call expect_failure,flat_timing_gates,$(MAKE) --no-print-directory tile-timing-func-SS \
 	  TILE_SDC_OVERRIDE=tests/faults/flat_gate_untimed.sdc TILE_TIMING_DIR=$(CHECK_FAULT_DIR)/tile)
+
+# Take the passing run's worst slack down to half its bar with more uncertainty, so that
+# the check must fail on a positive slack below the bar: hold at FF, setup at SS at 800 MHz.
+# $(1): fault name, $(2): corner, $(3): setup or hold, $(4): bar
+define flat_bar_fault
+	@mkdir -p $(CHECK_FAULT_DIR)/$(1)
+	@wns=$$(awk '{ for (i = 1; i < NF; i++) if ($$i == "WNS") { n++; if (n == $(if $(filter setup,$(3)),1,2)) print $$(i + 1) } }' \
+	  $(FLAT_DIR)/func_$(2)/summary.rpt); \
+	[ -n "$$wns" ] || { echo "no $(3) figure in $(FLAT_DIR)/func_$(2)/summary.rpt; run make flat-timing first"; exit 1; }; \
+	extra=$$(echo "$$wns - $(4) / 2" | bc -l); \
+	printf '# Deliberate test bug: %s ps more %s uncertainty, to leave a slack of half the bar\n\n' $$extra $(3) \
+	  > $(CHECK_FAULT_DIR)/$(1)/fault.sdc; \
+	echo 'source [file join $(CURDIR) constraints mcs_top_func.sdc]' >> $(CHECK_FAULT_DIR)/$(1)/fault.sdc; \
+	echo "set_clock_uncertainty -$(3) [expr {$(if $(filter setup,$(3)),35,10) + $$extra}] [get_clocks sclk]" \
+	  >> $(CHECK_FAULT_DIR)/$(1)/fault.sdc; \
+	echo "$(1): $(3) WNS $$wns ps, adding $$extra ps of uncertainty"
+	$(call expect_failure,$(1),$(MAKE) --no-print-directory flat-timing-func-$(2) \
+	  FLAT_SDC=$(CHECK_FAULT_DIR)/$(1)/fault.sdc FLAT_DIR=$(CHECK_FAULT_DIR)/$(1))
+	@grep -q 'FAIL func $(2), $(3) [0-9.]* ps below $(4) ps' $(CHECK_FAULT_DIR)/$(1).log \
+	  || { echo "$(1): the check did not fail on a $(3) slack between 0 and $(4) ps"; exit 1; }
+endef
+
+.PHONY: fault-flat-timing-bars
+fault-flat-timing-bars: flat-timing-func-SS flat-timing-func-FF
+	$(call flat_bar_fault,flat_hold_bar,FF,hold,$(FLAT_HOLD_BAR))
+	$(call flat_bar_fault,flat_setup_bar,SS,setup,$(call flat_setup_bar,func))
 

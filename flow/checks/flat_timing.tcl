@@ -3,6 +3,8 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
+set setup_bar $::env(SETUP_BAR)
+set hold_bar $::env(HOLD_BAR)
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mcs_top"}]
 set tiles [expr {$level eq "mcs_top" ? {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} : {}}]
 file mkdir $out_dir
@@ -229,8 +231,16 @@ close $channel
 puts "flat timing: $summary"
 puts "flat timing: $gate_summary"
 
-if {$setup_wns < 0 || $hold_wns < 0} {
-  puts "flat timing: FAIL $mode $corner, negative slack (paths in $out_dir)"
+# Hold the slacks to the specification's bars for the mode's grade
+set misses {}
+if {$setup_wns < $setup_bar} {
+  lappend misses "setup $setup_wns ps below $setup_bar ps"
+}
+if {$hold_wns < $hold_bar} {
+  lappend misses "hold $hold_wns ps below $hold_bar ps"
+}
+if {[llength $misses] > 0} {
+  puts "flat timing: FAIL $mode $corner, [join $misses {, }] (paths in $out_dir)"
   exit 1
 }
-puts "flat timing: PASS $mode $corner"
+puts "flat timing: PASS $mode $corner, setup at least $setup_bar ps, hold at least $hold_bar ps"

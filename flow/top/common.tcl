@@ -36,10 +36,10 @@ proc read_corner_views {} {
 }
 
 # Read the constraints of one mode in place of the last ones
-# A later read_sdc keeps earlier case analysis and exceptions, so the test inputs
-# and rst_n, which only the functional modes give exceptions, are freed first.
+# A later read_sdc keeps earlier case analysis and exceptions, so every port that a
+# mode holds by case analysis, and the exceptions from rst_n, are freed first.
 proc read_constraints {sdc_file} {
-  unset_case_analysis [get_ports {scan_en scan_mode}]
+  unset_case_analysis [get_ports {scan_en scan_mode scan_clamp rst_n}]
   unset_path_exceptions -from [get_ports rst_n]
   read_sdc $sdc_file
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {

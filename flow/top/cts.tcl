@@ -71,8 +71,7 @@ repair_timing -setup
 read_constraints $::env(LAYOUT_SDC)
 repair_timing -hold -hold_margin 10
 
-# Repair hold in scan shift as well, where rst_n reaches the reset synchronizer
-# with a removal check
+# Repair hold in scan shift as well
 read_constraints $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 10
 

@@ -22,8 +22,7 @@ proc say {text} {
 }
 
 # Repair setup in the functional mode, then hold with the test inputs free and in
-# scan shift, where rst_n reaches the reset synchronizer with a removal check, then
-# setup again where hold cells took it
+# scan shift, then setup again where hold cells took it
 proc repair_rounds {setup_margin} {
   read_constraints $::env(FUNC_SDC)
   repair_timing -setup -setup_margin $setup_margin
