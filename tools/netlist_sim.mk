@@ -23,14 +23,14 @@ TILE_OFF := tests/xprop/mcs_tile_off.sv
 # Four states throughout; the cells run untimed from their kit models
 # Chain lengths that differ from the testbench's own, as +chain_length_PORT=N
 SCAN_PLUSARGS ?=
-# +error_response=1 where the design answers an unlisted address with ERROR
-RESET_PLUSARGS ?=
+# The design answers an unlisted address with ERROR, so the reset bench expects the response
+RESET_PLUSARGS ?= +error_response=1
 
 POPPY_NETLIST_FLAGS := --timescale 1ns/1ps -nospecify --threads $(THREADS) --build-threads $(THREADS) --seed 1
 
 NETLIST_SIM_CHECKS := scan-sim-all-on scan-sim-sw-off reset-sim-rtl reset-sim-netlist clamp-sim clamp-structure
-NETLIST_SIM_FAULTS := fault-scan-top fault-scan-tile fault-reset-rtl fault-clamp-bypass fault-clamp-invert \
-  fault-clamp-structure
+NETLIST_SIM_FAULTS := fault-scan-top fault-scan-tile fault-reset-rtl fault-reset-error fault-clamp-bypass \
+  fault-clamp-invert fault-clamp-structure
 
 .PHONY: netlist-sim netlist-sim-faults scan-sim reset-sim $(NETLIST_SIM_CHECKS) $(NETLIST_SIM_FAULTS)
 
@@ -147,6 +147,14 @@ fault-reset-rtl: $(CELL_MODELS) $(NETLIST_SIM_RTL)
 	python3 tests/faults/drop_register_reset.py rtl $(FAULT_DIR)/rtl_select mcs_select "if (!rst_n) begin" 2
 	$(call netlist_sim_run,$@,RESET,fail,$(POPPY) sim $(CELL_MODELS) $(FAULT_DIR)/rtl_select/mcs_pkg.sv \
 	  $(filter-out %/mcs_pkg.sv,$(addprefix $(FAULT_DIR)/rtl_select/,$(notdir $(NETLIST_SIM_RTL)))) \
+	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS) $(RESET_PLUSARGS))
+
+# Take the reset out of the ERROR response registers, the fifth reset branch of mcs_ahb_regs: a
+# transfer offered through the reset then starts a response
+fault-reset-error: $(CELL_MODELS) $(NETLIST_SIM_RTL)
+	python3 tests/faults/drop_register_reset.py rtl $(FAULT_DIR)/rtl_error mcs_ahb_regs "if (!rst_n) begin" 5
+	$(call netlist_sim_run,$@,RESET,fail,$(POPPY) sim $(CELL_MODELS) $(FAULT_DIR)/rtl_error/mcs_pkg.sv \
+	  $(filter-out %/mcs_pkg.sv,$(addprefix $(FAULT_DIR)/rtl_error/,$(notdir $(NETLIST_SIM_RTL)))) \
 	  $(RESET_BENCH) --top mcs_reset_tb $(POPPY_NETLIST_FLAGS) $(RESET_PLUSARGS))
 
 fault-clamp-bypass: $(CELL_MODELS) $(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) $(AON_FLOP_LIST)
