@@ -54,8 +54,9 @@ $(TILE_SYNTH)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 $(TILE_SYNTH)/mcs_tile.v: $(TILE_SYNTH)/inputs.sha256 | $(SS_LIBS)
 	$(call synth_run,mcs_tile,$(TILE_SYNTH))
 
-# The tile stays a black box at the top; its timing view joins once the layout has written it
-TILE_VIEW := $(wildcard $(BUILD)/mcs_tile/views/mcs_tile_SS.lib)
+# The tile stays a black box at the top, timed from the view that the tile's layout writes.
+# The view is a prerequisite, so a build from an empty folder lays out the tile first.
+TILE_VIEW := $(BUILD)/mcs_tile/views/mcs_tile_SS.lib
 
 $(TOP_SYNTH)/inputs.sha256: $(SYNTH_INPUTS) $(TILE_VIEW) FORCE
 	$(synth_digest)
