@@ -161,7 +161,7 @@ define flat_bar_fault
 	@wns=$$(awk '{ for (i = 1; i < NF; i++) if ($$i == "WNS") { n++; if (n == $(if $(filter setup,$(3)),1,2)) print $$(i + 1) } }' \
 	  $(FLAT_DIR)/func_$(2)/summary.rpt); \
 	[ -n "$$wns" ] || { echo "no $(3) figure in $(FLAT_DIR)/func_$(2)/summary.rpt; run make flat-timing first"; exit 1; }; \
-	extra=$$(echo "$$wns - $(4) / 2" | bc -l); \
+	extra=$$(echo "scale = 1; $$wns - $(4) / 2" | bc); \
 	printf '# Deliberate test bug: %s ps more %s uncertainty, to leave a slack of half the bar\n\n' $$extra $(3) \
 	  > $(CHECK_FAULT_DIR)/$(1)/fault.sdc; \
 	echo 'source [file join $(CURDIR) constraints mcs_top_func.sdc]' >> $(CHECK_FAULT_DIR)/$(1)/fault.sdc; \

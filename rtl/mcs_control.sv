@@ -24,22 +24,28 @@ module mcs_control (
 
   logic [7:0]  phase;
   logic        sw_reset_slot;
+  logic        clamp_slot;
   logic [5:0]  offset_q;
   logic [5:0]  offset_next;
   logic        sched_en_q;
   logic [6:0]  slot_grant_q;
   logic [4:0]  beat_total;
 
-  // Take the switched reset of the next slot at the slot boundary
+  // Take the switched reset and the clamp of the next slot at the slot boundary
   assign sw_reset_slot = phase[7] ? sw_reset_next : sw_reset_applied;
+  assign clamp_slot = phase[7] ? clamp_next : clamp_applied;
 
   // Register the synchronized reset per tile and for the top
   // The switched tiles change reset exactly at the slot boundary, so they leave it in phase 0 and see
-  // that slot's slot_start, as every tile does after rst_n.
+  // that slot's slot_start, as every tile does after rst_n. A switched tile in reset stays in it while
+  // its clamp applies, so it leaves reset only into an unclamped slot, and the line cards see its
+  // gnt_restart through the whole first slot after the reset.
   always_ff @(posedge clk) begin
     top_rst_n <= rst_sync_n;
     tile_rst_n[3:0] <= {4{rst_sync_n}};
-    tile_rst_n[7:4] <= {4{rst_sync_n & ~sw_reset_slot}};
+    for (int t = 4; t < 8; t++) begin
+      tile_rst_n[t] <= rst_sync_n & ~sw_reset_slot & (tile_rst_n[t] | ~clamp_slot);
+    end
   end
 
   // Step the phase ring, phase 0 in the first cycle out of reset

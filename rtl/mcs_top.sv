@@ -179,39 +179,40 @@ module mcs_top
 
   // Pass the link inputs of the always-on tiles
   assign tile_req_valid[3:0] = req_valid[31:0];
-  assign tile_req_restart[3:0] = req_restart[31:0];
+  // Pass req_restart to every tile, clamped or not, so that a line card's restart always drops its cells
+  assign tile_req_restart = req_restart;
 
-  // Hold the link inputs of a clamped tile low
+  // Hold req_valid of a clamped tile low
   mcs_clamp #(
-    .WIDTH (16)
+    .WIDTH (8)
   ) u_clamp_req4 (
     .clamp    (clamp_en[4]),
-    .data_in  ({req_restart[39:32], req_valid[39:32]}),
-    .data_out ({tile_req_restart[4], tile_req_valid[4]})
+    .data_in  (req_valid[39:32]),
+    .data_out (tile_req_valid[4])
   );
 
   mcs_clamp #(
-    .WIDTH (16)
+    .WIDTH (8)
   ) u_clamp_req5 (
     .clamp    (clamp_en[5]),
-    .data_in  ({req_restart[47:40], req_valid[47:40]}),
-    .data_out ({tile_req_restart[5], tile_req_valid[5]})
+    .data_in  (req_valid[47:40]),
+    .data_out (tile_req_valid[5])
   );
 
   mcs_clamp #(
-    .WIDTH (16)
+    .WIDTH (8)
   ) u_clamp_req6 (
     .clamp    (clamp_en[6]),
-    .data_in  ({req_restart[55:48], req_valid[55:48]}),
-    .data_out ({tile_req_restart[6], tile_req_valid[6]})
+    .data_in  (req_valid[55:48]),
+    .data_out (tile_req_valid[6])
   );
 
   mcs_clamp #(
-    .WIDTH (16)
+    .WIDTH (8)
   ) u_clamp_req7 (
     .clamp    (clamp_en[7]),
-    .data_in  ({req_restart[63:56], req_valid[63:56]}),
-    .data_out ({tile_req_restart[7], tile_req_valid[7]})
+    .data_in  (req_valid[63:56]),
+    .data_out (tile_req_valid[7])
   );
 
   // Tiles
@@ -504,8 +505,12 @@ module mcs_top
   );
 
   // Drive the link and scan ports
+  // req_ready is low from the first cycle of a tile's reset, because the tile's own ready register
+  // clears only at the end of that cycle. The gate stands after the clamp, so that a switched tile's
+  // output pin still reaches its clamp alone.
   for (genvar t = 0; t < 8; t++) begin : g_port
-    assign {gnt_restart[8*t +: 8], gnt_data[128*t +: 128], gnt_valid[8*t +: 8], req_ready[8*t +: 8]} = link_out[t];
+    assign {gnt_restart[8*t +: 8], gnt_data[128*t +: 128], gnt_valid[8*t +: 8]} = link_out[t][LINK_WIDTH-1:8];
+    assign req_ready[8*t +: 8] = link_out[t][7:0] & {8{tile_rst_n[t]}};
     assign scan_out[4*t +: 4] = chain_out[t];
   end
 

@@ -60,7 +60,20 @@ top = "mcs_gating_tb"
 files = ["tests/gating/mcs_gating_pkg.sv", "tests/gating/mcs_gate_probe.sv", "tests/gating/mcs_winner_probe.sv", "tests/gating/mcs_drop_probe.sv", "tests/gating/mcs_gating_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2"]
 
-# A one-cycle ERROR response must fail the bench
+# Each fault must fail the bench: a one-cycle ERROR response, and each of the three
+# reset and clamp repairs of the link taken back
 [[fault]]
 patch = "tests/faults/one_cycle_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ready_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_under_clamp.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/restart_clamped.patch"
 fails = "bench"

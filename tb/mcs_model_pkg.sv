@@ -56,6 +56,12 @@ package mcs_model_pkg;
     return clamp ? (offset + 1) % 32 : (offset + 1) % 64;
   endfunction
 
+  // Reset of tiles 4 to 7 in the next slot. SW_RESET starts it, and a tile in
+  // reset stays in it while its clamp applies.
+  function automatic bit next_switched_reset(bit in_reset, bit sw_reset, bit clamp);
+    return sw_reset || (in_reset && clamp);
+  endfunction
+
   function automatic int next_age(int age);
     return (age >= AGE_MAX) ? AGE_MAX : age + 1;
   endfunction
@@ -148,6 +154,10 @@ package mcs_model_pkg;
     if (next_offset(31, 1'b1) != 0) failures++;
     if (next_offset(40, 1'b1) != 9) failures++;
     if (next_age(255) != 255) failures++;
+
+    // Check that the clamp holds the switched reset and never starts it
+    if (!next_switched_reset(1'b1, 1'b0, 1'b1) || next_switched_reset(1'b1, 1'b0, 1'b0)) failures++;
+    if (next_switched_reset(1'b0, 1'b0, 1'b1) || !next_switched_reset(1'b0, 1'b1, 1'b0)) failures++;
 
     // Check the edge of the register map
     if (unlisted(12'h01F) || unlisted(12'h000)) failures++;

@@ -16,8 +16,10 @@ module mcs_tb;
   localparam int PREFIX_LIMIT = 40;
 
   // rst_n reaches the registers behind the synchronizer at the next edges, so
-  // the outputs run on in the first two cycles sampled with rst_n low.
+  // the outputs run on in the first two cycles sampled with rst_n low. req_ready
+  // follows the tiles' reset register instead and is low from the second.
   localparam int RESET_RUNNING_CYCLES = 2;
+  localparam int RESET_READY_CYCLES = 1;
   localparam int SYNC_STAGES = 2;
 
   // Run options
@@ -167,7 +169,7 @@ module mcs_tb;
 
   // Line cards
 
-  typedef enum int {TRAFFIC_IDLE, TRAFFIC_FULL, TRAFFIC_RANDOM, TRAFFIC_SCRIPT} traffic_t;
+  typedef enum int {TRAFFIC_IDLE, TRAFFIC_FULL, TRAFFIC_RANDOM, TRAFFIC_SCRIPT, TRAFFIC_FIRST} traffic_t;
 
   traffic_t lc_traffic[64];
   mask_t lc_outputs[64];
@@ -195,7 +197,9 @@ module mcs_tb;
   int lc_rx_run[64];
   mask_t lc_rx_bits[64];
   bit lc_rx_void[64];
-  bit lc_restart_open[64];
+  bit lc_restart_high[64];
+  int lc_restart_rises[64];
+  bit lc_untold[64];
   int lc_restart_hold[64];
   bit lc_deaf[64];
   bit lc_deaf_low[64];
@@ -203,6 +207,7 @@ module mcs_tb;
   int lc_completed[64];
   int lc_completed_window[64];
   int lc_resent_total;
+  int lc_told_total;
   int lc_last_returns[64];
   int lc_max_returns;
   int lc_return_bound;
@@ -233,13 +238,16 @@ module mcs_tb;
       lc_junk[lane] = 0;
       lc_script[lane].delete();
       lc_clear(lane);
-      lc_restart_open[lane] = 1'b0;
+      lc_restart_high[lane] = 1'b0;
+      lc_restart_rises[lane] = 0;
+      lc_untold[lane] = 1'b0;
       lc_restart_hold[lane] = 0;
       lc_completed[lane] = 0;
       lc_completed_window[lane] = 0;
       lc_last_returns[lane] = 0;
     end
     lc_resent_total = 0;
+    lc_told_total = 0;
     lc_max_returns = 0;
     lc_return_bound = 0;
   endfunction
@@ -250,6 +258,13 @@ module mcs_tb;
     lc_script[lane].delete();
   endfunction
 
+  // A reset of the lane's tile drops what the line card has sent. Until gnt_restart
+  // rises the line card does not know, so the lane must take no beat.
+  function automatic void lc_note_reset(int lane);
+    if (lc_flight_count[lane] > 0 || (lc_tx_active[lane] && lc_tx_beat[lane] > 0))
+      lc_untold[lane] = 1'b1;
+  endfunction
+
   // Own reset of a line card, told to the tile on req_restart
   function automatic void lc_own_restart(int lane, int hold);
     lc_clear(lane);
@@ -258,7 +273,7 @@ module mcs_tb;
     lc_deaf_low[lane] = 1'b0;
   endfunction
 
-  // The scheduler side was reset: resend the residue of every unfinished cell
+  // The scheduler side was reset: resend the residue of every unfinished cell, oldest first
   function automatic void lc_forget(int lane);
     mask_t pending[$];
     /* verilator unroll_disable */
@@ -266,11 +281,11 @@ module mcs_tb;
       if (lc_flight_residue[lane][index] != '0)
         pending.push_back(lc_flight_residue[lane][index]);
     lc_resent_total += pending.size();
+    if (lc_tx_active[lane])
+      pending.push_back(lc_tx_mask[lane]);
     /* verilator unroll_disable */
     for (int index = 0; index < lc_resend[lane].size(); index++)
       pending.push_back(lc_resend[lane][index]);
-    if (lc_tx_active[lane])
-      pending.push_back(lc_tx_mask[lane]);
     lc_resend[lane] = pending;
     lc_flight_count[lane] = 0;
     lc_tx_active[lane] = 1'b0;
@@ -278,6 +293,7 @@ module mcs_tb;
     lc_tx_junk[lane] = (lc_junk[lane] > 0 && chance(lc_junk[lane])) ? 1 + rand_below(3) : 0;
     if (lc_resume_junk[lane] > 0)
       lc_tx_junk[lane] = lc_resume_junk[lane];
+    lc_resume_junk[lane] = 0;
     lc_hold[lane] = -1;
   endfunction
 
@@ -376,16 +392,19 @@ module mcs_tb;
                req_restart[lane], gnt_valid[lane], gnt_data[16 * lane +: 16], gnt_restart[lane],
                lc_flight_count[lane], lc_tx_active[lane], lc_tx_beat[lane]);
 
-    // Restart from the scheduler side. Cells taken once req_ready is high
-    // again are kept, though gnt_restart may still be high.
-    if (gnt_restart[lane] !== 1'b1) begin
-      lc_restart_open[lane] = 1'b0;
-    end else if (req_ready[lane] === 1'b1 && rst_n === 1'b1) begin
-      lc_restart_open[lane] = 1'b1;
-      lc_resume_junk[lane] = 0;
-    end
-    if (gnt_restart[lane] === 1'b1 && !lc_restart_open[lane])
+    // Forget once when gnt_restart rises. Cells sent while it stays high are kept.
+    if (gnt_restart[lane] === 1'b1 && !lc_restart_high[lane]) begin
       lc_forget(lane);
+      lc_restart_rises[lane]++;
+      lc_told_total += int'(lc_untold[lane]);
+      lc_untold[lane] = 1'b0;
+    end
+    lc_restart_high[lane] = (gnt_restart[lane] === 1'b1);
+
+    // Check for a beat between a reset's drop and gnt_restart
+    if (transfer && lc_untold[lane])
+      fail($sformatf("lane %0d: beat taken after a reset dropped the line card's cells, before gnt_restart rose",
+                     lane));
 
     // Own restart window ends when req_ready rises again
     if (lc_deaf[lane] && lc_restart_hold[lane] == 0) begin
@@ -453,8 +472,14 @@ module mcs_tb;
       first[lane] = 1'b0;
       return;
     end
-    if (!lc_tx_active[lane])
+    // Offer a first beat in every cycle, which starts a new cell each time
+    if (!lc_tx_active[lane]) begin
+      if (lc_traffic[lane] == TRAFFIC_FIRST) begin
+        valid[lane] = 1'b1;
+        first[lane] = 1'b1;
+      end
       return;
+    end
     if (lc_hold[lane] >= 0 && lc_tx_beat[lane] >= lc_hold[lane])
       return;
     if (lc_tx_beat[lane] > 0 && lc_misuse[lane] > 0 && chance(lc_misuse[lane])) begin
@@ -494,8 +519,8 @@ module mcs_tb;
   bit m_restart[64];
   bit m_restart_next[64];
   bit m_post_reset[64];
-  bit m_sw_entry;
-  bit m_entry_ready[64];
+  bit m_tile_reset;
+  bit m_reset_entry;
   bit m_returning[64];
   mask_t m_grant[64];
   logic [6:0] m_select[64];
@@ -546,7 +571,8 @@ module mcs_tb;
       m_prev_select[lane] = '0;
     end
     m_prev_complete = 1'b0;
-    m_sw_entry = 1'b0;
+    m_tile_reset = 1'b1;
+    m_reset_entry = 1'b0;
     m_offset = 0;
     m_clamp_applied = 1'b1;
     m_sw_applied = 1'b1;
@@ -584,8 +610,9 @@ module mcs_tb;
     return lane >= 32 && m_clamp_applied;
   endfunction
 
+  // Tiles 4 to 7 in reset. The clamp can hold them there with SW_RESET_APPLIED at 0.
   function automatic bit lane_in_reset(int lane);
-    return lane >= 32 && m_sw_applied;
+    return lane >= 32 && m_tile_reset;
   endfunction
 
   // Count dropped outputs that had a grant, and the longest run of them on one output
@@ -638,7 +665,7 @@ module mcs_tb;
 
   function automatic void model_start_slot();
     bit [7:0] live = 8'hFF;
-    if (m_clamp_applied || m_sw_applied)
+    if (m_clamp_applied || m_tile_reset)
       live[7:4] = 4'h0;
     schedule(m_residue, m_age, m_count, live, m_enable_applied, m_offset, m_grant, m_select);
     m_slot_granted = 0;
@@ -685,6 +712,7 @@ module mcs_tb;
   function automatic void model_end_slot(bit staged_before[64]);
     bit next_clamp = m_reg_clamp;
     bit next_sw = m_reg_sw;
+    bit next_tile_reset = next_switched_reset(m_tile_reset, next_sw, next_clamp);
 
     /* verilator unroll_disable */
     for (int lane = 0; lane < 64; lane++) begin
@@ -707,28 +735,23 @@ module mcs_tb;
         m_post_reset[lane] = 1'b0;
     end
 
-    // Switched tiles enter or leave reset at the boundary. On entry, req_ready
-    // keeps its register value and gnt_restart stays low for phase 0.
-    m_sw_entry = next_sw && !m_sw_applied;
+    // Switched tiles enter or leave reset at the boundary. gnt_restart is still
+    // low in the first cycle of the reset.
+    m_reset_entry = next_tile_reset && !m_tile_reset;
     /* verilator unroll_disable */
     for (int lane = 32; lane < 64; lane++) begin
-      m_entry_ready[lane] = !m_staged[lane] && !m_restart[lane];
-      if (next_sw)
+      if (m_reset_entry)
+        lc_note_reset(lane);
+      if (next_tile_reset)
         model_clear_lane(lane);
-      if (m_sw_applied && !next_sw)
+      if (m_tile_reset && !next_tile_reset)
         m_post_reset[lane] = 1'b1;
-    end
-
-    // Board: a clamped tile held in reset has its link layer powered down
-    if (next_clamp && next_sw) begin
-      /* verilator unroll_disable */
-      for (int lane = 32; lane < 64; lane++)
-        lc_power_down(lane);
     end
 
     m_offset = next_offset(m_offset, next_clamp);
     m_clamp_applied = next_clamp;
     m_sw_applied = next_sw;
+    m_tile_reset = next_tile_reset;
     m_enable_applied = m_reg_enable;
     /* verilator unroll_disable */
     for (int index = 0; index < 64; index++)
@@ -850,6 +873,7 @@ module mcs_tb;
     bit staged_before[64];
     bit ahb_write_now = 1'b0;
     logic [11:0] ahb_write_address = '0;
+    bit tiles_reset = sample.reset_run > RESET_READY_CYCLES;
 
     if (phase == 0) begin
       model_start_slot();
@@ -864,14 +888,11 @@ module mcs_tb;
     for (int lane = 0; lane < 64; lane++) begin
       bit clamped = lane_clamped(lane);
       bit in_reset = lane_in_reset(lane);
-      expect_ready[lane] = !clamped && !in_reset && !m_staged[lane] && !m_restart[lane] &&
-                           !m_restart_next[lane] &&
+      expect_ready[lane] = !clamped && !in_reset && !tiles_reset && !m_staged[lane] &&
+                           !m_restart[lane] && !m_restart_next[lane] &&
                            !(m_post_reset[lane] && phase < POST_RESET_READY_PHASE);
-      expect_restart[lane] = !clamped && (in_reset || m_post_reset[lane]);
-      if (in_reset && m_sw_entry && phase == 0) begin
-        expect_ready[lane] = !clamped && m_entry_ready[lane];
-        expect_restart[lane] = 1'b0;
-      end
+      expect_restart[lane] = !clamped && ((in_reset && !(m_reset_entry && phase == 0)) ||
+                                          m_post_reset[lane]);
       if (phase >= 4 && m_returning[lane] && !clamped) begin
         expect_valid[lane] = 1'b1;
         expect_data[16 * lane +: 16] = m_grant[lane][16 * (phase - 4) +: 16];
@@ -1005,10 +1026,11 @@ module mcs_tb;
     if (trace_ahb && ahb_write_now)
       $display("trace cycle %0d: AHB data %08h", sample.cycle, sample.hwdata);
 
-    // Request beats and restarts taken in this cycle
+    // Take this cycle's beats and restarts. req_restart also reaches a clamped lane.
     /* verilator unroll_disable */
     for (int lane = 0; lane < 64; lane++) begin
-      bit live = !lane_clamped(lane) && !lane_in_reset(lane);
+      bit awake = !lane_in_reset(lane) && !tiles_reset;
+      bit live = awake && !lane_clamped(lane);
       staged_before[lane] = m_staged[lane];
       if (live && sample.req_valid[lane] === 1'b1 && sample.req_ready[lane] === 1'b1) begin
         logic [15:0] beat = sample.req_data[16 * lane +: 16];
@@ -1027,7 +1049,7 @@ module mcs_tb;
           end
         end
       end
-      if (live && sample.req_restart[lane] === 1'b1) begin
+      if (awake && sample.req_restart[lane] === 1'b1) begin
         if (phase == 7)
           m_restart_next[lane] = 1'b1;
         else
@@ -1190,8 +1212,8 @@ module mcs_tb;
     if (check_state != CHECK_IDLE || sample.reset_low) begin
       /* verilator unroll_disable */
       for (int lane = 0; lane < 64; lane++) begin
-        if (sample.reset_acting && lane >= 32)
-          lc_power_down(lane);
+        if (reset_low_run == RESET_READY_CYCLES + 1)
+          lc_note_reset(lane);
         lc_observe(lane);
       end
     end
@@ -1223,8 +1245,9 @@ module mcs_tb;
 
   always @(posedge sclk) begin
     assert_low_run = (rst_n === 1'b1) ? 0 : assert_low_run + 1;
-    if (assert_low_run > RESET_RUNNING_CYCLES) begin
+    if (assert_low_run > RESET_READY_CYCLES)
       assert (req_ready === '0) else $error("req_ready high in reset");
+    if (assert_low_run > RESET_RUNNING_CYCLES) begin
       assert (gnt_valid === '0) else $error("gnt_valid high in reset");
       assert (gnt_restart[31:0] === '1) else $error("gnt_restart[31:0] not high in reset");
       assert (xbar_valid === 1'b0) else $error("xbar_valid high in reset");
@@ -1411,18 +1434,29 @@ module mcs_tb;
     end
   endtask
 
-  // Power-up of tiles 4 to 7 as software runs it
+  // Power-up of tiles 4 to 7 as software runs it, returning after the first open
+  // slot, in which gnt_restart is high
   task automatic power_up();
     ahb_write(ADDR_PWR_CTRL, 32'h1);
     slots(2);
+    ahb_read_discard(ADDR_PWR_STATUS);
     ahb_write(ADDR_PWR_CTRL, 32'h0);
-    slots(1);
+    slots(2);
   endtask
 
+  // Power-down of tiles 4 to 7, then the board turns VDD_SW off
   task automatic power_down();
     ahb_write(ADDR_PWR_CTRL, 32'h3);
     slots(2);
+    board_sw_off();
   endtask
+
+  // Turn VDD_SW off, which powers down the link layer of lanes 32 to 63. It restarts empty.
+  function automatic void board_sw_off();
+    /* verilator unroll_disable */
+    for (int lane = 32; lane < 64; lane++)
+      lc_power_down(lane);
+  endfunction
 
   // Transfers outside the register map
 
@@ -1806,6 +1840,103 @@ module mcs_tb;
       power_up();
   endtask
 
+  // rst_n with a first beat on offer on every lane in every cycle. From the cycle
+  // after rst_n falls the tiles are in reset, and no lane may take a beat.
+  task automatic reset_with_first_beats();
+    set_traffic(0, 63, TRAFFIC_IDLE);
+    wait_idle(300);
+    set_traffic(0, 63, TRAFFIC_FIRST);
+    slots(2);
+    to_phase(rand_below(8));
+    $display("cycle %0d: rst_n with a first beat offered on every lane", cycle);
+    rst_n = 1'b0;
+    /* verilator unroll_disable */
+    for (int count = 1; count <= 16; count++) begin
+      @(negedge sclk);
+      if ((req_valid & req_ready) !== '0)
+        fail($sformatf("beats taken on lanes %016h in cycle %0d after rst_n fell",
+                       req_valid & req_ready, count));
+    end
+    set_traffic(0, 63, TRAFFIC_IDLE);
+    rst_n = 1'b1;
+    wait_anchor();
+    power_up();
+  endtask
+
+  // SW_RESET alone with a first beat on offer on lanes 32 to 63 in every cycle.
+  // req_ready[63:32] must be low from phase 0 of the first slot in reset.
+  task automatic sw_reset_with_first_beats();
+    set_traffic(0, 63, TRAFFIC_IDLE);
+    wait_idle(300);
+    if (m_clamp_applied || m_tile_reset)
+      fail("tiles 4 to 7 not running before SW_RESET");
+    set_traffic(32, 63, TRAFFIC_FIRST);
+    slots(2);
+    to_phase(rand_below(8));
+    $display("cycle %0d: SW_RESET with a first beat offered on lanes 32 to 63", cycle);
+    ahb_write(ADDR_PWR_CTRL, 32'h2);
+    to_phase(0);
+    if (!m_tile_reset)
+      fail("SW_RESET not applied at the next slot boundary");
+    if (req_ready[63:32] !== '0)
+      fail($sformatf("req_ready[63:32] %08h in phase 0 of the first slot of SW_RESET",
+                     req_ready[63:32]));
+    set_traffic(32, 63, TRAFFIC_IDLE);
+    slots(2);
+    ahb_write(ADDR_PWR_CTRL, 32'h0);
+    slots(2);
+  endtask
+
+  // Cells on every lane across rst_n (software 0), or on lanes 32 to 63 across the
+  // power-down writes (software 1), then the power-up writes. VDD_SW stays on, so
+  // the line cards of lanes 32 to 63 keep their cells. Each line card must see
+  // gnt_restart rise before its lane takes a beat (lc_observe checks every beat),
+  // and every cell must then retire on both sides.
+  task automatic reset_with_cells(bit software);
+    int first_lane = software ? 32 : 0;
+    string cause = software ? "SW_RESET under the clamp" : "rst_n";
+    int rises[64];
+
+    set_traffic(0, 63, TRAFFIC_IDLE);
+    wait_idle(300);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 64; lane++) begin
+      lc_traffic[lane] = TRAFFIC_FULL;
+      lc_outputs[lane] = 64'hFF << (8 * (lane % 8));
+      lc_stall[lane] = 0;
+      lc_misuse[lane] = 0;
+    end
+    slots(4);
+    to_phase(rand_below(8));
+    /* verilator unroll_disable */
+    for (int lane = first_lane; lane < 64; lane++) begin
+      rises[lane] = lc_restart_rises[lane];
+      if (lc_flight_count[lane] == 0)
+        fail($sformatf("lane %0d holds no cell before the reset", lane));
+    end
+
+    if (software) begin
+      $display("cycle %0d: power-down writes with cells on lanes 32 to 63, VDD_SW on", cycle);
+      ahb_write(ADDR_PWR_CTRL, 32'h3);
+      slots(3);
+    end else begin
+      $display("cycle %0d: rst_n with cells on every lane, VDD_SW on", cycle);
+      apply_reset(16);
+      wait_anchor();
+    end
+    power_up();
+
+    /* verilator unroll_disable */
+    for (int lane = first_lane; lane < 64; lane++)
+      if (lc_restart_rises[lane] == rises[lane])
+        fail($sformatf("lane %0d: cells dropped by %s, and gnt_restart never rose", lane, cause));
+    set_traffic(0, 63, TRAFFIC_IDLE);
+    wait_idle(300);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 64; lane++)
+      lc_outputs[lane] = '1;
+  endtask
+
   task automatic test_resets();
     lc_return_bound = HEAD_BOUND;
 
@@ -1848,6 +1979,11 @@ module mcs_tb;
     foreach (cut_beat_seen[index])
       if (!cut_beat_seen[index])
         fail($sformatf("rst_n never cut a cell at beat %0d", index));
+
+    // Beats on offer into each reset, and cells across rst_n
+    reset_with_first_beats();
+    sw_reset_with_first_beats();
+    reset_with_cells(1'b0);
 
     // Partial cells across each reset
     /* verilator unroll_disable */
@@ -1961,7 +2097,16 @@ module mcs_tb;
     slots(20);
     set_traffic(0, 63, TRAFFIC_IDLE);
     wait_idle(300);
+    report_told();
   endtask
+
+  // Line cards whose cells a reset dropped and that gnt_restart then told
+  function automatic void report_told();
+    $display("cycle %0d: %0d line cards told by gnt_restart of cells that a reset dropped",
+             cycle, lc_told_total);
+    if (lc_told_total == 0)
+      fail("no reset dropped a line card's cells");
+  endfunction
 
   task automatic test_clamp();
     power_on(16);
@@ -2040,8 +2185,13 @@ module mcs_tb;
     ahb_write(ADDR_PWR_CTRL, 32'h0);
     slots(40);
 
+    // Line card restarts under the clamp, and the power-down writes with VDD_SW on
+    restart_under_clamp();
+    reset_with_cells(1'b1);
+
     // Full power-down and power-up
     $display("cycle %0d: power-down", cycle);
+    task_clamp_traffic();
     ahb_write(ADDR_PWR_CTRL, 32'h1);
     cycles(rand_below(8));
     ahb_write(ADDR_PWR_CTRL, 32'h3);
@@ -2049,6 +2199,7 @@ module mcs_tb;
       drop_write_random();
     slots(2);
     set_traffic(32, 63, TRAFFIC_IDLE);
+    board_sw_off();
     slots(10);
     $display("cycle %0d: power-up", cycle);
     ahb_write(ADDR_PWR_CTRL, 32'h1);
@@ -2057,6 +2208,62 @@ module mcs_tb;
     task_clamp_traffic();
     slots(20);
     set_traffic(0, 63, TRAFFIC_IDLE);
+    wait_idle(300);
+    report_told();
+  endtask
+
+  // req_restart under the clamp. Lanes 32 to 39 hold head and staged cells, which
+  // SCHED_EN at 0 keeps there, and their line cards restart while CLAMP applies.
+  // Once the clamp opens the lanes must hold none of the old cells.
+  task automatic restart_under_clamp();
+    set_traffic(0, 63, TRAFFIC_IDLE);
+    wait_idle(300);
+    ahb_write(ADDR_CTRL, 32'h0);
+    /* verilator unroll_disable */
+    for (int lane = 32; lane < 40; lane++) begin
+      lc_traffic[lane] = TRAFFIC_SCRIPT;
+      lc_stall[lane] = 0;
+      lc_misuse[lane] = 0;
+      repeat (2) lc_script[lane].push_back('1);
+    end
+    slots(4);
+    /* verilator unroll_disable */
+    for (int lane = 32; lane < 40; lane++)
+      if (lc_flight_count[lane] != 2 || m_staged[lane] !== 1'b1)
+        fail($sformatf("lane %0d holds %0d cells before the clamp", lane, lc_flight_count[lane]));
+
+    // Clamp, then restart the line cards in a clamped slot
+    to_phase(rand_below(8));
+    ahb_write(ADDR_PWR_CTRL, 32'h1);
+    ahb_write(ADDR_CTRL, 32'h1);
+    slots(1);
+    to_phase(rand_below(8));
+    if (!m_clamp_applied)
+      fail("CLAMP not applied at the line card restarts");
+    $display("cycle %0d: line cards of lanes 32 to 39 restart under the clamp", cycle);
+    /* verilator unroll_disable */
+    for (int lane = 32; lane < 40; lane++) begin
+      lc_own_restart(lane, 3);
+      lc_script[lane].push_back(mask_t'(1) << (lane - 32));
+    end
+    slots(2);
+    to_phase(rand_below(8));
+    ahb_write(ADDR_PWR_CTRL, 32'h0);
+
+    // The drops fell in the clamped slots, so every return from the first open slot
+    // on belongs to a new cell, and none can come before the slot after it
+    to_phase(0);
+    /* verilator unroll_disable */
+    for (int lane = 32; lane < 40; lane++)
+      lc_deaf[lane] = 1'b0;
+    /* verilator unroll_disable */
+    for (int phase = 0; phase < 8; phase++) begin
+      if (gnt_valid[39:32] !== '0)
+        fail($sformatf("lanes 32 to 39 return %02h in phase %0d of the first open slot, for cells that req_restart dropped under the clamp",
+                       gnt_valid[39:32], phase));
+      @(negedge sclk);
+    end
+    set_traffic(32, 39, TRAFFIC_IDLE);
     wait_idle(300);
   endtask
 

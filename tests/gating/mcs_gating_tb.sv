@@ -995,15 +995,16 @@ module mcs_gating_tb;
   endtask
 
   // Power-up sequence of tiles 4 to 7
+  // The tiles stay in reset, with every gate open, until the clamp opens.
   task automatic power_up();
-    for (int tile = 4; tile < 8; tile++)
-      switched_check[tile] = 1'b0;
     ahb_write(ADDR_PWR_CTRL, 32'h1);
     slots(2);
     for (int tile = 4; tile < 8; tile++)
-      switched_hold[tile] = 1'b0;
+      switched_check[tile] = 1'b0;
     ahb_write(ADDR_PWR_CTRL, 32'h0);
-    slots(1);
+    slots(2);
+    for (int tile = 4; tile < 8; tile++)
+      switched_hold[tile] = 1'b0;
   endtask
 
   // Switched reset of tiles 4 to 7, held for a few slots
