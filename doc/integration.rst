@@ -351,14 +351,15 @@ current slot. A slot is 8 cycles (10 ns at 800 MHz, 8.89 ns at 900 MHz).
      - Turn on ``VDD_SW`` at the board and wait until it is stable.
      - 3
    * - 3
-     - Clear ``SW_RESET``.
+     - Clear ``SW_RESET``. The tiles stay in reset while the clamp applies.
      - 1
    * - 4
      - Wait at least 2 slots (16 cycles, 20 ns at 800 MHz), the minimum
        length of the switched reset.
      - 1
    * - 5
-     - Clear ``CLAMP``.
+     - Clear ``CLAMP``. The tiles leave reset at the same slot boundary, and
+       ``gnt_restart[63:32]`` is high through the first slot.
      - 0
 
 .. list-table:: Power-down of tiles 4 to 7
@@ -379,8 +380,8 @@ current slot. A slot is 8 cycles (10 ns at 800 MHz, 8.89 ns at 900 MHz).
      - 3
 
 While a switched tile is clamped, its link outputs read 0 and its
-``req_valid`` and ``req_restart`` are ignored (the Muskingum-MCS interface,
-section Restart in each direction). The sequences and the reset behaviour
+``req_valid`` is ignored, while ``req_restart`` still drops the lane's cells
+(the Muskingum-MCS interface, section Restart in each direction). The sequences and the reset behaviour
 are specified in the Muskingum-MCS interface, section Resets, and in the
 Muskingum-MCS specification, section Clamps and the switched domain.
 
@@ -536,15 +537,21 @@ at FF.
      - minimum length
      - behaviour
    * - ``rst_n``
-     - 16 cycles of ``sclk``
+     - 16 cycles of ``sclk``, then high for at least 11 cycles before the
+       next assertion
      - Resets the whole block. Asserted asynchronously, released through a
-       two-stage synchronizer. The first slot starts 3 cycles after
-       ``rst_n`` rises, and the first ``xbar_valid`` follows 8 cycles later.
-       In ``scan_mode`` the synchronizer is bypassed.
+       two-stage synchronizer. ``req_ready`` is low from the first rising
+       edge after ``rst_n`` falls, ``gnt_restart[31:0]`` high from the
+       second. The first slot starts 3 cycles after ``rst_n`` rises, and
+       the first ``xbar_valid`` follows 8 cycles later. ``rst_n`` must stay
+       high until that first slot has ended and ``gnt_restart[31:0]`` has
+       fallen. In ``scan_mode`` the synchronizer is bypassed.
    * - ``PWR_CTRL.SW_RESET``
      - 2 slots (16 cycles)
      - Resets tiles 4 to 7 only, from the slot boundary after it is set to
-       the slot boundary after it is cleared.
+       the first slot boundary after it is cleared at which ``CLAMP`` is
+       clear as well. ``req_ready[63:32]`` is low from phase 0 of the first
+       slot in reset.
 
 Constraints
 -----------

@@ -152,15 +152,19 @@ told to the other side.
   restarted. The lane drops its head cell, its staged cell and any partial
   cell at the end of phase 7 of the slot in which ``req_restart`` was seen
   (seen in phase 7 counts for the next slot). ``req_ready[n]`` is low from
-  the cycle after ``req_restart`` is seen until the cycle after the drop. A
-  return in phases 4 to 7 of the slot of the drop still belongs to the
-  dropped head cell.
-* ``gnt_restart[n]`` is high while the lane's tile is in reset and stays high
-  until the end of phase 7 of the first slot after the reset ends. A line
-  card that sees ``gnt_restart`` high forgets the cells that it has sent and
-  not seen retire, and sends the residue of each again as a new cell, oldest
-  first, once ``req_ready`` is high. Returns seen while ``gnt_restart`` is high
-  belong to no cell.
+  the cycle after ``req_restart`` is seen until the drop, and high again from
+  phase 0 of the next slot. A return in phases 4 to 7 of the slot of the drop
+  still belongs to the dropped head cell. ``req_restart`` is ignored while
+  the lane's tile is in reset.
+* ``gnt_restart[n]`` rises in the second cycle of a reset of the lane's tile,
+  one cycle after ``req_ready[n]`` falls (for a clamped switched tile, when
+  the clamp opens, as below), and stays high until the end of phase 7 of the
+  first slot after the reset ends. A line card forgets its
+  cells once, when ``gnt_restart`` rises: it drops the cells that it has sent
+  and not seen retire, and sends the residue of each again as a new cell,
+  oldest first, once ``req_ready`` is high. Cells that it sends while
+  ``gnt_restart`` stays high are kept. Returns seen while ``gnt_restart`` is
+  high belong to no cell.
 
 A line card that has seen ``gnt_restart`` high sends its cells again as soon
 as ``req_ready`` is high, which is in phase 1 of the first slot after the
@@ -168,9 +172,16 @@ reset, while ``gnt_restart`` is still high. Every cell taken from then on is
 kept.
 
 Lanes 32 to 63 are on the switched tiles. While a switched tile is clamped,
-its ``req_ready``, ``gnt_valid``, ``gnt_data`` and ``gnt_restart`` read 0, and
-its ``req_valid`` and ``req_restart`` are ignored. The link layer of those lanes
-powers down with the tiles, so it restarts with no cells of its own.
+its ``req_ready``, ``gnt_valid``, ``gnt_data`` and ``gnt_restart`` read 0 and
+its ``req_valid`` is ignored. Its ``req_restart`` still reaches the lane, and a
+restart seen while the tile is clamped drops the lane's cells as above. A
+switched tile in reset stays in reset while its clamp applies, so it leaves
+reset only into an unclamped slot. In that slot its lanes' ``gnt_restart``
+reads high from phase 0 to phase 7 and an idle lane's ``req_ready`` first
+rises in phase 1, so a line card that kept its cells through the reset (its
+link layer stayed on ``VDD_SW``) sees ``gnt_restart`` rise before its lane
+takes a cell. A link layer that powers down with the tiles restarts with no
+cells of its own.
 
 Crossbar selects
 ----------------
@@ -213,8 +224,8 @@ set, and ``age[n]`` is the number of slots the head cell has spent as head
 (0 in its first slot, saturating at 255). Each output is granted to the
 requesting lane of highest weight. Between equal weights the lane of lowest
 rotated priority ``(n - offset) mod 64`` wins. ``offset`` is 0 in the first
-slot after a reset and advances by one each slot, modulo 64, or modulo 32 in
-a slot in which the clamp is applied. Every output with at least one request
+slot after a reset and advances by one each slot, modulo 64. The offset of a
+clamped slot is the previous slot's plus one, modulo 32. Every output with at least one request
 is granted, so each output grants at most once and a lane takes every grant
 that it gets.
 
@@ -228,14 +239,14 @@ cell, if any, loads with age 0.
 A broadcast cell (all 64 bits) reaches the top weight by age 95 at the
 latest, and the rotating offset then gives it the lowest priority once in
 64 slots, so it is fully granted within 160 slots of becoming head cell
-(128 while clamped) whatever the other lanes carry.
+(128 while clamped) whatever the other lanes carry, while ``CLAMP`` and
+``SCHED_EN`` stay unchanged.
 
 Registers
 ---------
 
 The registers sit on the AHB-Lite slave at word addresses ``HADDR[11:2]``.
-Transfers take no wait states (``HREADYOUT`` is always 1) and always respond
-OKAY (``HRESP`` is always 0). A transfer is taken in a cycle with ``HSEL``,
+Transfers to listed addresses take no wait states and respond OKAY. A transfer is taken in a cycle with ``HSEL``,
 ``HREADY`` and ``HTRANS[1]`` high (NONSEQ or SEQ), and a low ``HREADY`` from
 another slave holds off the address phase. ``HSIZE`` and ``HADDR[1:0]`` are
 ignored: every write writes the whole word. An address that is not listed
@@ -281,7 +292,8 @@ included.
      - RO
      - 0x00000003
      - 0 ``CLAMP_APPLIED``; 1 ``SW_RESET_APPLIED``; both as used in the
-       current slot
+       current slot. Tiles 4 to 7 can still be in reset with
+       ``SW_RESET_APPLIED`` at 0, while the clamp holds them there
    * - 0x010
      - ``SLOT_COUNT``
      - RO
@@ -349,7 +361,12 @@ Outcomes where requests meet
    * - a first beat in mid-cell
      - the partial cell is dropped and the new cell starts at this beat
    * - a cell offered during reset
-     - ``req_ready`` is low, nothing is taken
+     - ``req_ready`` is low from the first cycle of the tile's reset, nothing
+       is taken
+   * - ``req_restart`` while the tile is clamped
+     - the lane drops its cells at the end of the slot, as when unclamped
+   * - ``req_restart`` while the tile is in reset
+     - ignored, since the reset has dropped every cell
    * - ``CLAMP`` or ``SW_RESET`` written in mid-slot
      - applied at the next slot boundary; the current slot and its returns
        and selects complete unchanged
@@ -383,13 +400,17 @@ Resets
 
 ``rst_n`` low for at least 16 cycles of ``sclk`` resets the whole block. It
 covers the synchronizer (2 cycles), the per-tile reset register (1), the
-clock gates' first edge (1), one full slot (8) and margin. The reset is
-asserted asynchronously in the synchronizer and reaches the registers behind
-it at the next clock edges, so from the second rising edge after ``rst_n``
-falls until the first slot starts, every ``req_ready``, ``gnt_valid`` and
-``xbar_valid`` is low and ``gnt_restart[31:0]`` is high. A beat taken in the
-cycles before is lost, and ``gnt_restart`` makes the line card send its cell
-again. Writes on AHB-Lite are ignored while the top is in reset, and
+clock gates' first edge (1), one full slot (8) and margin. After ``rst_n``
+rises, keep it high for at least 11 cycles, until the first slot has ended
+and ``gnt_restart`` of lanes 0 to 31 has fallen, before you assert it again.
+
+The reset is asserted asynchronously in the synchronizer and reaches the
+registers behind it at the next clock edges. From the first rising edge after
+``rst_n`` falls, every tile is in reset and every ``req_ready`` is low, so no
+beat is taken. From the second rising edge until the first slot starts,
+every ``gnt_valid`` and ``xbar_valid`` is low and ``gnt_restart[31:0]`` is
+high. A cell whose beats were taken before is dropped, and ``gnt_restart``
+makes the line card send it again. Writes on AHB-Lite are ignored while the top is in reset, and
 ``HREADYOUT`` is 1 and ``HRESP`` 0 from the second rising edge after
 ``rst_n`` falls (from release 2.2 an ERROR response in progress completes
 or is cut at that edge). After the reset, tiles 4 to 7 are
@@ -397,14 +418,15 @@ clamped and in reset (``PWR_CTRL`` reads 3), so a 32-port system needs no
 software, and a 64-port system runs the power-up sequence below.
 
 ``PWR_CTRL.SW_RESET`` resets tiles 4 to 7 only, from the next slot boundary
-until the slot boundary after it is cleared. Hold it for at least 2 slots.
-The tiles enter and leave reset exactly at the boundary. ``req_ready`` is a
-register, so it falls in phase 1 of the first slot in reset, when
-``gnt_restart`` rises, and a beat taken in phase 0 of that slot is lost. With
-``CLAMP`` applied at the same boundary, as in the power-down sequence, the
-lane takes no beat at all. After the reset the lanes behave as after
-``rst_n``: ``req_ready`` rises in phase 1 of the first slot out of reset and
-``gnt_restart`` falls at the end of that slot.
+until the first slot boundary after it is cleared at which ``CLAMP`` is clear
+as well. Hold it for at least 2 slots. The tiles enter and leave reset
+exactly at the boundary. ``req_ready[63:32]`` is low from phase 0 of the
+first slot in reset, and ``gnt_restart[63:32]`` rises in phase 1 of that
+slot, or in phase 0 of the first unclamped slot when the clamp applies. After
+the reset the lanes behave as after ``rst_n``: ``req_ready`` rises in phase 1
+of the first slot out of reset and ``gnt_restart`` falls at the end of that
+slot. Tiles 4 to 7 also come out of ``rst_n`` in reset, and stay there until
+the clamp opens.
 
 Power-down of tiles 4 to 7: set ``CLAMP``, set ``SW_RESET`` (or both in one
 write), wait 2 slots, then turn off ``VDD_SW``. Power-up: turn on ``VDD_SW``

@@ -75,9 +75,9 @@ outweighs any residue, because the age saturates at 255, far above
 
 Each output j goes to the requesting input of highest weight. Ties are broken
 by the rotated priority ``(n - offset) mod 64``, lowest first. The offset is 0
-in the first slot after reset and advances by one each slot. In a slot in
-which the clamp is applied the offset advances modulo 32, so the tie-break
-stays fair among the 32 live inputs. The key
+in the first slot after reset and advances by one each slot, modulo 64. The
+offset of a clamped slot is the previous slot's plus one, modulo 32, so the
+tie-break stays fair among the 32 live inputs. The key
 ``{weight, wrapped, n}`` with ``wrapped = (n < offset)``, compared as weight
 highest first and then ``{wrapped, n}`` lowest first, gives a total order, so
 the tile trees and the top merge together compute one global maximum per
@@ -85,7 +85,8 @@ output.
 
 A broadcast cell reaches weight 2^W - 1 by age 95 at W = 6, and within the
 next 64 slots the offset gives it the lowest rotated priority of all inputs,
-so it is fully granted within 160 slots of becoming head cell.
+so it is fully granted within 160 slots of becoming head cell, while
+``CLAMP`` and ``SCHED_EN`` stay unchanged.
 
 The reference model (``mcs_model_pkg``, a SystemVerilog package) computes a
 slot's grants from the residues, ages and offset, and the testbench checks
@@ -208,7 +209,8 @@ Each lane has a beat counter, a framed flag, a 64-bit staged mask with its
 valid flag and count, and a restart flag. Beats are taken as the interface
 document says. Beat b of a cell is written into bits 16b+15:16b of the staged
 mask. The staged count is summed as the beats arrive, so a load needs no
-64-bit population count. ``req_ready`` is a register.
+64-bit population count. ``req_ready`` is a register, and the top gates the
+port with the tile's reset (section Resets).
 
 Weight unit
 ~~~~~~~~~~~
@@ -368,7 +370,8 @@ The reset synchronizer ``mcs_reset_sync`` (two flip-flops with asynchronous
 clear, not scanned) releases ``rst_n``; in ``scan_mode`` it is bypassed. A
 register per tile and one for the top's own logic then carry the synchronized
 reset, so all of them leave reset in the same cycle. The resets of tiles 4 to
-7 also take the applied ``SW_RESET`` state.
+7 also take the applied ``SW_RESET`` state, and hold their own value while the
+clamp applies (section Clamps and the switched domain).
 
 The phase counter, the offset, the slot counter and the grant counter live in
 the center. ``slot_start`` and ``slot_offset`` go to each tile from a
@@ -408,9 +411,10 @@ Every signal from a switched tile into the top passes a ``mcs_clamp`` on the
 always-on side, an AND gate that forces the signal to 0: ``up_valid``,
 ``up_weight``, ``up_wrap`` and ``scan_out`` in the spine band, and
 ``req_ready``, ``gnt_valid``, ``gnt_data`` and ``gnt_restart`` in the north
-strip before their port buffers. ``req_valid`` and ``req_restart`` into a
-clamped tile are gated to 0 as well, so a clamped lane takes no beat that the
-line card does not see taken.
+strip before their port buffers. ``req_valid`` into a clamped tile is gated
+to 0 as well, so a clamped lane takes no beat that the line card does not see
+taken. ``req_restart`` is not gated, so a line card's restart drops its lane's
+cells while the tile is clamped, as it does otherwise.
 
 The net from a switched tile's output pin to its clamp carries no other
 cell. A buffer there would be an always-on cell with a floating input while
@@ -429,8 +433,11 @@ that may have no supply.
 of a switched tile can never come ahead of its clamp. The tile's reset
 register takes the next slot's value at the end of phase 7, so the tile
 enters and leaves reset in phase 0, and leaves it in step with
-``slot_start``. By then every select of the last open
-slot is in the top, so a reset in mid-slot cannot corrupt a select of an
+``slot_start``. A tile in reset stays in reset while its clamp applies, since
+the register loads its own value then. The tile therefore leaves reset only
+into an unclamped slot, after ``rst_n`` as after ``SW_RESET``, and its
+``gnt_restart``, which is high through the first slot after a reset, reaches
+the line cards. By then every select of the last open slot is in the top, so a reset in mid-slot cannot corrupt a select of an
 always-on output.
 
 Power-down: set ``CLAMP`` and ``SW_RESET``, wait 2 slots, then the board
@@ -447,11 +454,21 @@ pass the first edge, 8 for a full slot so that no return or select is left
 half sent, and 4 of margin. After it every lane is empty, the first slot
 starts with offset 0, tiles 4 to 7 are clamped and in reset, and each tile
 raises ``gnt_restart`` so that the line cards send their unfinished cells
-again.
+again. ``rst_n`` must stay high for at least 11 cycles after it rises, until
+the first slot has ended and ``gnt_restart`` of tiles 0 to 3 has fallen,
+before it is asserted again, since a line card sees a restart only on the
+rising edge of ``gnt_restart``.
 
 ``SW_RESET`` alone resets tiles 4 to 7 from the slot boundary after it is set
-to the slot boundary after it is cleared. Its minimum length is 2 slots. The
-top and tiles 0 to 3 go on scheduling without a break.
+to the first slot boundary after it is cleared at which ``CLAMP`` is clear
+too. Its minimum length is 2 slots. The top and tiles 0 to 3 go on
+scheduling without a break.
+
+A lane's ready register has a synchronous reset on its tile's reset input,
+which is itself a register, so it would stay high through the first cycle of
+the reset. Each ``req_ready`` port is therefore ANDed with its tile's reset
+register in the top, after the clamp, and reads 0 from the first cycle of
+the reset. ``gnt_restart`` rises a cycle later, from the tile's own flag.
 
 A line card's own reset is told to the tile by ``req_restart``, and the tile
 drops that lane's cells at the next slot boundary.
@@ -1308,10 +1325,11 @@ ECO 2
 From release 2.2 a transfer to an address that the register map does not
 list gets the AHB-Lite two-cycle ERROR response. Release 2.2 is release
 2.1's top with the change made in the metal layers alone, on the spares of
-island ``center_n1`` (run r28). The RTL, the reference model and the
-testbench of release 2.0 stay as they are, and the change is carried as
-patches (``eco/rtl.patch``, ``eco/tb.patch``), which make applies to copies,
-as for ECO 1 in release 1.2. The tile is not changed.
+island ``center_n1`` (run r28), carried as patches (``eco/rtl.patch``,
+``eco/tb.patch``) that make applied to copies of the RTL and the testbench.
+From release 2.3 the response is part of the RTL, the reference model and
+the testbench, and the top is laid out with it. The spares, connections,
+timing and scan links below are release 2.2's. The tile is not changed.
 
 Response
 ~~~~~~~~
@@ -1332,11 +1350,11 @@ ignored. An unlisted transfer's data phase takes two cycles:
    * - first of the data phase
      - 0
      - 1
-     - ``HRDATA`` is 0, and a write changes no register
+     - a read's ``HRDATA`` is 0, and a write changes no register
    * - second
      - 1
      - 1
-     - ``HRDATA`` is 0; the next address phase is taken at its end
+     - a read's ``HRDATA`` is 0; the next address phase is taken at its end
    * - any other
      - 1
      - 0
@@ -1376,7 +1394,7 @@ test, and alone as ``+test=errors``) follow from the table:
        ``HREADYOUT`` is 1 and ``HRESP`` 0. An unlisted transfer taken at
        the first edge starts a response that the second edge cuts after one
        cycle, and a transfer offered later in the reset is never taken
-   * - ``HRDATA`` in both cycles
+   * - a read's ``HRDATA`` in both cycles
      - 0, as for every unlisted read
 
 In the RTL two registers of ``mcs_ahb_regs`` mark the two cycles. The
