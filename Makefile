@@ -96,7 +96,7 @@ signoff-800 signoff-900: signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	for config in $(SIGNOFF_$*); do \
-	  out=$(BUILD)/signoff/$$config$(SIGNOFF_LANE_SUFFIX); \
+	  out=$(BUILD)/signoff/$${config}$(SIGNOFF_LANE_SUFFIX); \
 	  echo "== signoff $$config $(SIGNOFF_LANE_FLAGS) into $$out"; \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_LANE_FLAGS) --out $$out \
 	    > $$out.console.log 2>&1 || failed="$$failed $$config"; \
