@@ -21,8 +21,9 @@ CLAMP_BENCH := tests/xprop/mcs_clamp_tb.sv
 TILE_OFF := tests/xprop/mcs_tile_off.sv
 
 # Four states throughout; the cells run untimed from their kit models
-# Chain lengths that differ from the testbench's own, as +chain_length_PORT=N
-SCAN_PLUSARGS ?=
+# Chain lengths that differ from the testbench's own, as +chain_length_PORT=N: the top's
+# chains 1 and 3 hold 333 flip-flops since the ERROR response's two joined the layout
+SCAN_PLUSARGS ?= +chain_length_33=333 +chain_length_35=333
 # The design answers an unlisted address with ERROR, so the reset bench expects the response
 RESET_PLUSARGS ?= +error_response=1
 
