@@ -1937,6 +1937,80 @@ module mcs_tb;
       lc_outputs[lane] = '1;
   endtask
 
+  // rst_n with register writes in reset, then accesses from the first cycle of the first slot
+  task automatic reset_with_accesses();
+    apply_reset_with_writes(16 + rand_below(6));
+    ahb_read_discard(ADDR_PWR_CTRL);
+    cycles(reset_latency - 1);
+
+    // Access the registers from the first cycle of the first slot
+    ahb_write(ADDR_CTRL, 32'h0);
+    ahb_read_discard(ADDR_CTRL);
+    ahb_read_discard(ADDR_PWR_CTRL);
+    ahb_write(ADDR_CTRL, 32'h1);
+    ahb_read_discard(ADDR_SLOT_COUNT);
+    if (drop_enabled) begin
+      drop_read_both();
+      ahb_write(drop_address(rand_below(2)), rand32());
+    end
+    wait_anchor();
+    power_up();
+  endtask
+
+  // rst_n while the line cards of lanes 0 to 31 hold a cell after exactly the given
+  // number of beats, with random traffic on lanes 32 to 63. Every cut cell must be
+  // resent after gnt_restart and retire.
+  task automatic reset_cutting_cells(int beats);
+    int completed[32];
+    int waited = 0;
+    bit holding;
+
+    // Script one cell a lane, held after its given beats
+    set_traffic(0, 63, TRAFFIC_IDLE);
+    wait_idle(300);
+    randomize_lanes(32, 63);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 32; lane++) begin
+      lc_traffic[lane] = TRAFFIC_SCRIPT;
+      lc_stall[lane] = 0;
+      lc_misuse[lane] = 0;
+      lc_density[lane] = 100;
+      lc_outputs[lane] = '1;
+      lc_script[lane].push_back(lc_random_cell(lane) | (mask_t'(1) << rand_below(64)));
+      lc_hold[lane] = beats;
+      completed[lane] = lc_completed[lane];
+    end
+    if (drop_enabled) begin
+      drop_new_hold();
+      drop_write_both();
+    end
+
+    // Wait until every lane holds its cell
+    do begin
+      cycles(1);
+      waited++;
+      holding = 1'b1;
+      /* verilator unroll_disable */
+      for (int lane = 0; lane < 32; lane++)
+        if (!lc_tx_active[lane] || lc_tx_beat[lane] != beats)
+          holding = 1'b0;
+    end while (!holding && waited < 40);
+    if (!holding)
+      fail($sformatf("line cards did not hold their cells at beat %0d", beats));
+
+    // Reset, then drain the resent cells
+    to_phase(rand_below(8));
+    $display("cycle %0d: rst_n cutting cells at beat %0d on lanes 0 to 31", cycle, beats);
+    reset_with_accesses();
+    set_traffic(0, 63, TRAFFIC_IDLE);
+    wait_idle(300);
+    /* verilator unroll_disable */
+    for (int lane = 0; lane < 32; lane++)
+      if (lc_completed[lane] != completed[lane] + 1)
+        fail($sformatf("lane %0d: cell cut at beat %0d retired %0d times after the reset",
+                       lane, beats, lc_completed[lane] - completed[lane]));
+  endtask
+
   task automatic test_resets();
     lc_return_bound = HEAD_BOUND;
 
@@ -1959,23 +2033,13 @@ module mcs_tb;
       slots(3 + rand_below(3));
       to_phase(phase);
       $display("cycle %0d: rst_n in phase %0d under traffic", cycle, phase);
-      apply_reset_with_writes(16 + rand_below(6));
-      ahb_read_discard(ADDR_PWR_CTRL);
-      cycles(reset_latency - 1);
-
-      // Access the registers from the first cycle of the first slot
-      ahb_write(ADDR_CTRL, 32'h0);
-      ahb_read_discard(ADDR_CTRL);
-      ahb_read_discard(ADDR_PWR_CTRL);
-      ahb_write(ADDR_CTRL, 32'h1);
-      ahb_read_discard(ADDR_SLOT_COUNT);
-      if (drop_enabled) begin
-        drop_read_both();
-        ahb_write(drop_address(rand_below(2)), rand32());
-      end
-      wait_anchor();
-      power_up();
+      reset_with_accesses();
     end
+
+    // rst_n with cells cut at each beat, which random traffic need not reach
+    /* verilator unroll_disable */
+    for (int beats = 0; beats < 4; beats++)
+      reset_cutting_cells(beats);
     foreach (cut_beat_seen[index])
       if (!cut_beat_seen[index])
         fail($sformatf("rst_n never cut a cell at beat %0d", index));
