@@ -665,7 +665,7 @@ functional period, and ``scan_mode`` and
 ``scan_out[31:16]`` through combinational arcs of the clamps. Hold all
 three by case analysis in your own modes, as the block's files do.
 
-The table below is read from the top's hand-off views of release 2.1 at SS
+The table below is read from the top's hand-off views of release 2.3 at SS
 and FF (``make port-timing-doc``, which writes ``doc/port_timing_table.rst``)
 at 20 ps of clock and data slew and the loads above. Clock-to-output and the
 input setup and hold figures start at the edge at the ``sclk`` pin and so
@@ -703,15 +703,20 @@ the reset synchronizer are not scanned.
      - ``PD_SW`` (``VDD_SW``)
      - 559
      - inverting
-   * - ``scan_in[32+k]``, ``scan_out[32+k]``
+   * - ``scan_in[32+k]``, ``scan_out[32+k]``, k = 0 or 2
      - chain k of the top
      - ``PD_AON`` (``VDD``)
-     - 332 (334 for k = 1 from release 2.2)
+     - 332
      - non-inverting
+   * - ``scan_in[32+k]``, ``scan_out[32+k]``, k = 1 or 3
+     - chain k of the top
+     - ``PD_AON`` (``VDD``)
+     - 333
+     - inverting
 
 The lengths are counted from the final netlists (2,236 SDFH flip-flops on
-the chains of each tile, 1,328 in the top, 1,330 from release 2.2; the free
-spare flip-flops are on none) and match the stitch reports and the scan
+the chains of each tile, 1,330 in the top; the free spare flip-flops are on
+none) and match the stitch reports and the scan
 shift simulation (``make scan-sim``, logs in ``build/netlist_sim/logs``).
 A full load takes 559 shift cycles. Shift with ``scan_mode`` and
 ``scan_en`` at 1 and ``sclk`` at 100 MHz. With ``scan_clamp`` at 1 the
@@ -845,7 +850,34 @@ threshold voltage, place, island, supply, state, tie cell and clock net.
 * Place, size and fill nothing. Route the changed nets on the level's own
   layers (M2 to M6 in the tile, M2 to M7 at the top), and freeze the base
   layers against ``mcs_tile/mcs_tile.def`` and ``mcs_top/mcs_top.def`` of
-  the 2.1 hand-off, whose digests are in ``MANIFEST.tsv``.
+  the hand-off of the release that you change, whose digests are in
+  ``MANIFEST.tsv``.
+
+Release 2.3
+-----------
+
+Release 2.3 is a new layout of the top from RTL that carries the ERROR
+response of release 2.2 and three repairs of the link at reset and under the
+clamp. The tile's RTL and constraints are release 2.1's, and so are its
+layout, its views, the block's outline, pins, pin order and bump plan. For
+the line cards three things change:
+
+* ``req_ready`` is low from the first cycle of a tile's reset: from the
+  first rising edge after ``rst_n`` falls, and from phase 0 of the first
+  slot of ``SW_RESET``. Release 2.2 took a beat in that cycle and lost it.
+* Tiles 4 to 7 stay in reset while the clamp applies. After ``rst_n`` and
+  the power-up sequence they leave reset at the boundary at which ``CLAMP``
+  is cleared, and ``gnt_restart[63:32]`` is high through that first
+  unclamped slot, so a link layer that stayed on ``VDD_SW`` sends its cells
+  again. ``PWR_STATUS.SW_RESET_APPLIED`` can read 0 while the tiles are
+  still in reset.
+* ``req_restart[63:32]`` reaches its lane while the tile is clamped, and
+  drops the lane's cells as any restart does.
+
+The top's spare pool is laid out anew with the top: 368 spares in 24
+islands, every one free, 2,320 in the block. The used spares of release
+2.2 have no place in it, since the response is part of the netlist. The
+top's chains hold 332 and 333 flip-flops (section Scan).
 
 ECO 2 in release 2.2
 --------------------
@@ -891,7 +923,8 @@ the 2.2 hand-off mark these 18 as used. The pool left for the next change:
      - 2,302 of 2,320
      -
 
-A later change starts from the 2.2 hand-off, whose DEF then becomes the base
+Release 2.3 carries the response in its netlist and has a new top, so a
+later change starts from the 2.3 hand-off, whose DEF then becomes the base
 that the change is frozen against.
 
 Figures that rest on an estimate

@@ -917,7 +917,8 @@ The ``HWDATA`` paths into the drop registers and the paths from them to
 applied mask's 64 flip-flops and the two drop registers' 32 each sit behind
 their gates, whose test enable is ``scan_en``. The 128 flip-flops are scan
 flip-flops of the always-on domain and share the top's four chains with its
-other flip-flops, 332 on each chain, still shorter than a tile chain (559).
+other flip-flops, 332 or 333 on each chain, still shorter than a tile chain
+(559).
 
 
 Spare cells
@@ -1223,9 +1224,9 @@ at SS. Time a used gate as a late leaf: paths out of its flip-flops lose
 that much setup, and paths into them that much hold at FF.
 
 Spare flip-flops are not on the scan chains. The spares stage runs after
-the chains are stitched, so the chains keep release 2.0's lengths (559 in
-the tile, 332 at the top), which the tile floorplan check and the scan
-shift simulation count. A metal-only fix that uses one stitches it into a
+the chains are stitched, so the chains keep the lengths of the functional
+registers (559 in the tile, 332 or 333 at the top), which the tile floorplan
+check and the scan shift simulation count. A metal-only fix that uses one stitches it into a
 chain of its level: SI from the QN of one link, QN to the next link's SI,
 and SE on the level's ``scan_en`` net. Choose a link whose shift hold at FF
 has room for the spare's clock offset, such as one between flip-flops on the
