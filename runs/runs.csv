@@ -48,3 +48,9 @@ r26,top,trial metal-only change on the attempt 4 top (frozen; equiv; slack),0.03
 r28,top,ECO 2 metal-only change on the 2.1 top: full sign-off at 900 MHz in the working build,0.0358,0,0.0105,,0,2216,19098,r28_eco2.rst
 r28,top,ECO 2 metal-only change on the 2.1 top: full sign-off at 800 MHz in the working build,0.1748,0,0.0105,,0,2216,19098,r28_eco2.rst
 r29,tile,trial metal-only req_ready qualifier on the 2.1 tile (frozen; equiv; rtl; slack at 900 MHz),0.0147,0,0.0088,,0,2115,14761,r29_tile_trial.rst
+r30,tile,release 2.2: release 2.1's tile (clean build; release runs of r27),0.0442,0,0.0088,,0,2115,14761,r30_release.rst
+r30,top,release 2.2: ECO 2 on release 2.1's top (clean build and release bars at 900 MHz),0.0358,0,0.0105,,0,2216,19098,r30_release.rst
+r30,top,release 2.2: ECO 2 on release 2.1's top (clean build and release bars at 800 MHz),0.1748,0,0.0105,,0,2216,19098,r30_release.rst
+r31,tile,release 2.3 working build: release 2.1's tile again (release bars at 900 MHz),0.0442,0,0.0088,,0,2115,14761,r31_link_repairs.rst
+r31,top,release 2.3 working build: new top with the link repairs (release bars at 900 MHz),0.0161,0,0.0124,,0,2255,20068,r31_link_repairs.rst
+r31,top,release 2.3 working build: new top with the link repairs (release bars at 800 MHz),0.1551,0,0.0124,,0,2255,20068,r31_link_repairs.rst
