@@ -1,6 +1,25 @@
 DRC draws of the release GDS
 ============================
 
+Release 2.3, working build
+--------------------------
+
+The top of release 2.3 is a new layout (run r31; GDS ``47cd0b56...``), so none of release 2.1's
+draws read it. Its own sign-off draw at 900 MHz and four seed draws
+(``signoff run signoff/mcs_top_900.toml --only drc --seed N``, seeds 2 to
+5, each with its own folder) read 297 of its 648 windows, with no
+violation. Four more draws (seeds 6 to 9) had not finished when the
+session's results were recorded, so 351 windows are unread. The tile's GDS
+is release 2.1's, whose 48 windows were all read.
+
+.. code-block:: text
+
+   drc windows: build/signoff/mcs_top_900_release: 130 of 648 windows, 130 not read before, 130 in all (20.1%), 0 violations, 154341 stock markers
+   drc windows: build/drc23/seed2: 130 of 648 windows, 57 not read before, 187 in all (28.9%), 0 violations, 152617 stock markers
+   drc windows: build/drc23/seed3: 130 of 648 windows, 37 not read before, 224 in all (34.6%), 0 violations, 149687 stock markers
+   drc windows: build/drc23/seed4: 130 of 648 windows, 49 not read before, 273 in all (42.1%), 0 violations, 146770 stock markers
+   drc windows: build/drc23/seed5: 130 of 648 windows, 24 not read before, 297 in all (45.8%), 0 violations, 148658 stock markers
+
 Release 2.2 (ECO 2)
 -------------------
 

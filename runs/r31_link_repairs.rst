@@ -193,6 +193,6 @@ mutants, now run from ``rtl/`` and ``tb/``, are all caught (``30 of 30
 mutants caught``). The spares draw 29 uW at the top and 23 uW in a tile at
 900 MHz at TT (``make spare-power``), as in release 2.1.
 
-DRC: each top run read the same 130 of 648 windows, with no violation. No
-seed draws were run on the 2.3 top.
+DRC: each top sign-off run reads the same 130 of 648 windows; with four
+seed draws 297 windows were read, with no violation (``runs/drc_draws.rst``).
 

@@ -153,9 +153,9 @@ Open:
   `down_won` inputs from the center and an AHB-Lite write of `PWR_CTRL`
   into the switched tiles' reset registers, which now carries the clamp
   term; the AHB-Lite inputs keep +23.4 ps of room (run r31).
-* DRC of the 2.3 top: the sign-off runs read the same 130 of its 648
-  windows, with no violation. No seed draws were run, so 518 windows are
-  unread; the tile's GDS is release 2.1's, whose 48 windows were all read.
+* DRC of the 2.3 top: its sign-off draw and four seed draws read 297 of
+  its 648 windows, with no violation (`runs/drc_draws.rst`); 351 are
+  unread. The tile's GDS is release 2.1's, whose 48 windows were all read.
 * Sign-off's RTL check leaves compare points to 20,000 random cycles: 3 of
   the top's (`u_control.slot_grant_q[1]` to `[3]`) and 80 of the tile's
   6,988, as the release reports of the tile at both grades give them: 15
@@ -219,7 +219,7 @@ are release 2.1's (run r27) but for the ECO'd top's power.
 | no cell between a switched tile's output and its clamp | none | none | the same layout | none | clamp structure probe |
 | scan shift through every chain | pass | 36 chains (tile chains 559, top chains 332 and 333, no spare on any); 20 with `scan_clamp` at 1 | the same layout | 36 chains, top chain 33 at 334 | scan simulation |
 | clock slew at the tree's pins | at most 60 ps | tile 39.0 ps, top 45.0 ps at TT; the own clock skew check passes at SS and FF | the same layout | tile 39.0 ps, top 42.3 ps | sign-off clocks, clock skew check |
-| DRC windows read | every window | tile 48 of 48 (2.1's GDS, the same as 2.3's), top 130 of 648 (the default draw of each sign-off run; no seed draws), no violation | the same GDS | top 646 of 648 and ECO 2's 30 | sign-off drc draws |
+| DRC windows read | every window | tile 48 of 48 (2.1's GDS, the same as 2.3's), top 297 of 648 (five draws), no violation | the same GDS | top 646 of 648 and ECO 2's 30 | sign-off drc draws |
 | placed cells, tile | estimate 25,000 | 14,761 (488 spares and ties) | the same layout | 14,761 | sign-off |
 | placed cells, top's own | estimate 19,000 | 20,068 (736 spares and ties) | the same layout | 19,098 | sign-off |
 
