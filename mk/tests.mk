@@ -47,12 +47,12 @@ fault-drop-writes:
 	  echo "FAULT MISSED byte_enables: the drop write testbench passed on byte-lane writes"; exit 1; \
 	else echo "fault caught  byte_enables"; fi
 
-# The clock gating testbench on RTL copies with one of the top's three new gate enables broken,
-# the three built side by side
+# The clock gating testbench on RTL copies with one gate enable broken (the top's three new
+# gates, and a lane's section gates without their reset term), built side by side
 GATING_TOP_FAULTS := $(basename $(notdir $(wildcard tests/gating/*.patch)))
 .PHONY: $(addprefix fault-gating-,$(GATING_TOP_FAULTS))
 fault-gating-top:
-	@$(MAKE) --no-print-directory -j3 -k $(addprefix fault-gating-,$(GATING_TOP_FAULTS))
+	@$(MAKE) --no-print-directory -j4 -k $(addprefix fault-gating-,$(GATING_TOP_FAULTS))
 
 $(addprefix fault-gating-,$(GATING_TOP_FAULTS)): fault-gating-%:
 	@rm -rf $(TESTS_DIR)/$*_rtl && mkdir -p $(TESTS_DIR)/$*_rtl && cp -r rtl $(TESTS_DIR)/$*_rtl/
