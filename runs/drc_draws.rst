@@ -1,16 +1,20 @@
 DRC draws of the release GDS
 ============================
 
-Release 2.3, working build
---------------------------
+Release 2.3
+-----------
 
-The top of release 2.3 is a new layout (run r31; GDS ``47cd0b56...``), so none of release 2.1's
-draws read it. Its own sign-off draw at 900 MHz and four seed draws
-(``signoff run signoff/mcs_top_900.toml --only drc --seed N``, seeds 2 to
-5, each with its own folder) read 297 of its 648 windows, with no
-violation. Four more draws (seeds 6 to 9) had not finished when the
-session's results were recorded, so 351 windows are unread. The tile's GDS
-is release 2.1's, whose 48 windows were all read.
+The top of release 2.3 is a new layout (run r31; GDS ``47cd0b56...``, which
+the release build of run r32 repeats bit for bit), so none of release 2.1's
+draws read it. The draws below read the working build's GDS: its own
+sign-off draw at 900 MHz and 30 seed draws (``signoff run
+signoff/mcs_top_900.toml --only drc --seed N -j 2``, seeds 2 to 31, each
+with its own folder), counted by ``flow/checks/drc_windows.py``. The
+release build's own draw read the same 130 windows as the first row. Every
+draw passed, with no violation. They read 550 of the 648 windows; 98 are
+unread, and nothing is known of them beyond the router's own checks. Each
+later draw found fewer new windows (3 to 14 from seed 10 on, 4 to 9 from
+seed 24). The tile's GDS is release 2.1's, whose 48 windows were all read.
 
 .. code-block:: text
 
@@ -19,6 +23,32 @@ is release 2.1's, whose 48 windows were all read.
    drc windows: build/drc23/seed3: 130 of 648 windows, 37 not read before, 224 in all (34.6%), 0 violations, 149687 stock markers
    drc windows: build/drc23/seed4: 130 of 648 windows, 49 not read before, 273 in all (42.1%), 0 violations, 146770 stock markers
    drc windows: build/drc23/seed5: 130 of 648 windows, 24 not read before, 297 in all (45.8%), 0 violations, 148658 stock markers
+   drc windows: build/drc23/seed6: 130 of 648 windows, 26 not read before, 323 in all (49.8%), 0 violations, 146987 stock markers
+   drc windows: build/drc23/seed7: 130 of 648 windows, 17 not read before, 340 in all (52.5%), 0 violations, 150687 stock markers
+   drc windows: build/drc23/seed8: 130 of 648 windows, 12 not read before, 352 in all (54.3%), 0 violations, 150495 stock markers
+   drc windows: build/drc23/seed9: 130 of 648 windows, 14 not read before, 366 in all (56.5%), 0 violations, 148888 stock markers
+   drc windows: build/drc23/seed10: 130 of 648 windows, 12 not read before, 378 in all (58.3%), 0 violations, 151276 stock markers
+   drc windows: build/drc23/seed11: 130 of 648 windows, 11 not read before, 389 in all (60.0%), 0 violations, 150623 stock markers
+   drc windows: build/drc23/seed12: 130 of 648 windows, 10 not read before, 399 in all (61.6%), 0 violations, 148813 stock markers
+   drc windows: build/drc23/seed13: 130 of 648 windows, 11 not read before, 410 in all (63.3%), 0 violations, 148284 stock markers
+   drc windows: build/drc23/seed14: 130 of 648 windows, 11 not read before, 421 in all (65.0%), 0 violations, 148325 stock markers
+   drc windows: build/drc23/seed15: 130 of 648 windows, 9 not read before, 430 in all (66.4%), 0 violations, 145405 stock markers
+   drc windows: build/drc23/seed16: 130 of 648 windows, 14 not read before, 444 in all (68.5%), 0 violations, 149904 stock markers
+   drc windows: build/drc23/seed17: 130 of 648 windows, 7 not read before, 451 in all (69.6%), 0 violations, 151253 stock markers
+   drc windows: build/drc23/seed18: 130 of 648 windows, 8 not read before, 459 in all (70.8%), 0 violations, 149754 stock markers
+   drc windows: build/drc23/seed19: 130 of 648 windows, 12 not read before, 471 in all (72.7%), 0 violations, 149107 stock markers
+   drc windows: build/drc23/seed20: 130 of 648 windows, 7 not read before, 478 in all (73.8%), 0 violations, 149676 stock markers
+   drc windows: build/drc23/seed21: 130 of 648 windows, 10 not read before, 488 in all (75.3%), 0 violations, 148380 stock markers
+   drc windows: build/drc23/seed22: 130 of 648 windows, 3 not read before, 491 in all (75.8%), 0 violations, 152346 stock markers
+   drc windows: build/drc23/seed23: 130 of 648 windows, 9 not read before, 500 in all (77.2%), 0 violations, 149509 stock markers
+   drc windows: build/drc23/seed24: 130 of 648 windows, 9 not read before, 509 in all (78.5%), 0 violations, 151409 stock markers
+   drc windows: build/drc23/seed25: 130 of 648 windows, 8 not read before, 517 in all (79.8%), 0 violations, 149185 stock markers
+   drc windows: build/drc23/seed26: 130 of 648 windows, 4 not read before, 521 in all (80.4%), 0 violations, 154278 stock markers
+   drc windows: build/drc23/seed27: 130 of 648 windows, 9 not read before, 530 in all (81.8%), 0 violations, 148359 stock markers
+   drc windows: build/drc23/seed28: 130 of 648 windows, 4 not read before, 534 in all (82.4%), 0 violations, 148828 stock markers
+   drc windows: build/drc23/seed29: 130 of 648 windows, 5 not read before, 539 in all (83.2%), 0 violations, 152286 stock markers
+   drc windows: build/drc23/seed30: 130 of 648 windows, 4 not read before, 543 in all (83.8%), 0 violations, 150639 stock markers
+   drc windows: build/drc23/seed31: 130 of 648 windows, 7 not read before, 550 in all (84.9%), 0 violations, 151660 stock markers
 
 Release 2.2 (ECO 2)
 -------------------

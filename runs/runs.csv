@@ -54,3 +54,6 @@ r30,top,release 2.2: ECO 2 on release 2.1's top (clean build and release bars at
 r31,tile,release 2.3 working build: release 2.1's tile again (release bars at 900 MHz),0.0442,0,0.0088,,0,2115,14761,r31_link_repairs.rst
 r31,top,release 2.3 working build: new top with the link repairs (release bars at 900 MHz),0.0161,0,0.0124,,0,2255,20068,r31_link_repairs.rst
 r31,top,release 2.3 working build: new top with the link repairs (release bars at 800 MHz),0.1551,0,0.0124,,0,2255,20068,r31_link_repairs.rst
+r32,tile,release 2.3: clean build of bbfb6e1 (release bars at 900 MHz),0.0442,0,0.0088,,0,2115,14761,r32_release.rst
+r32,top,release 2.3: clean build of bbfb6e1 (release bars at 900 MHz),0.0161,0,0.0124,,0,2255,20068,r32_release.rst
+r32,top,release 2.3: clean build of bbfb6e1 (release bars at 800 MHz),0.1551,0,0.0124,,0,2255,20068,r32_release.rst

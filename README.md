@@ -12,8 +12,9 @@ and 900 MHz (8.89 ns, 225 Gb/s, a speedup of 1.125).
 
 ![Routed top: eight tiles in a row around the center, spine band along the south edge](doc/layout_top.png)
 
-The picture is the routed top of release 2.3 from the working build of
-commit faacadc (run r31), drawn by `make picture`. `make spare-pictures`
+The picture is the routed top of release 2.3, drawn by `make picture` from
+the working build of commit faacadc (run r31), whose DEF and GDS the
+release build (run r32) repeats bit for bit. `make spare-pictures`
 draws each level with its spare cells highlighted ([tile](doc/mcs_tile_spares.png),
 [top](doc/mcs_top_spares.png)).
 
@@ -21,6 +22,8 @@ draws each level with its spare cells highlighted ([tile](doc/mcs_tile_spares.pn
 
 | release | commit | run | grade | tile power | block power | setup at SS, tile / top / flat | hold at FF, tile / top / flat |
 |---|---|---|---|---|---|---|---|
+| 2.3 | bbfb6e1 | r32 | 900 MHz | 1.76 mW | 18.87 mW | +44.2 / +16.1 / +23.1 ps | +8.8 / +12.4 / +9.4 ps |
+| 2.3 | bbfb6e1 | r32 | 800 MHz | 1.57 mW | 16.79 mW | +82.8 / +155.1 / +162.1 ps | +8.8 / +12.4 / +9.4 ps |
 | 2.2 | c3fa7db | r30 | 900 MHz | 1.76 mW | 18.94 mW | +44.2 / +35.8 / +44.5 ps | +8.8 / +10.5 / +9.4 ps |
 | 2.2 | c3fa7db | r30 | 800 MHz | 1.57 mW | 16.85 mW | +82.8 / +174.8 / +183.5 ps | +8.8 / +10.5 / +9.4 ps |
 | 2.1 | 487713f | r27 | 900 MHz | 1.76 mW | 18.94 mW | +44.2 / +35.8 / +44.5 ps | +8.8 / +10.5 / +9.4 ps |
@@ -31,7 +34,9 @@ draws each level with its spare cells highlighted ([tile](doc/mcs_tile_spares.pn
 | 1.1 | 9fad02c | r20 | 800 MHz | 1.52 mW | 16.16 mW | +94.9 / +40.1 / +48.0 ps | +10.1 / +10.8 / +10.8 ps |
 | 1.0 | cb27e0a | r16 | 800 MHz | 3.92 mW | 35.43 mW | +75.9 / +37.0 / +50.1 ps | +9.8 / +14.0 / +10.1 ps |
 
-Release 2.2 is release 2.1's top with ECO 2 made in the metal layers alone:
+Release 2.3 lays the top out anew from RTL that carries ECO 2's ERROR
+response and three repairs of the link ports' reset and clamp behaviour,
+on release 2.1's tile. Release 2.2 is release 2.1's top with ECO 2 made in the metal layers alone:
 a transfer to an unlisted address gets the AHB-Lite two-cycle ERROR
 response. Release 2.1 is the base for metal-only changes: release 2.0's RTL
 laid out again with a pool of spare cells at both levels (244 in each tile,
@@ -57,8 +62,8 @@ its own figures and steps.
 
 ## Status
 
-**Release 2.3 is prepared and signed off with the release bars in the
-working build, but not yet released.** It lays the top out anew from RTL
+**Release 2.3 is commit bbfb6e1, signed off at both levels and both
+grades with the release bars** (run r32). It lays the top out anew from RTL
 that carries ECO 2's ERROR response and mends three faults of the link
 (the interface, sections Restart in each direction and Resets). A lane no
 longer takes and loses a beat in the first cycle of its tile's reset.
@@ -66,17 +71,24 @@ Tiles 4 to 7 stay in reset while the clamp applies, so the line cards of
 lanes 32 to 63 see `gnt_restart` after `rst_n` and after the power-up
 sequence. `req_restart` reaches a clamped lane. The tile is release 2.1's,
 bit for bit. The top's flow now frees `rst_n` and `scan_clamp` between
-modes, and the flat timing check holds the specification's bars. In the
-working build of commit faacadc, rebuilt from an empty folder, `mcs_tile`, `mcs_top`, `mcs_tile_900` and `mcs_top_900` gave `SIGNOFF PASS`
-with the release bars (28, 31, 28 and 31 checks; the tops also run four faults
-that the bench must fail), and the project's own checks passed
-(run r31). The clean build of that commit (`make signoff
-SIGNOFF_FLAGS=--record`, then `make release`, in a fresh clone) has not been
-run, so 2.3 is not declared and is not in the table above. ECO 2's
-metal-only stage, its patches and configurations (`eco/`, `mk/eco2.mk`,
-`tools/eco2.mk`, `signoff/mcs_top_eco2*.toml`) and the tile trial
-(`eco/tile_trial/`, `mk/tile_trial.mk`, `tools/tile_trial.mk`) stay in the
-tree, outside the build and CI; they run at c3fa7db.
+modes, and the flat timing check holds the specification's bars (run r31).
+In a fresh clone of bbfb6e1 with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` built both levels (DEF and GDS equal to run r31's
+working build by digest), gave `SIGNOFF PASS` for `mcs_tile`, `mcs_top`,
+`mcs_tile_900` and `mcs_top_900`, and every own check passed with its bad
+input; `make release` then gave `SIGNOFF PASS` with the release bars (27,
+30, 27 and 30 checks; the tops also run four faults that the bench must
+fail). Excerpts of the release reports are `runs/r32_signoff_mcs_tile.txt`,
+`runs/r32_signoff_mcs_top.txt`, `runs/r32_signoff_mcs_tile_900.txt` and
+`runs/r32_signoff_mcs_top_900.txt`. The hand-off manifest names bbfb6e1
+with `runs/signoff.csv` changed, the record that `--record` renews; the
+renewed file is committed after bbfb6e1, whose later commits change run
+records, documents and one test of the test benches, none of which the
+layout or the sign-off command reads. ECO 2's metal-only stage, its patches and
+configurations (`eco/`, `mk/eco2.mk`, `tools/eco2.mk`,
+`signoff/mcs_top_eco2*.toml`) and the tile trial (`eco/tile_trial/`,
+`mk/tile_trial.mk`, `tools/tile_trial.mk`) stay in the tree, outside the
+build and CI; they run at c3fa7db.
 
 **Release 2.2 is commit c3fa7db, signed off at both levels and both
 grades.** In a fresh clone of c3fa7db with an empty build folder, `make
@@ -106,13 +118,13 @@ checkout they equal them.
 
 Closed:
 
-* Release 2.3 in the working build (run r31): the three link repairs with a
+* Release 2.3 (runs r31 and r32): the three link repairs with a
   case of each in the testbench and the reference model and a fault of
   each in both top configurations, the ERROR response in the RTL, the
   top's flow freeing every case analysis between modes, the flat timing
   check at the specification's bars with its fault, the new top layout
   and its sign-off at both grades with the release bars, and the own
-  checks.
+  checks, built again from a clean clone of bbfb6e1.
 * Release 2.2 (run r30): ECO 2 on release 2.1's top, built from a clean
   clone and signed off at both grades.
 * Specification (with the Speed grades, Spare cells and ECO 2 sections),
@@ -142,19 +154,23 @@ Closed:
 
 Open:
 
-* Release 2.3 is not yet built from a clean clone, so it is not declared;
-  its figures come from the working build (run r31).
 * Mutant survivors at the release that no port shows: tile 1; top 2, 24
-  and 108 (a residue gate held open), as in every release since 1.1. The
-  clock gating testbench catches each, but a release counts only the
-  design's own testbench. The bars pass.
+  and 108 (a residue gate held open), as in every release since 1.1, and
+  in release 2.3's build the tile's control mutant 100 (lane 3's section
+  gate enables without their reset term, so the staged mask is not cleared
+  in reset), which sign-off set aside by its rule in run r31's draw of the
+  same RTL and counted as a survivor in run r32's. The clock gating
+  testbench catches each (mutant 100 as the test benches' fault
+  `section_gate_no_reset`), but a release counts only the design's own
+  testbench. The bars pass: tile 29 of 30 and 19 of 20, top 28 of 30 and
+  19 of 20.
 * The 2.3 top's setup at 900 MHz is +16.1 ps (flat +23.1 ps), down from
   release 2.1's +35.8 ps (+44.5 ps). The worst paths are the tiles'
   `down_won` inputs from the center and an AHB-Lite write of `PWR_CTRL`
   into the switched tiles' reset registers, which now carries the clamp
   term; the AHB-Lite inputs keep +23.4 ps of room (run r31).
-* DRC of the 2.3 top: its sign-off draw and four seed draws read 297 of
-  its 648 windows, with no violation (`runs/drc_draws.rst`); 351 are
+* DRC of the 2.3 top: its sign-off draw and 30 seed draws read 550 of
+  its 648 windows, with no violation (`runs/drc_draws.rst`); 98 are
   unread. The tile's GDS is release 2.1's, whose 48 windows were all read.
 * Sign-off's RTL check leaves compare points to 20,000 random cycles: 3 of
   the top's (`u_control.slot_grant_q[1]` to `[3]`) and 80 of the tile's
@@ -173,8 +189,7 @@ Open:
   104 draws, with no violation in any draw (`runs/drc_draws.rst`); the two
   top windows never read lie over tiles 5 and 6 and are listed in
   `runs/drc_unread_2.1.txt`. The 30 windows that ECO 2 changed were read in
-  22 draws. The 2.3 top's windows are read only as far as its own sign-off
-  runs drew them.
+  22 draws. The 2.3 top's windows are read only as far as the draws above.
 * ECO 2's change list names release 2.1's synthesized nets, so it fits that
   layout only; the digest check and the change list's net checks stop it on
   any other base.
@@ -190,13 +205,15 @@ Open:
 
 ## Targets and results
 
-Figures of release 2.3 from its working build (run r31) at both grades,
-with release 2.2 from its release build (run r30), whose tile and figures
-are release 2.1's (run r27) but for the ECO'd top's power.
+Figures of release 2.3 from its release build (run r32, a clean clone of
+bbfb6e1), which equal those of its working build (run r31) in every figure
+read, at both grades, with release 2.2 from its release build (run r30),
+whose tile and figures are release 2.1's (run r27) but for the ECO'd top's
+power.
 
 | target | limit | 2.3 at 900 MHz | 2.3 at 800 MHz | 2.2 at 900 / 800 MHz | source |
 |---|---|---|---|---|---|
-| sign-off with the release bars | SIGNOFF PASS | tile 28 checks, top 31 | tile 28, top 31 | tile 27 (run r27), ECO'd top 31 / 31 | sign-off |
+| sign-off with the release bars | SIGNOFF PASS | tile 27 checks, top 30 (lock does not apply in a clone; 28 and 31 in run r31) | tile 27, top 30 | tile 27 (run r27), ECO'd top 31 / 31 | sign-off |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 0 ps; at 800 MHz at least +25 ps | tile +44.2, top +16.1, flat +23.1 ps | tile +82.8, top +155.1, flat +162.1 ps | +44.2, +35.8, +44.5 / +82.8, +174.8, +183.5 ps | sign-off, flat timing |
 | hold at FF, 10 ps uncertainty | at least +5 ps | tile +8.8, top +12.4, flat +9.4 ps | the same | +8.8, +10.5, +9.4 ps | sign-off, flat timing |
 | clock gate enables, worst of every mode | 0 ps | setup +32.4 ps at SS, hold +34.9 ps at FF (747 gates; 40 free spare gates tied) | setup +171.4 ps, hold +34.9 ps | +56.5 / +195.5 ps, hold +32.2 ps | flat timing |
@@ -214,12 +231,12 @@ are release 2.1's (run r27) but for the ECO'd top's power.
 | sustained workload utilization | 100% | 100.00%, with outputs dropped | the same | 100.00% | `+test=workload +drop` |
 | tiles 4 to 7 off, ports 0 to 31 | 100% | 100.00%, with outputs dropped | the same | 100.00% | `+test=sw_off +drop`, clamp simulation |
 | fair share, smallest input | reported | 97.60% (workload) | the same | 97.82% | testbench |
-| mutants at the release, design's own testbench | 26 of 30, 14 of 20 | tile 29 of 30, 20 of 20, top 28 of 30, 19 of 20 | the same | tile 29 of 30, 20 of 20; ECO'd top 28 of 30, 19 of 20 | sign-off |
+| mutants at the release, design's own testbench | 26 of 30, 14 of 20 | tile 29 of 30, 19 of 20 (20 of 20 in run r31, whose draw set mutant 100 aside), top 28 of 30, 19 of 20 | the same | tile 29 of 30, 20 of 20; ECO'd top 28 of 30, 19 of 20 | sign-off |
 | clamp check, VDD_SW off | no unknown | pass, the spare flip-flops included | the same layout | pass | clamp simulation |
 | no cell between a switched tile's output and its clamp | none | none | the same layout | none | clamp structure probe |
 | scan shift through every chain | pass | 36 chains (tile chains 559, top chains 332 and 333, no spare on any); 20 with `scan_clamp` at 1 | the same layout | 36 chains, top chain 33 at 334 | scan simulation |
 | clock slew at the tree's pins | at most 60 ps | tile 39.0 ps, top 45.0 ps at TT; the own clock skew check passes at SS and FF | the same layout | tile 39.0 ps, top 42.3 ps | sign-off clocks, clock skew check |
-| DRC windows read | every window | tile 48 of 48 (2.1's GDS, the same as 2.3's), top 297 of 648 (five draws), no violation | the same GDS | top 646 of 648 and ECO 2's 30 | sign-off drc draws |
+| DRC windows read | every window | tile 48 of 48 (2.1's GDS, the same as 2.3's), top 550 of 648 (31 draws), no violation | the same GDS | top 646 of 648 and ECO 2's 30 | sign-off drc draws |
 | placed cells, tile | estimate 25,000 | 14,761 (488 spares and ties) | the same layout | 14,761 | sign-off |
 | placed cells, top's own | estimate 19,000 | 20,068 (736 spares and ties) | the same layout | 19,098 | sign-off |
 
@@ -264,7 +281,7 @@ Make `build/` a link to a folder outside the checkout first, for example
 | `make check-faults` | each of the project's own checks on a bad input, which it must reject; `make fault-flat-timing-bars` takes a passing flat timing run down to half of each bar |
 | `make pin-order-docs` | the pin order documents regenerated from the floorplans; `make check-pin-order-docs` fails where the committed ones differ |
 | `make signoff` | every level from a clean checkout to GDS, tile first, then sign-off of both levels at 800 and 900 MHz, tile first (the two grades side by side, one after the other with `--record`), then the project's own checks and their bad inputs, `handoff-all` and the abstract pin comparison with release 1.2; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make test-benches` | the byte and halfword store testbench of the drop registers, the clock gating testbench on RTL copies with one of the top's three new gates broken, and the ERROR logic's own mutants, each of which the testbench must fail |
+| `make test-benches` | the byte and halfword store testbench of the drop registers, the clock gating testbench on RTL copies with one gate enable broken (the top's three new gates, and a lane's section gates without their reset term), and the ERROR logic's own mutants, each of which the testbench must fail |
 | `make release` | sign-off of both levels at both grades with the release bars, after `make signoff`, the two grades side by side |
 | `make picture` | the README's layout picture from the routed top |
 | `make spare-pictures` | a picture of each level with its spare cells highlighted, into `doc/` |
