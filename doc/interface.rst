@@ -425,8 +425,7 @@ first slot in reset, and ``gnt_restart[63:32]`` rises in phase 1 of that
 slot, or in phase 0 of the first unclamped slot when the clamp applies. After
 the reset the lanes behave as after ``rst_n``: ``req_ready`` rises in phase 1
 of the first slot out of reset and ``gnt_restart`` falls at the end of that
-slot. Tiles 4 to 7 also come out of ``rst_n`` in reset, and stay there until
-the clamp opens.
+slot. Tiles 4 to 7 also come out of ``rst_n`` in reset, under the same rule.
 
 Power-down of tiles 4 to 7: set ``CLAMP``, set ``SW_RESET`` (or both in one
 write), wait 2 slots, then turn off ``VDD_SW``. Power-up: turn on ``VDD_SW``
