@@ -63,6 +63,12 @@ def main():
                         "layers that this GDS has in each")
     parser.add_argument("--def", dest="def_file", help="the level's DEF, to name the tile or region under each "
                         "unread window")
+    parser.add_argument("--earlier", action="append", default=[], metavar="CUT", help="the cut of a seed "
+                        "(a draw stopped once its windows were cut, located by drc_seed_choice.py) whose full "
+                        "draw of the same GDS passed earlier and whose folder is gone; needs --stock N with "
+                        "that draw's recorded stock markers")
+    parser.add_argument("--stock", action="append", type=int, default=[], help="stock markers recorded for "
+                        "each --earlier draw, in the same order")
     parser.add_argument("--changed", nargs=2, metavar=("BASE_GDS", "GDS"), help="list the windows in which GDS "
                         "differs from BASE_GDS, by layer, and fail unless the draws read every one")
     arguments = parser.parse_args()
@@ -120,6 +126,31 @@ def main():
         print(f"drc windows: {folder}: {read} of {count} windows, {new} not read before, "
               f"{len(seen)} in all ({100.0 * len(seen) / count:.1f}%), {violations} violations, "
               f"{stock} stock markers", flush=True)
+    if len(arguments.stock) != len(arguments.earlier):
+        print(f"drc windows: {len(arguments.earlier)} earlier draws and {len(arguments.stock)} stock counts")
+        return 1
+    for folder, stock in zip(arguments.earlier, arguments.stock):
+        cache = os.path.join(folder, "drc", "cut_places.json")
+        if not os.path.exists(cache):
+            print(f"drc windows: {folder}: no located cut")
+            return 1
+        with open(cache) as file:
+            saved = json.load(file)
+        if total is None:
+            print("drc windows: earlier draws need at least one full draw of this session")
+            return 1
+        die = db.DBox(0, 0, saved["die_um"][0], saved["die_um"][1])
+        columns_here = math.ceil(round(die.width(), 3) / 10.0)
+        rows_here = math.ceil(round(die.height(), 3) / 10.0)
+        if (columns_here, rows_here) != (columns, rows):
+            print(f"drc windows: {folder} has a {columns_here} x {rows_here} grid, the draws {columns} x {rows}")
+            return 1
+        places = {tuple(place) for place in saved["places"]}
+        new = len(places - seen)
+        seen |= places
+        print(f"drc windows: {folder} (earlier draw, windows from its cut): {len(places)} of {total} windows, "
+              f"{new} not read before, {len(seen)} in all ({100.0 * len(seen) / total:.1f}%), "
+              f"0 violations recorded, {stock} stock markers recorded", flush=True)
     if arguments.unread:
         return list_unread(arguments.unread, arguments.def_file, seen, columns, rows)
     if arguments.changed:
