@@ -4,6 +4,96 @@ DRC draws of the release GDS
 Release 2.3
 -----------
 
+Every one of the top's 648 windows has been read, with no violation in any
+draw: 582 by the 29 full draws of run r33 and the other 66 by the earlier
+seed draws listed further below. The tile's GDS is release 2.1's,
+whose 48 windows were all read.
+
+Run r33 read the GDS of the same layout, rebuilt from commit 4d0b507 with an
+empty build folder on another machine of the same kind (top DEF
+``ebee02c2...``, GDS ``47cd0b56...``; tile GDS ``6753a9a3...``, equal to
+release 2.3's by digest), since the folders of the earlier draws were gone.
+A draw cuts its windows from the GDS first and then checks each, and the
+same seed cuts the same windows of the same GDS. Seeds 2 to 151 of
+``signoff run signoff/mcs_top_900.toml --only drc --seed N -j 2`` were each
+started with its own folder and stopped once its window files were cut;
+``flow/checks/drc_seed_choice.py`` located the windows of each cut and chose
+the seeds to run in full. Eight full draws started first (seeds 4, 9, 16,
+21, 26, 36, 41 and 44) stopped when the cuts' window files, about 750 MB a
+cut, filled the disk; the window files were then removed once located.
+Given seed 2's full draw, seeds 3 to 31 as the earlier draws and the 7
+seeds started next (``--full``, ``--passed`` and ``--keep``), the script
+chose 19 more; seed 4, among those 7, adds no window to the earlier draws.
+Those 26 and seeds 2, 3 and 5 ran in full, seven side by side, about 48
+minutes each. Every full draw passed with no violation and read exactly the
+windows of its seed's cut, and seeds 2 to 5 gave the stock-marker counts of
+their earlier draws. The earlier draws of seeds 6 to 31, not run again, are
+counted from their cuts with the violations and stock markers recorded
+below (``flow/checks/drc_windows.py --earlier``). The count below is
+the output of ``flow/checks/drc_windows.py`` over the 29 full draws and those
+26 cuts, with ``--unread`` on the GDS and DEF.
+
+.. code-block:: text
+
+   drc windows: build/drc23/seed2: 130 of 648 windows, 130 not read before, 130 in all (20.1%), 0 violations, 152617 stock markers
+   drc windows: build/drc23/seed4: 130 of 648 windows, 73 not read before, 203 in all (31.3%), 0 violations, 146770 stock markers
+   drc windows: build/drc23/seed69: 130 of 648 windows, 50 not read before, 253 in all (39.0%), 0 violations, 150600 stock markers
+   drc windows: build/drc23/seed96: 130 of 648 windows, 39 not read before, 292 in all (45.1%), 0 violations, 149888 stock markers
+   drc windows: build/drc23/seed61: 130 of 648 windows, 30 not read before, 322 in all (49.7%), 0 violations, 150870 stock markers
+   drc windows: build/drc23/seed125: 130 of 648 windows, 27 not read before, 349 in all (53.9%), 0 violations, 149877 stock markers
+   drc windows: build/drc23/seed137: 130 of 648 windows, 23 not read before, 372 in all (57.4%), 0 violations, 149411 stock markers
+   drc windows: build/drc23/seed36: 130 of 648 windows, 21 not read before, 393 in all (60.6%), 0 violations, 145877 stock markers
+   drc windows: build/drc23/seed35: 130 of 648 windows, 17 not read before, 410 in all (63.3%), 0 violations, 148646 stock markers
+   drc windows: build/drc23/seed124: 130 of 648 windows, 17 not read before, 427 in all (65.9%), 0 violations, 148873 stock markers
+   drc windows: build/drc23/seed135: 130 of 648 windows, 17 not read before, 444 in all (68.5%), 0 violations, 150769 stock markers
+   drc windows: build/drc23/seed95: 130 of 648 windows, 12 not read before, 456 in all (70.4%), 0 violations, 150234 stock markers
+   drc windows: build/drc23/seed44: 130 of 648 windows, 11 not read before, 467 in all (72.1%), 0 violations, 146454 stock markers
+   drc windows: build/drc23/seed75: 130 of 648 windows, 7 not read before, 474 in all (73.1%), 0 violations, 151039 stock markers
+   drc windows: build/drc23/seed150: 130 of 648 windows, 10 not read before, 484 in all (74.7%), 0 violations, 150237 stock markers
+   drc windows: build/drc23/seed64: 130 of 648 windows, 10 not read before, 494 in all (76.2%), 0 violations, 151039 stock markers
+   drc windows: build/drc23/seed76: 130 of 648 windows, 5 not read before, 499 in all (77.0%), 0 violations, 153448 stock markers
+   drc windows: build/drc23/seed51: 130 of 648 windows, 5 not read before, 504 in all (77.8%), 0 violations, 152334 stock markers
+   drc windows: build/drc23/seed74: 130 of 648 windows, 10 not read before, 514 in all (79.3%), 0 violations, 148007 stock markers
+   drc windows: build/drc23/seed107: 130 of 648 windows, 10 not read before, 524 in all (80.9%), 0 violations, 150799 stock markers
+   drc windows: build/drc23/seed108: 130 of 648 windows, 11 not read before, 535 in all (82.6%), 0 violations, 151178 stock markers
+   drc windows: build/drc23/seed82: 130 of 648 windows, 9 not read before, 544 in all (84.0%), 0 violations, 146066 stock markers
+   drc windows: build/drc23/seed105: 130 of 648 windows, 7 not read before, 551 in all (85.0%), 0 violations, 152571 stock markers
+   drc windows: build/drc23/seed112: 130 of 648 windows, 8 not read before, 559 in all (86.3%), 0 violations, 148151 stock markers
+   drc windows: build/drc23/seed142: 130 of 648 windows, 5 not read before, 564 in all (87.0%), 0 violations, 151139 stock markers
+   drc windows: build/drc23/seed151: 130 of 648 windows, 8 not read before, 572 in all (88.3%), 0 violations, 152090 stock markers
+   drc windows: build/drc23/seed46: 130 of 648 windows, 4 not read before, 576 in all (88.9%), 0 violations, 149597 stock markers
+   drc windows: build/drc23/seed3: 130 of 648 windows, 2 not read before, 578 in all (89.2%), 0 violations, 149687 stock markers
+   drc windows: build/drc23/seed5: 130 of 648 windows, 4 not read before, 582 in all (89.8%), 0 violations, 148658 stock markers
+   drc windows: build/drcpre/seed6 (earlier draw, windows from its cut): 130 of 648 windows, 2 not read before, 584 in all (90.1%), 0 violations recorded, 146987 stock markers recorded
+   drc windows: build/drcpre/seed7 (earlier draw, windows from its cut): 130 of 648 windows, 4 not read before, 588 in all (90.7%), 0 violations recorded, 150687 stock markers recorded
+   drc windows: build/drcpre/seed8 (earlier draw, windows from its cut): 130 of 648 windows, 4 not read before, 592 in all (91.4%), 0 violations recorded, 150495 stock markers recorded
+   drc windows: build/drcpre/seed9 (earlier draw, windows from its cut): 130 of 648 windows, 3 not read before, 595 in all (91.8%), 0 violations recorded, 148888 stock markers recorded
+   drc windows: build/drcpre/seed10 (earlier draw, windows from its cut): 130 of 648 windows, 4 not read before, 599 in all (92.4%), 0 violations recorded, 151276 stock markers recorded
+   drc windows: build/drcpre/seed11 (earlier draw, windows from its cut): 130 of 648 windows, 1 not read before, 600 in all (92.6%), 0 violations recorded, 150623 stock markers recorded
+   drc windows: build/drcpre/seed12 (earlier draw, windows from its cut): 130 of 648 windows, 0 not read before, 600 in all (92.6%), 0 violations recorded, 148813 stock markers recorded
+   drc windows: build/drcpre/seed13 (earlier draw, windows from its cut): 130 of 648 windows, 3 not read before, 603 in all (93.1%), 0 violations recorded, 148284 stock markers recorded
+   drc windows: build/drcpre/seed14 (earlier draw, windows from its cut): 130 of 648 windows, 3 not read before, 606 in all (93.5%), 0 violations recorded, 148325 stock markers recorded
+   drc windows: build/drcpre/seed15 (earlier draw, windows from its cut): 130 of 648 windows, 5 not read before, 611 in all (94.3%), 0 violations recorded, 145405 stock markers recorded
+   drc windows: build/drcpre/seed16 (earlier draw, windows from its cut): 130 of 648 windows, 3 not read before, 614 in all (94.8%), 0 violations recorded, 149904 stock markers recorded
+   drc windows: build/drcpre/seed17 (earlier draw, windows from its cut): 130 of 648 windows, 5 not read before, 619 in all (95.5%), 0 violations recorded, 151253 stock markers recorded
+   drc windows: build/drcpre/seed18 (earlier draw, windows from its cut): 130 of 648 windows, 2 not read before, 621 in all (95.8%), 0 violations recorded, 149754 stock markers recorded
+   drc windows: build/drcpre/seed19 (earlier draw, windows from its cut): 130 of 648 windows, 4 not read before, 625 in all (96.5%), 0 violations recorded, 149107 stock markers recorded
+   drc windows: build/drcpre/seed20 (earlier draw, windows from its cut): 130 of 648 windows, 2 not read before, 627 in all (96.8%), 0 violations recorded, 149676 stock markers recorded
+   drc windows: build/drcpre/seed21 (earlier draw, windows from its cut): 130 of 648 windows, 5 not read before, 632 in all (97.5%), 0 violations recorded, 148380 stock markers recorded
+   drc windows: build/drcpre/seed22 (earlier draw, windows from its cut): 130 of 648 windows, 1 not read before, 633 in all (97.7%), 0 violations recorded, 152346 stock markers recorded
+   drc windows: build/drcpre/seed23 (earlier draw, windows from its cut): 130 of 648 windows, 3 not read before, 636 in all (98.1%), 0 violations recorded, 149509 stock markers recorded
+   drc windows: build/drcpre/seed24 (earlier draw, windows from its cut): 130 of 648 windows, 1 not read before, 637 in all (98.3%), 0 violations recorded, 151409 stock markers recorded
+   drc windows: build/drcpre/seed25 (earlier draw, windows from its cut): 130 of 648 windows, 2 not read before, 639 in all (98.6%), 0 violations recorded, 149185 stock markers recorded
+   drc windows: build/drcpre/seed26 (earlier draw, windows from its cut): 130 of 648 windows, 1 not read before, 640 in all (98.8%), 0 violations recorded, 154278 stock markers recorded
+   drc windows: build/drcpre/seed27 (earlier draw, windows from its cut): 130 of 648 windows, 3 not read before, 643 in all (99.2%), 0 violations recorded, 148359 stock markers recorded
+   drc windows: build/drcpre/seed28 (earlier draw, windows from its cut): 130 of 648 windows, 1 not read before, 644 in all (99.4%), 0 violations recorded, 148828 stock markers recorded
+   drc windows: build/drcpre/seed29 (earlier draw, windows from its cut): 130 of 648 windows, 1 not read before, 645 in all (99.5%), 0 violations recorded, 152286 stock markers recorded
+   drc windows: build/drcpre/seed30 (earlier draw, windows from its cut): 130 of 648 windows, 2 not read before, 647 in all (99.8%), 0 violations recorded, 150639 stock markers recorded
+   drc windows: build/drcpre/seed31 (earlier draw, windows from its cut): 130 of 648 windows, 1 not read before, 648 in all (100.0%), 0 violations recorded, 151660 stock markers recorded
+   drc windows: 0 windows never read
+
+The earlier draws of the 2.3 top follow.
+
 The top of release 2.3 is a new layout (run r31; GDS ``47cd0b56...``, which
 the release build of run r32 repeats bit for bit), so none of release 2.1's
 draws read it. The draws below read the working build's GDS: its own
@@ -11,8 +101,8 @@ sign-off draw at 900 MHz and 30 seed draws (``signoff run
 signoff/mcs_top_900.toml --only drc --seed N -j 2``, seeds 2 to 31, each
 with its own folder), counted by ``flow/checks/drc_windows.py``. The
 release build's own draw read the same 130 windows as the first row. Every
-draw passed, with no violation. They read 550 of the 648 windows; 98 are
-unread, and nothing is known of them beyond the router's own checks. Each
+draw passed, with no violation. They read 550 of the 648 windows; run r33's draws
+above read the other 98. Each
 later draw found fewer new windows (3 to 14 from seed 10 on, 4 to 9 from
 seed 24). The tile's GDS is release 2.1's, whose 48 windows were all read.
 

@@ -57,3 +57,4 @@ r31,top,release 2.3 working build: new top with the link repairs (release bars a
 r32,tile,release 2.3: clean build of bbfb6e1 (release bars at 900 MHz),0.0442,0,0.0088,,0,2115,14761,r32_release.rst
 r32,top,release 2.3: clean build of bbfb6e1 (release bars at 900 MHz),0.0161,0,0.0124,,0,2255,20068,r32_release.rst
 r32,top,release 2.3: clean build of bbfb6e1 (release bars at 800 MHz),0.1551,0,0.0124,,0,2255,20068,r32_release.rst
+r33,top,DRC draws of release 2.3's top GDS rebuilt from 4d0b507 (29 full draws; 648 of 648 windows with the earlier draws),,,,,0,,,drc_draws.rst

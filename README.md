@@ -127,6 +127,13 @@ Closed:
   checks, built again from a clean clone of bbfb6e1.
 * Release 2.2 (run r30): ECO 2 on release 2.1's top, built from a clean
   clone and signed off at both grades.
+* DRC of every window of the 2.3 top (run r33, on the layout rebuilt from
+  4d0b507 with release 2.3's digests): 29 full draws of sign-off's DRC,
+  their seeds chosen by the windows that each seed cuts
+  (`flow/checks/drc_seed_choice.py`), read 582 of the 648 windows, and the
+  earlier draws of seeds 6 to 31, counted from their cuts, the other 66,
+  with no violation in any draw (`runs/drc_draws.rst`). The tile's GDS is
+  release 2.1's, whose 48 windows were all read.
 * Specification (with the Speed grades, Spare cells and ECO 2 sections),
   interface, review table and integration notes; both pin order
   documents, generated from the floorplans.
@@ -169,9 +176,6 @@ Open:
   `down_won` inputs from the center and an AHB-Lite write of `PWR_CTRL`
   into the switched tiles' reset registers, which now carries the clamp
   term; the AHB-Lite inputs keep +23.4 ps of room (run r31).
-* DRC of the 2.3 top: its sign-off draw and 30 seed draws read 550 of
-  its 648 windows, with no violation (`runs/drc_draws.rst`); 98 are
-  unread. The tile's GDS is release 2.1's, whose 48 windows were all read.
 * Sign-off's RTL check leaves compare points to 20,000 random cycles: 3 of
   the top's (`u_control.slot_grant_q[1]` to `[3]`) and 80 of the tile's
   6,988, as the release reports of the tile at both grades give them: 15
@@ -189,7 +193,7 @@ Open:
   104 draws, with no violation in any draw (`runs/drc_draws.rst`); the two
   top windows never read lie over tiles 5 and 6 and are listed in
   `runs/drc_unread_2.1.txt`. The 30 windows that ECO 2 changed were read in
-  22 draws. The 2.3 top's windows are read only as far as the draws above.
+  22 draws.
 * ECO 2's change list names release 2.1's synthesized nets, so it fits that
   layout only; the digest check and the change list's net checks stop it on
   any other base.
@@ -236,7 +240,7 @@ power.
 | no cell between a switched tile's output and its clamp | none | none | the same layout | none | clamp structure probe |
 | scan shift through every chain | pass | 36 chains (tile chains 559, top chains 332 and 333, no spare on any); 20 with `scan_clamp` at 1 | the same layout | 36 chains, top chain 33 at 334 | scan simulation |
 | clock slew at the tree's pins | at most 60 ps | tile 39.0 ps, top 45.0 ps at TT; the own clock skew check passes at SS and FF | the same layout | tile 39.0 ps, top 42.3 ps | sign-off clocks, clock skew check |
-| DRC windows read | every window | tile 48 of 48 (2.1's GDS, the same as 2.3's), top 550 of 648 (31 draws), no violation | the same GDS | top 646 of 648 and ECO 2's 30 | sign-off drc draws |
+| DRC windows read | every window | tile 48 of 48 (2.1's GDS, the same as 2.3's), top 648 of 648 (29 draws of run r33 and 26 earlier ones), no violation | the same GDS | top 646 of 648 and ECO 2's 30 | sign-off drc draws |
 | placed cells, tile | estimate 25,000 | 14,761 (488 spares and ties) | the same layout | 14,761 | sign-off |
 | placed cells, top's own | estimate 19,000 | 20,068 (736 spares and ties) | the same layout | 19,098 | sign-off |
 
