@@ -199,9 +199,10 @@ Open:
   any other base.
 * The tile trial (run r29) leaves lane 1's `req_ready` path at +14.4 ps at
   900 MHz; it ran no bench, DRC, power or IR and is not released.
-* CI (`.ci/run` from a fresh clone with an empty HOME) passed at faacadc
-  in 22 minutes with two builds beside it, over its 20-minute aim; the coverage check, which builds the
-  clock gating testbench, takes most of it.
+* CI (`.ci/run` from a fresh clone with an empty HOME) passed at 5e1c8db
+  in 46 minutes on the build machine with nothing beside it (22 minutes at
+  faacadc on an earlier machine), over its 20-minute aim; the top's mutant
+  check took 28 minutes of it.
 * The cell estimates of the plan (25,000 a tile, 19,000 at the top) are not
   reached at any accepted weight width and are corrected in the
   specification (run r01). The tile has 14,761 placed cells (488 of them
